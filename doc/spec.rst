@@ -1,0 +1,348 @@
+Rodna-MXU specification
+=======================
+
+Rodna-MXU computes an 8 by 16 complex matrix as a sum of rank-1 updates held in
+block floating point. Each update takes one A column of 8 complex elements, each
+with its own exponent, and one B row of 16 complex elements with a shared
+exponent. It multiplies every pair and adds the products into a 24-bit
+accumulator array that keeps one exponent per row. A pass holds 1 to 64 updates
+and ends by draining the 8 rows, one per cycle, renormalized to 16-bit
+mantissas with a 6-bit row exponent.
+
+The unit is 16 identical hardened tiles (``mxu_tile``) in four rows of four and
+a top level (``rodna_mxu``). Each tile holds 2 accumulator rows by ``MAC_COLS``
+columns of complex MAC cells. The top holds the operand skid buffers, the row
+exponents and issue logic, the distribution registers, the stall and clock
+gating, the drain path with its output FIFO, and the APB registers. At
+``MAC_COLS`` = 4 the unit does 128 complex MACs per cycle at 983.04 MHz.
+
+The ports, registers and protocols are in :doc:`interface`. The faults found in
+the plan and their fixes are in :doc:`design_review`.
+
+Number format
+-------------
+
+We follow the scheme of the reference documents: an element is normalized when
+it is stored and shifted right to the shared exponent when it is used
+("A Software/Hardware Codesigned Hands Free System on a 'Resizable'
+Block-Floating-Point DSP", section 2.1). Mantissas are two's complement,
+exponents are unsigned, and rounding is by truncation with saturation on
+overflow ("A 24-bit Floating-Point Audio DSP Controller Supporting Fast
+Exponentiation", section 3).
+
+An A element ``i`` (0 to 7) has mantissas ``aI``, ``aQ`` (8 bits each) and an
+exponent ``ea_i`` (5 bits). A B element ``j`` (0 to 15) has mantissas ``bI``,
+``bQ`` and shares the exponent ``eb`` (5 bits) of its beat. An element stands
+for ``(I + jQ) * 2^e``.
+
+Arithmetic
+----------
+
+Products
+~~~~~~~~
+
+For each pair the complex product is
+
+.. code-block:: text
+
+   pI = aI*bI - aQ*bQ
+   pQ = aI*bQ + aQ*bI
+
+Both parts are 17-bit two's complement. ``pQ`` reaches +32768 when all four
+inputs are -128, and ``pI`` lies in -32640 to +32640. The product exponent is
+``p_i = ea_i + eb``, from 0 to 62.
+
+Row exponents and alignment
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top keeps a 6-bit row exponent ``R_i`` for each row. An accumulator value
+``v`` of row ``i`` stands for ``v * 2^(R_i - 3)``. The product enters the
+accumulator shifted left by ``G = 3`` guard bits, as ``x = p << 3`` (20 bits,
+sign-extended to 24).
+
+For every update the top compares ``p_i`` with ``R_i`` and sends the row a
+5-bit shift code ``{target, flush, amount[2:0]}``:
+
+============================  ======  =====  ===========  ==============
+case                          target  flush  amount       new ``R_i``
+============================  ======  =====  ===========  ==============
+first update of a pass        1       1      0            ``p_i``
+``p_i > R_i``, ``d = p_i - R_i``  1   d >= 8  d < 8 ? d : 0  ``p_i``
+``p_i <= R_i``, ``d = R_i - p_i`` 0   d >= 8  d < 8 ? d : 0  ``R_i``
+============================  ======  =====  ===========  ==============
+
+Each of the row's 32 accumulators (16 elements, I and Q) then takes
+
+.. code-block:: text
+
+   target = 1:  a = flush ? 0 : acc >>> amount      b = x
+   target = 0:  a = acc                             b = flush ? 0 : x >>> amount
+   acc' = saturate24(a + b)
+
+where ``>>>`` is an arithmetic right shift that truncates toward minus infinity,
+and ``saturate24`` clamps to -8388608 .. 8388607. The first update of a pass
+flushes the accumulator, so there is no separate clear. Shifts up to 3 lose
+nothing from a product. A shift of 8 or more flushes the shifted operand to
+zero, so a negative accumulator shifted by 8 gives 0, not -1.
+
+With ``G = 3``, 32 or more coherent full-scale products at one exponent
+saturate. For example 64 updates with every A and B mantissa at -128 and all
+exponents 0 drive every ``pQ`` accumulator to +8388607.
+
+Renormalization
+~~~~~~~~~~~~~~~
+
+At the end of a pass each row is renormalized. For a 24-bit value ``v`` let
+``rsb(v)`` be its count of redundant sign bits, the number of bits below bit 23
+that equal bit 23 before the first that differs (0 to 23; ``rsb(0) =
+rsb(-1) = 23``). For row ``i``:
+
+.. code-block:: text
+
+   m     = min over the row's 32 values of rsb(v)
+   m_eff = min(m, R_i + 1)
+   out   = bits 23..8 of (v << m_eff)        for each value
+   E     = R_i + 1 - m_eff                   0 .. 63
+
+A result mantissa ``out`` stands for ``out * 2^(E + 4)`` in the units of the
+input exponents.
+
+Example: a row whose largest value is ``v = 0x001234`` (``rsb = 10``) with
+``R_i = 20`` gives ``m_eff = 10``, ``out = 0x48D0``, and ``E = 11``. With
+``R_i = 4`` the shift is limited to ``m_eff = 5``, ``out = 0x0246`` and ``E =
+0``.
+
+Two-level renormalization
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hardware takes the row minimum in two levels. Each tile finds ``m_t`` over
+its own ``2 * MAC_COLS`` values of the row and sends ``u = bits 23..8 of (v <<
+m_t)`` with ``m_t``. The top takes ``m = min(m_t)`` over the four tiles,
+computes ``m_eff`` as above and outputs ``u >>> (m_t - m_eff)``. This equals
+the one-level result because ``v << m_t`` fits in 24 bits and floor divisions
+compose. The C model computes the one-level form, and its test compares the two
+on random and edge-case rows.
+
+Saturation flag
+~~~~~~~~~~~~~~~
+
+Each row keeps a flag that is set when any of its accumulators saturates
+during a pass. The flag travels with the drained row and sets STATUS.SAT when
+the row is delivered (see :doc:`interface`).
+
+Reference model
+~~~~~~~~~~~~~~~
+
+``model/`` holds the C reference model of this section. It is bit-exact with
+the RTL, and it writes the bench's vectors into ``tests/cases/``.
+
+Pipeline
+--------
+
+=====  ======================  ===============================================
+stage  place                   work
+=====  ======================  ===============================================
+S      top, west               opa and opb skid buffers, four beats each
+I      top, west               pair one A and one B beat, shift codes, ``R_i``,
+                               pass count, drain slots
+D      top, channels, north    A row registers at the west end of each channel,
+                               B column registers above each tile column
+T0     tile                    input registers
+T1a    tile                    four 8x8 products per complex MAC
+T1b    tile                    complex sums as 17-bit I and Q, shift decode
+T2     tile                    align and accumulate into 24-bit I and Q
+R1a    tile                    drained row read, local leading-sign count
+                               ``m_t``
+R1b    tile                    shift left by ``m_t``, outputs
+R2     top, south              4:1 select of the tile rows in each column
+R3a    top, east               row minimum, ``m_eff``, shift amounts, ``E``
+R3b    top, east               right shifts of the 32 values
+R4     top, east               output FIFO (four rows) and the res port
+=====  ======================  ===============================================
+
+Slots
+~~~~~
+
+The issue stage sends one slot per array cycle: an update, a drain slot or a
+bubble. A pass is ``PASS_LEN`` update slots followed by 8 drain slots for rows
+0 to 7. An update slot is sent when both skid buffers hold a beat, and pops one
+beat from each. Drain slots need no operands and are sent on the 8 array cycles
+after the pass's last update. A drain slot goes down the same pipeline as the
+updates, so it reads a tile's accumulators after the pass's last update and
+before the next pass's first update. The drain never waits and the
+accumulators are never copied.
+
+Every tile sees the same slot in the same cycle, because every distribution
+path has the same number of registers (I, D, T0). The tiles see only
+``drain_valid`` and a one-bit local ``drain_row``. The top raises
+``drain_valid`` only for the tile row that holds the drained row. The row
+number and that row's ``R_i`` travel beside the slots in a shift register in
+the top, so R2 and R3a get them in the cycle they need them, after the next
+pass has already overwritten ``R_i``.
+
+With both operand streams valid and ``res_ready`` high the unit starts a pass
+every ``PASS_LEN + 8`` cycles, so a 64-update pass takes 72 cycles. A pass of
+one update takes 9.
+
+Stall
+~~~~~
+
+One stall freezes stages I through R3b together. ``res_ready`` is registered at
+the port, the stall flop follows one cycle later, and the root clock gate stops
+the array clock from the next edge. ``opa_ready`` and ``opb_ready`` fall with
+the stall flop, so the last operand beat is accepted at most 3 cycles after
+``res_ready`` falls. The required bound is 4, measured in the bench. The output
+FIFO absorbs the rows that leave R3b before the freeze, at most 3 of its 4
+entries under any ``res_ready`` pattern. Because the stall is a clock enable at
+the root, its fanout is a few clock gates, not every pipeline register.
+
+Array enable
+~~~~~~~~~~~~
+
+One array enable decides each array edge. It is true when the stall flop is
+clear and either work is in flight (a pass not yet fully issued, or any valid
+slot from I to R3b), or CTRL.ENABLE is set in the core's copy and both skid
+buffers hold a beat, which wakes the array from idle. The same signal drives
+the root gate, the skid buffers' pop and the output FIFO's push, so a frozen
+edge never pops a beat or pushes a row twice.
+
+A stretched copy of the core's synchronized reset opens the root gate and every
+local gate for the depth of the tile reset's registers plus one cycle, so every
+gated register sees its reset edges.
+
+Clocks and resets
+-----------------
+
+Clocks
+~~~~~~
+
+=======  ===========  =====================================================
+clock    frequency    use
+=======  ===========  =====================================================
+clk      983.04 MHz   the array, the skid buffers, the drain and FIFO
+pclk     100 MHz      APB registers, asynchronous to clk
+=======  ===========  =====================================================
+
+In shift mode ``scan_en`` is 1 and both clocks run at 100 MHz.
+
+``clk`` enters at the middle of the north edge and runs to a root at the centre
+channel crossing. There two clock gates split the tree. The array gate feeds
+the tiles and the top's pipeline registers and takes the array enable. The
+other branch feeds the skid buffers, the output FIFO, the stall flop, the
+configuration copy and the synchronizers, each group with its own local gate.
+An H-tree in the channels reaches the 16 tile clock pins at the middle of each
+tile's north edge. Inside the tile, gates by stage valid stop the product,
+accumulator and drain registers between slots. Every clock gate is a wrapper
+around the kit's integrated clock gate with its test enable on ``scan_en``.
+
+The tree's mean insertion delay at the slow corner is 595 ps (the tile's own
+tree about 180 ps, the top's the rest), and every register of the top and all
+16 tiles lies within a 100 ps window.
+
+Resets
+~~~~~~
+
+The kit's scan flops have no asynchronous reset. So ``rst_n`` and
+``preset_n`` assert asynchronously only in a two-flop synchronizer for each
+domain, and every other register takes a synchronous reset from it. The tiles
+get ``rst_n`` registered from the top's synchronized core reset. Datapath
+registers (operands, products, accumulators, drained values) have no reset,
+since the first update of a pass flushes the accumulators and every valid flag
+is reset.
+
+``opa_ready``, ``opb_ready`` and ``apb_pready`` are ANDed with their domain's
+asynchronously asserted reset, so no port accepts a transfer from the moment
+its reset asserts. That path has a bounded maximum delay with a written reason
+in the constraints.
+
+A reset of the core domain alone (``rst_n``) empties the skid buffers, the
+pipeline and the output FIFO, and clears the row exponents, the saturation flag,
+the pass counter and the core's copy of the configuration. Rows and operand
+beats in flight are lost. The operand ready outputs stay low until a fresh copy
+of the configuration has arrived from the APB side, which resends every field
+when it sees the core leave reset. The APB registers keep their values.
+
+A reset of the APB domain alone (``preset_n``) returns the registers to their
+reset values and sends them to the core, which applies them at its next pass
+boundary. The pass in progress finishes with the old configuration.
+
+Configuration crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The configuration lives in the pclk domain and crosses to clk by a toggle
+request and acknowledge, with the data held stable in a holding register from
+the request until the acknowledge returns. The core captures the data into its
+copy when its synchronized request differs from its acknowledge, and then
+flips the acknowledge. The APB side starts a transfer when a register changed,
+or when it sees through a synchronized status bit that the core has no copy.
+The pass length and the enable are taken from the copy when a pass starts.
+
+Status crosses back through two-flop synchronizers. The passes-completed count
+crosses in Gray code, because a pass of one update takes 9 clk cycles, shorter
+than one pclk period, while consecutive counts stay at least 9 clk cycles
+apart.
+
+Scan
+----
+
+Every register is a scan flop, and every clock gate passes the clock while
+``scan_en`` is 1. The tile has four chains, and the top chains each tile's four
+in series, so top chain ``k`` runs through tile ``k`` (tile row ``k / 4``,
+column ``k % 4``) and then the top's own registers assigned to it. clk and pclk
+registers never share a chain. The chains are stitched after placement, by
+location, so the RTL ties every ``scan_out`` low.
+
+Floorplan
+---------
+
+The tile is square at 58% utilization. Its inputs are on the north edge and its
+outputs on the south edge, on M5, with the clock pin at the middle of the north
+edge. It routes on M1 to M6. Its grid has M1 and M2 rails and M5 and M6 straps,
+with pins on M6, and nothing on M7.
+
+The top places the tiles in four rows of four at a pitch of the tile side plus
+a 12 um channel, all in R0. Strips outside the array hold the top's logic: the
+skid buffers, issue and A row registers in the west, the drain normalize and
+FIFO in the east, the B column registers, APB registers and stall in the north,
+and the drain lanes and scan ports in the south. The outline is 1.1 wide to 1
+tall, and the extra width goes to the west and east strips.
+
+The top routes on M2 to M7, and over the tiles only on M7, which runs north to
+south. The B column buses leave the north strip and run down over each tile
+column on M7, dropping into each tile's north pins at the channel above it.
+Each tile's drain lane runs down on M7 over the tiles below it to the south
+strip. The A row buses run east along the channel above each tile row on M4 and
+M6. Repeaters and pipeline registers sit only in channels and strips. The
+floorplan script places taps in every channel row, because the rows there are
+too short for the stock tap insertion. The top's grid is a mesh on M8 and M9
+with via stacks through M7 to the tiles' M6 pins.
+
+Budgets
+-------
+
+=============================================  =================================
+item                                           budget
+=============================================  =================================
+clock                                          1,017.25 ps, 27 ps setup and 8 ps
+                                               hold uncertainty, 5% derate
+accumulate loop (T2)                           about 650 ps at SS
+products (T1a), complex sums (T1b)             about 500 ps each at SS
+drain read and count (R1a), normalize (R1b)    about 500 ps each
+row minimum (R3a), right shifts (R3b)          about 550 ps each, with wire
+longest distribution hop                       about 400 um
+stall, res_ready to last beat accepted         3 cycles of 4
+static IR drop                                 tile 1.0%, top 1.5%
+SLVT share                                     at most 32% of cells
+idle standard-cell power                       at most 15% of full load
+=============================================  =================================
+
+Sizes
+-----
+
+``MAC_COLS`` is a constant of ``mxu_pkg`` (3 to 5, planned 4), never a
+parameter override. B has ``4 * MAC_COLS`` elements, so ``opb_data`` is ``64 *
+MAC_COLS + 5`` bits and ``res_data`` is ``128 * MAC_COLS + 6``. The plan counts
+about 26,000 cells for the tile and 16,000 to 17,000 for the top's own logic,
+about 432,000 placed cells in all. The counts measured at the first synthesis
+and placement, and the choice of ``MAC_COLS`` that follows, are recorded in
+``runs/``.
