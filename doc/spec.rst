@@ -208,7 +208,12 @@ edge never pops a beat or pushes a row twice.
 
 A stretched copy of the core's synchronized reset opens the root gate and every
 local gate for the depth of the tile reset's registers plus one cycle, so every
-gated register sees its reset edges.
+gated register sees its reset edges. The pclk domain has no clock gates.
+
+Both clocks must run while their reset is asserted and after it. A reset may
+be asserted for any length of time: the synchronizers hold the synchronous
+reset for at least two edges after release, and the stretch covers the tiles'
+registered copy.
 
 Clocks and resets
 -----------------
@@ -285,12 +290,17 @@ apart.
 Scan
 ----
 
-Every register is a scan flop, and every clock gate passes the clock while
-``scan_en`` is 1. The tile has four chains, and the top chains each tile's four
-in series, so top chain ``k`` runs through tile ``k`` (tile row ``k / 4``,
-column ``k % 4``) and then the top's own registers assigned to it. clk and pclk
-registers never share a chain. The chains are stitched after placement, by
-location, so the RTL ties every ``scan_out`` low.
+Every register is a scan flop, except the two flops of each reset
+synchronizer, and every clock gate passes the clock while ``scan_en`` is 1.
+The tile has four chains. At the top, chains 0 to 14 hold the clk registers
+and chain 15 holds the pclk registers, so the two domains never share a chain.
+The 64 tile chains (tile ``t`` = row ``t / 4``, column ``t % 4``, chain ``j``
+numbered ``4t + j``) are shared out in order over chains 0 to 14, four or five
+to a chain: top chain ``k`` runs through tile chains ``floor(64k / 15)`` to
+``floor(64(k + 1) / 15) - 1`` in series, and then through the top's own clk
+registers assigned to it, which even out the lengths. The chains are stitched
+after placement, by location, so the RTL ties every ``scan_out`` of the tile
+low and leaves the top's own registers out of the chains.
 
 Floorplan
 ---------

@@ -1,0 +1,154 @@
+Design review
+=============
+
+The plan, which is now :doc:`the specification <spec>`, was reviewed
+before any design work by reviewers who had no part in it. They worked
+concrete cases through it step by step, recomputed its budgets and reported
+only faults they could show with a failing case. The plan was then fixed as
+the table shows.
+
+Bench covers are runs of the top-level testbench, selected by the plusarg
+``+test``. A cover marked planned does not exist yet, and its fault stays open
+until it has run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Cover
+   * - S1
+     - The array enable is 0 through reset, so the root gate stays closed and
+       no gated register sees a reset edge. Tile valids, drain rows and
+       ``R_i`` keep random values, and a stale row leaves ahead of row 0. The
+       same happens after a core reset in mid-drain, because the registered
+       tile reset arrives after the enable has dropped.
+     - serious
+     - A stretched copy of the synchronized reset opens the root gate and
+       every local gate for the depth of the tile reset's registers plus one
+       cycle.
+     - ``+test=reset_core`` (core reset in mid-drain, then a full pass).
+       Planned: four-state reset simulation. Planned: gate-level runs from
+       random and all-ones starts (sign-off gatesim).
+   * - S2
+     - After CTRL.ENABLE = 1 and PASS_LEN = 16 have reached the core, a core
+       reset alone returns the core's copy to its reset values while APB still
+       reads 1 and 16. The unit then runs 64-update passes or never starts. An
+       APB reset alone leaves the core running on the old values.
+     - serious
+     - When the core leaves reset the APB side resends every field, and
+       ``opa_ready`` and ``opb_ready`` stay low until the copy has arrived.
+       After an APB reset alone the reset values are sent and applied at the
+       next pass boundary.
+     - ``+test=reset_core`` and ``+test=reset_apb`` (each reset alone in
+       mid-traffic, an access in the first cycle after it ends, and a check
+       that the pass length in use matches PASS_LEN).
+   * - S3
+     - The drain normalize stage takes the south-strip lane register across
+       the east strip through the minimum of four counts, the comparison with
+       ``R_i + 1``, the subtract and a five-level shift over 32 values. That
+       is about 1,270 ps against a 1,017 ps cycle. The tile's drain read is
+       near 1,000 ps as well.
+     - serious
+     - R3 is split into R3a (minimum, ``m_eff``, shift amounts, ``E``) and
+       R3b (shifts). The tile's drain read is split into R1a and R1b.
+     - Placed timing of the tile at SS (``runs/``). Planned: placed timing of
+       the top at SS. Planned: flat timing across the hierarchy at SS and FF.
+   * - S4
+     - Booth selection, four carry-save levels and the 17-bit carry-propagate
+       add of the product stage come to 915 to 975 ps before derate and
+       uncertainty, against the 650 ps the plan gave it.
+     - serious
+     - T1 becomes T1a (products) and T1b (complex sums), about 500 ps each.
+       The extra flops are counted in the tile's size before ``MAC_COLS``
+       is chosen.
+     - Placed timing of the tile at SS, with scan flops and clock gates in
+       (``runs/``).
+   * - M1
+     - With passes back to back, the next pass's first update overwrites
+       ``R_i`` before row 7 of the last pass reaches R3, so R2 and R3 have no
+       source for the row number and compute ``E`` from the wrong exponent.
+     - moderate
+     - A shift register in the top carries valid, row and ``R_i`` beside the
+       drain slots. Its length is derived from the tile's stage count.
+     - ``+test=random``, with a case in which the next pass's first exponent
+       differs from the last pass's final ``R_i``.
+   * - M2
+     - The skid pop and the FIFO push are taken from pipeline terms on the
+       free-running clock branch. During a stall every frozen edge pops a beat
+       and pushes the same row again, so the FIFO overflows at the fourth
+       edge and operand pairs are lost.
+     - moderate
+     - One array enable drives the root gate, the skid pop and the FIFO push.
+     - ``+test=stalls`` with single-cycle, long and every-cycle ``res_ready``
+       patterns.
+   * - M3
+     - Only the gated issue stage can set the in-flight flag. From idle the
+       root gate never opens, and the first beats wait in the skid buffers
+       forever.
+     - moderate
+     - "Both skid buffers hold a beat" is part of the array enable.
+     - Every bench run, since each starts from idle (``+test=workload`` and
+       the others).
+   * - M4
+     - A registered ready falls only at the first edge after reset asserts. A
+       beat offered at that edge is accepted and then lost.
+     - moderate
+     - ``opa_ready``, ``opb_ready`` and ``apb_pready`` are ANDed with their
+       domain's asynchronously asserted reset, on a path with a bounded
+       maximum delay.
+     - ``+test=reset_core`` and ``+test=reset_apb``, with valid and
+       ``apb_psel`` high as the reset asserts.
+   * - M5
+     - STATUS.PASSES is sampled bit by bit in the APB domain. A count going
+       from 7 to 8 reads 15 or 0, and a one-update pass (9 cycles) is shorter
+       than a pclk period.
+     - moderate
+     - The count crosses in Gray code.
+     - ``+test=passes`` with PASS_LEN = 1 while STATUS is polled.
+   * - M6
+     - A sink that waits for ``res_valid`` before it raises ``res_ready``
+       deadlocks the unit. The stall follows ``res_ready`` whether or not rows
+       are pending, as the 4-cycle bound requires, so no row ever reaches the
+       FIFO.
+     - moderate
+     - :doc:`The interface <interface>` states that ``res_ready`` must not
+       wait for ``res_valid``, and the bench sink keeps to it.
+     - ``+test=stalls``, whose sink drives ``res_ready`` without regard to
+       ``res_valid``.
+   * - M7
+     - With a 2 um halo the rows in the 12 um channels are about 8 um long
+       and get no taps from the stock insertion. The clock trunk and
+       repeaters there would sit over 30 um from a tap.
+     - moderate
+     - The floorplan script places taps in every channel row.
+     - Early sign-off tap rule on the placed top.
+   * - M8
+     - The output FIFO needs about 3,650 cells and the issue stage about
+       1,000, so the top has about 17,000 cells of its own, not 16,000.
+     - moderate
+     - The plan's table was recounted. The size is measured at the first
+       synthesis.
+     - Size report at first synthesis (``runs/``).
+   * - M9
+     - The tile's limits allowed a power grid on M7. M7 is the only layer the
+       top has over the tiles, so tile straps there would block the B column
+       buses and the drain lanes.
+     - moderate
+     - The tile's limits set the top supply layer to M6.
+     - The power grid check in sign-off of the tile, against those limits.
+   * - N1
+     - The limits set the cell count at twice the planned size (52,000 for
+       the tile and 32,000 for the top). This was read as the planned size.
+     - not changed
+     - The figure is a ceiling at twice the estimate, because synthesis
+       settings alone move the count by half. The planned sizes stand in
+       :doc:`the specification <spec>`.
+     - Size report at first synthesis (``runs/``), which compares the placed
+       counts with 26,000, 16,000 and 432,000.
+
+Later work that changes the architecture goes through the same review before
+it is built.
