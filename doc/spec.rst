@@ -118,7 +118,8 @@ Two-level renormalization
 The hardware takes the row minimum in two levels. Each tile finds ``m_t`` over
 its own ``2 * MAC_COLS`` values of the row and sends ``u = bits 23..8 of (v <<
 m_t)`` with ``m_t``. The top takes ``m = min(m_t)`` over the four tiles,
-computes ``m_eff`` as above and outputs ``u >>> (m_t - m_eff)``. This equals
+computes ``m_eff`` as above and outputs ``u >>> (m_t - m_eff)``, a shift of 0
+to 23. This equals
 the one-level result because ``v << m_t`` fits in 24 bits and floor divisions
 compose. The C model computes the one-level form, and its test compares the two
 on random and edge-case rows.
@@ -127,7 +128,8 @@ Saturation flag
 ~~~~~~~~~~~~~~~
 
 Each row keeps a flag that is set when any of its accumulators saturates
-during a pass. The flag travels with the drained row and sets STATUS.SAT when
+during a pass, that is, when a sum lies outside the 24-bit range and is
+clamped. A sum that lands exactly on a limit does not set it. The flag travels with the drained row and sets STATUS.SAT when
 the row is delivered (see :doc:`interface`).
 
 Reference model
