@@ -1,0 +1,164 @@
+# Kit files and checks for the tile and the top
+
+set kit_dir $::env(FLOW_HOME)/platforms/asap7
+set kit_tap TAPCELL_ASAP7_75t_L
+
+# Liberty of one corner (SS, TT or FF) for the given threshold flavours.
+# The first flavour's files come first, since the first file read sets the units.
+proc kit_liberty {corner flavours} {
+  set files {}
+  foreach flavour $flavours {
+    foreach {family date} {SEQ 220123 INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
+      set stem $::kit_dir/lib/NLDM/asap7sc7p5t_${family}_${flavour}_${corner}_nldm_$date
+      lappend files {*}[glob $stem.lib*]
+    }
+  }
+  return $files
+}
+
+proc kit_lef {flavours} {
+  set files [list $::kit_dir/lef/asap7_tech_1x_201209.lef]
+  foreach flavour $flavours {
+    set tag [string map {VT {}} $flavour]
+    lappend files $::kit_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  }
+  return $files
+}
+
+# Cells kept out of synthesis and layout: the weak xp sizes, latches, flops
+# without a scan twin or with an asynchronous control, and scan flops in
+# synthesis, since they are swapped in after the floorplan. Registers and
+# clock gates stay in the first flavour.
+proc kit_dont_use {flavours step} {
+  set cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*}
+  if {$step eq "synthesis"} {
+    lappend cells SDF*
+  }
+  foreach flavour [lrange $flavours 1 end] {
+    set suffix [dict get {LVT L RVT R SLVT SL} $flavour]
+    lappend cells DFFHQN*_ASAP7_75t_$suffix SDFH*_ASAP7_75t_$suffix ICG*_ASAP7_75t_$suffix
+  }
+  return $cells
+}
+
+# Tool hooks: a file named by FLOW_HOOKS may define procs hook::NAME, which
+# the flow calls at its named steps.
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+  source $::env(FLOW_HOOKS)
+}
+
+proc run_hook {name args} {
+  if {[info commands ::hook::$name] ne ""} {
+    ::hook::$name {*}$args
+  }
+}
+
+# Constraints, with a count of the objects that they name and that do not exist
+proc read_constraints {sdc} {
+  utl::teeStringBegin
+  read_sdc $sdc
+  set text [utl::teeStringEnd]
+  set ::unmatched_constraints [regexp -all -line {^.*(STA-0366|not found).*$} $text]
+}
+
+# Stage checks
+
+proc check_supplies {} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND}} continue
+      if {[$iterm getNet] eq "NULL"} {
+        incr open
+        if {$open <= 10} { puts "open supply: [$inst getName]/[[$iterm getMTerm] getName]" }
+      }
+    }
+  }
+  return $open
+}
+
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set bad 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}
+        || [$box xMin] < [$die xMin] || [$box yMin] < [$die yMin]
+        || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+      incr bad
+      puts "illegal macro: [$inst getName] [$inst getPlacementStatus]"
+    }
+  }
+  return $bad
+}
+
+# Fails the stage on an unconstrained endpoint or any other gap that
+# check_setup finds, a constraint that matched nothing, an illegal macro or an
+# open supply pin.
+proc check_stage {} {
+  utl::redirectStringBegin
+  check_setup -verbose
+  set setup [string trim [utl::redirectStringEnd]]
+  if {$setup ne ""} { puts $setup }
+  set gaps [regexp -all -line {^Warning} $setup]
+  set macros [check_macros]
+  set supplies [check_supplies]
+  puts "stage check: $gaps constraint gaps, $::unmatched_constraints unmatched constraints, $macros illegal macros, $supplies open supply pins"
+  if {$gaps || $::unmatched_constraints || $macros || $supplies} {
+    error "stage check failed"
+  }
+}
+
+# Stage results: database, DEF and netlist
+proc write_stage {stem} {
+  file mkdir [file dirname $stem]
+  write_db $stem.odb
+  write_def $stem.def
+  write_verilog $stem.v
+}
+
+# Timing and size reports of a stage, at the corner loaded
+proc report_stage {folder} {
+  file mkdir $folder
+  report_checks -path_delay max -group_path_count 100 -fields {slew cap fanout} -digits 1 > $folder/setup_paths.txt
+  report_checks -path_delay max -group_path_count 2000 -format end -digits 1 > $folder/setup_ends.txt
+  report_checks -path_delay min -group_path_count 100 -format end -digits 1 > $folder/hold_ends.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $folder/limits.txt
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cells 0
+  set slvt 0
+  set area 0.0
+  set tap_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set size [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master getType] eq "CORE_WELLTAP"} {
+      set tap_area [expr {$tap_area + $size}]
+      continue
+    }
+    incr cells
+    if {[string match *_SL [$master getName]]} { incr slvt }
+    set area [expr {$area + $size}]
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  set lines [list \
+    "setup_wns_ps [format %.1f [worst_slack -max]]" \
+    "setup_tns_ps [format %.1f [total_negative_slack -max]]" \
+    "setup_failing_ends [sta::endpoint_violation_count max]" \
+    "hold_wns_ps [format %.1f [worst_slack -min]]" \
+    "cells $cells" \
+    "slvt_pct [format %.1f [expr {100.0 * $slvt / $cells}]]" \
+    "cell_area_um2 [format %.1f $area]" \
+    "tap_area_um2 [format %.1f $tap_area]" \
+    "core_side_um [format %.3f [expr {[$core dx] / double($dbu)}]]" \
+    "die_side_um [format %.3f [expr {[[$block getDieArea] dx] / double($dbu)}]]" \
+    "utilization_pct [format %.2f [expr {100.0 * ($area + $tap_area) / $core_area}]]"]
+  set stream [open $folder/summary.txt w]
+  puts $stream [join $lines \n]
+  close $stream
+  puts [join $lines \n]
+}
