@@ -1,0 +1,1297 @@
+// Rodna-MXU top-level testbench
+
+`timescale 1ns/1ps
+
+module rodna_mxu_tb;
+
+  import mxu_pkg::*;
+
+  localparam int MAX_PASSES = 4096;
+  localparam int MAX_BEATS = 65536;
+  localparam int MAX_ROWS = 8 * MAX_PASSES;
+  localparam int B_WORD = 264;
+  localparam int RES_WORD = 520;
+  localparam int QUIET_LIMIT = 5000;
+  localparam int STALL_LIMIT = 4;
+  localparam real PCLK_HALF = 5.0;
+  localparam real PCLK_PHASE = 2.7183;
+
+  localparam int RES_ALWAYS = 0;
+  localparam int RES_RANDOM = 1;
+  localparam int RES_SINGLE = 2;
+  localparam int RES_LONG = 3;
+  localparam int RES_ALTERNATE = 4;
+  localparam int RES_NEVER = 5;
+
+  // clocks and resets
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b1;
+  logic preset_n = 1'b1;
+
+  // operand and result streams
+  logic opa_valid = 1'b0;
+  logic [A_BITS-1:0] opa_data = '0;
+  logic opa_ready;
+  logic opb_valid = 1'b0;
+  logic [B_BITS-1:0] opb_data = '0;
+  logic opb_ready;
+  logic res_valid;
+  logic [RES_BITS-1:0] res_data;
+  logic res_ready = 1'b0;
+
+  // APB
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+
+  // scan, held off
+  logic scan_en = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  rodna_mxu dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .opa_valid(opa_valid),
+    .opa_data(opa_data),
+    .opa_ready(opa_ready),
+    .opb_valid(opb_valid),
+    .opb_data(opb_data),
+    .opb_ready(opb_ready),
+    .res_valid(res_valid),
+    .res_data(res_data),
+    .res_ready(res_ready),
+    .pclk(pclk),
+    .preset_n(preset_n),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run options
+  string test_name = "workload";
+  string case_root = "tests/cases";
+  int seed = 1;
+  real clk_period = 1.01725;
+
+  // vectors
+  int pass_count = 0;
+  int beat_count = 0;
+  int pass_len [MAX_PASSES + 1];
+  int pass_start [MAX_PASSES + 1];
+  logic [7:0] len_file [MAX_PASSES + 1];
+  logic [A_BITS-1:0] a_mem [MAX_BEATS];
+  logic [B_WORD-1:0] b_mem [MAX_BEATS];
+  logic [RES_WORD-1:0] res_mem [MAX_ROWS];
+  logic [7:0] sat_mem [MAX_PASSES];
+
+  // stream state
+  int a_next = 0;
+  int b_next = 0;
+  int beat_limit = 0;
+  int a_valid_pct = 100;
+  int b_valid_pct = 100;
+  int res_next = 0;
+  int res_limit = 0;
+  int res_mode = RES_ALWAYS;
+  int res_pct = 100;
+  int res_count = 0;
+  bit res_phase = 1'b1;
+  bit vary_traffic = 1'b0;
+
+  // checking state
+  int errors = 0;
+  int row_mismatches = 0;
+  longint cycle = 0;
+  int quiet_cycles = 0;
+  int passes_done = 0;
+  bit sat_sticky = 1'b0;
+  bit sat_checked = 1'b1;
+  int stall_worst = 0;
+  bit stall_reported = 1'b0;
+  bit known_armed = 1'b0;
+  bit finished = 1'b0;
+  longint first_row_cycle [MAX_PASSES];
+  real first_beat_ns = 0.0;
+  bit first_beat_seen = 1'b0;
+  real last_row_ns = 0.0;
+
+  // register state as written
+  int reg_pass_len = PASS_MAX;
+  bit reg_enable = 1'b0;
+
+  // Own generators, one per process, so that every simulator and the gate-level runs,
+  // which reseed $urandom, see the same stimulus for a given seed
+  localparam int RNG_A = 0;
+  localparam int RNG_B = 1;
+  localparam int RNG_RES = 2;
+  localparam int RNG_CTRL = 3;
+  localparam int RNG_APB = 4;
+  bit [31:0] rng_state [5];
+
+  function automatic void rng_seed(int value);
+    for (int stream = 0; stream < 5; stream++) begin
+      rng_state[stream] = 32'h9E37_79B9 * (32'(value) * 8 + 32'(stream) + 1);
+      if (rng_state[stream] == 0) begin
+        rng_state[stream] = 32'h1;
+      end
+      repeat (4) void'(rng_next(stream));
+    end
+  endfunction
+
+  function automatic bit [31:0] rng_next(int stream);
+    bit [31:0] x;
+    x = rng_state[stream];
+    x ^= x << 13;
+    x ^= x >> 17;
+    x ^= x << 5;
+    rng_state[stream] = x;
+    return x;
+  endfunction
+
+  function automatic int rng_range(int stream, int low, int high);
+    return low + int'(rng_next(stream) % 32'(high - low + 1));
+  endfunction
+
+  // reporting
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR: %0.3f ns, cycle %0d: %s", $realtime, cycle, message);
+    if (errors >= 40) begin
+      $display("too many errors, stopping");
+      finish_run();
+    end
+  endfunction
+
+  function automatic void finish_run();
+    if (finished) return;
+    finished = 1'b1;
+    if (errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("test %s: %0d errors", test_name, errors);
+      $display("BENCH FAIL");
+      $error("test %s failed with %0d errors", test_name, errors);
+      $finish;
+    end
+  endfunction
+
+  // vector loading
+  task automatic load_case(string name);
+    string dir;
+    int first;
+    dir = {case_root, "/", name};
+    first = pass_count;
+    for (int i = first; i <= MAX_PASSES; i++) begin
+      len_file[i] = 8'h00;
+    end
+    $readmemh({dir, "/pass.hex"}, len_file, first);
+    while (pass_count < MAX_PASSES && !$isunknown(len_file[pass_count]) && len_file[pass_count] != 8'h00) begin
+      pass_len[pass_count] = int'(len_file[pass_count]);
+      pass_start[pass_count] = beat_count;
+      if (pass_len[pass_count] > PASS_MAX) begin
+        fail($sformatf("case %s: pass %0d has length %0d", name, pass_count - first, pass_len[pass_count]));
+      end
+      beat_count += pass_len[pass_count];
+      pass_count++;
+    end
+    pass_start[pass_count] = beat_count;
+    if (pass_count == first || beat_count > MAX_BEATS) begin
+      fail($sformatf("case %s: no passes read or too many beats", name));
+      finish_run();
+    end
+    $readmemh({dir, "/a.hex"}, a_mem, pass_start[first]);
+    $readmemh({dir, "/b.hex"}, b_mem, pass_start[first]);
+    $readmemh({dir, "/res.hex"}, res_mem, 8 * first);
+    $readmemh({dir, "/sat.hex"}, sat_mem, first);
+    $display("case %s: passes %0d to %0d, %0d beats", name, first, pass_count - 1, beat_count - pass_start[first]);
+  endtask
+
+  // clocks
+  initial begin
+    real edge_ns;
+    edge_ns = 0.0;
+    #0;
+    forever begin
+      edge_ns += clk_period / 2.0;
+      #(edge_ns - $realtime);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    #(PCLK_PHASE);
+    forever begin
+      pclk = 1'b1;
+      #(PCLK_HALF);
+      pclk = 1'b0;
+      #(PCLK_HALF);
+    end
+  end
+
+  // result row check
+  function automatic void take_row(logic [RES_BITS-1:0] row);
+    int pass;
+    int index;
+    logic [RES_BITS-1:0] want;
+    int shown;
+    quiet_cycles = 0;
+    last_row_ns = $realtime;
+    if (res_next >= res_limit) begin
+      fail($sformatf("unexpected result row: next expected row index %0d, rows offered up to %0d", res_next, res_limit));
+      res_next++;
+      return;
+    end
+    pass = res_next / 8;
+    index = res_next % 8;
+    want = res_mem[res_next][RES_BITS-1:0];
+    if (row !== want) begin
+      row_mismatches++;
+      if (row_mismatches <= 6) begin
+        fail($sformatf("pass %0d row %0d mismatch: E %0d, expected %0d", pass, index, row[RES_BITS-1 -: 6], want[RES_BITS-1 -: 6]));
+        shown = 0;
+        for (int j = 0; j < COLS && shown < 4; j++) begin
+          if (row[32*j +: 32] !== want[32*j +: 32]) begin
+            $display("    element %0d: I %0d Q %0d, expected I %0d Q %0d", j, $signed(row[32*j +: 16]), $signed(row[32*j+16 +: 16]),
+                     $signed(want[32*j +: 16]), $signed(want[32*j+16 +: 16]));
+            shown++;
+          end
+        end
+      end else begin
+        errors++;
+      end
+    end
+    if (index == 0) begin
+      first_row_cycle[pass] = cycle;
+    end
+    if (index == 7) begin
+      passes_done++;
+    end
+    if (sat_mem[pass][index]) begin
+      sat_sticky = 1'b1;
+    end
+    res_next++;
+  endfunction
+
+  // port monitor
+  int core_reset_edges = 0;
+  int core_release_edges = 1000;
+  bit res_low = 1'b0;
+  longint res_low_since = 0;
+  bit res_low_reported = 1'b0;
+  bit res_held = 1'b0;
+  logic [RES_BITS-1:0] res_held_data;
+
+  always @(posedge clk) begin
+    bit a_take;
+    bit b_take;
+    cycle++;
+    quiet_cycles++;
+    a_take = (opa_valid === 1'b1) && (opa_ready === 1'b1);
+    b_take = (opb_valid === 1'b1) && (opb_ready === 1'b1);
+
+    // core reset
+    if (rst_n !== 1'b1) begin
+      core_reset_edges++;
+      core_release_edges = 0;
+      if (opa_ready !== 1'b0 || opb_ready !== 1'b0) begin
+        fail("operand ready is not low during core reset");
+      end
+      if (core_reset_edges > 2 && res_valid !== 1'b0) begin
+        fail($sformatf("res_valid still high %0d clk edges into core reset", core_reset_edges));
+      end
+    end else begin
+      core_reset_edges = 0;
+      if (core_release_edges < 1000) begin
+        core_release_edges++;
+      end
+      if (core_release_edges <= 2 && (opa_ready !== 1'b0 || opb_ready !== 1'b0)) begin
+        fail($sformatf("operand ready high at clk edge %0d after core reset ends", core_release_edges));
+      end
+      if (known_armed && core_release_edges > 4 && $isunknown({opa_ready, opb_ready, res_valid})) begin
+        fail("operand ready or res_valid unknown");
+      end
+    end
+
+    // operand beats
+    if (a_take) begin
+      a_next++;
+      quiet_cycles = 0;
+    end
+    if (b_take) begin
+      b_next++;
+      quiet_cycles = 0;
+    end
+    if ((a_take || b_take) && !first_beat_seen) begin
+      first_beat_seen = 1'b1;
+      first_beat_ns = $realtime;
+    end
+
+    // operand beats accepted while res_ready stays low
+    if (rst_n === 1'b1 && res_ready === 1'b0) begin
+      if (!res_low) begin
+        res_low = 1'b1;
+        res_low_since = cycle;
+        res_low_reported = 1'b0;
+      end
+      if (cycle - res_low_since > STALL_LIMIT && (opa_ready !== 1'b0 || opb_ready !== 1'b0) && !res_low_reported) begin
+        res_low_reported = 1'b1;
+        fail($sformatf("operand ready still high %0d cycles after res_ready was seen low", cycle - res_low_since));
+      end
+      if ((a_take || b_take) && int'(cycle - res_low_since) > stall_worst) begin
+        stall_worst = int'(cycle - res_low_since);
+        if (stall_worst > STALL_LIMIT && !stall_reported) begin
+          stall_reported = 1'b1;
+          fail($sformatf("operand beat accepted %0d cycles after res_ready was seen low", stall_worst));
+        end
+      end
+    end else begin
+      res_low = 1'b0;
+    end
+
+    // result rows
+    if (res_held && rst_n === 1'b1 && res_valid === 1'b1 && res_data !== res_held_data) begin
+      fail("res_data changed while res_valid was high and res_ready low");
+    end
+    res_held = (rst_n === 1'b1) && (res_valid === 1'b1) && (res_ready === 1'b0);
+    res_held_data = res_data;
+    if (res_valid === 1'b1 && res_ready === 1'b1) begin
+      take_row(res_data);
+    end
+
+    if (quiet_cycles > QUIET_LIMIT) begin
+      fail($sformatf("no operand beat or result row for %0d cycles (next row %0d, beats offered %0d/%0d of %0d)",
+                     QUIET_LIMIT, res_next, a_next, b_next, beat_limit));
+      finish_run();
+    end
+  end
+
+  // result ready patterns, never waiting for res_valid
+  function automatic logic next_res_ready();
+    case (res_mode)
+      RES_ALWAYS: return 1'b1;
+      RES_NEVER: return 1'b0;
+      RES_RANDOM: return rng_range(RNG_RES, 0, 99) < res_pct;
+      RES_SINGLE: begin
+        if (res_count == 0) begin
+          res_count = rng_range(RNG_RES, 3, 24);
+          return 1'b0;
+        end
+        res_count--;
+        return 1'b1;
+      end
+      RES_LONG: begin
+        if (res_count == 0) begin
+          res_phase = !res_phase;
+          res_count = res_phase ? rng_range(RNG_RES, 4, 40) : rng_range(RNG_RES, 8, 60);
+        end
+        res_count--;
+        return res_phase;
+      end
+      RES_ALTERNATE: begin
+        res_phase = !res_phase;
+        return res_phase;
+      end
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  // operand and result drivers, away from the rising edge
+  always @(negedge clk) begin
+    if (a_next < beat_limit && rng_range(RNG_A, 0, 99) < a_valid_pct) begin
+      opa_valid = 1'b1;
+      opa_data = a_mem[a_next];
+    end else begin
+      opa_valid = 1'b0;
+      opa_data = ~a_mem[a_next];
+    end
+    if (b_next < beat_limit && rng_range(RNG_B, 0, 99) < b_valid_pct) begin
+      opb_valid = 1'b1;
+      opb_data = b_mem[b_next][B_BITS-1:0];
+    end else begin
+      opb_valid = 1'b0;
+      opb_data = ~b_mem[b_next][B_BITS-1:0];
+    end
+    res_ready = next_res_ready();
+  end
+
+  // ready must fall as soon as its reset asserts
+  always @(negedge rst_n) begin
+    if ($realtime > 0.0) begin
+      #0.01;
+      if (opa_ready !== 1'b0 || opb_ready !== 1'b0) begin
+        fail("operand ready did not fall when rst_n asserted");
+      end
+    end
+  end
+
+  always @(negedge preset_n) begin
+    if ($realtime > 0.0) begin
+      #0.01;
+      if (apb_pready !== 1'b0) begin
+        fail("apb_pready did not fall when preset_n asserted");
+      end
+    end
+  end
+
+  // APB monitor
+  int apb_release_edges = 1000;
+
+  always @(posedge pclk) begin
+    if (preset_n !== 1'b1) begin
+      apb_release_edges = 0;
+      if (apb_pready !== 1'b0) begin
+        fail("apb_pready is not low during APB reset");
+      end
+    end else begin
+      if (apb_release_edges < 1000) begin
+        apb_release_edges++;
+      end
+      if (apb_release_edges <= 2 && apb_pready !== 1'b0) begin
+        fail($sformatf("apb_pready high at pclk edge %0d after APB reset ends", apb_release_edges));
+      end
+      if (known_armed && apb_release_edges > 3 && $isunknown(apb_pready)) begin
+        fail("apb_pready unknown");
+      end
+    end
+  end
+
+  // APB master
+  int apb_ticket_next = 0;
+  int apb_ticket_served = 0;
+  int apb_waits = 0;
+  int apb_sample_passes = 0;
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output logic error);
+    int ticket;
+    ticket = apb_ticket_next;
+    apb_ticket_next++;
+    wait (apb_ticket_served == ticket);
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = wdata;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    apb_waits = 0;
+    forever begin
+      @(posedge pclk);
+      if (apb_pready === 1'b1) begin
+        break;
+      end
+      apb_waits++;
+      if (apb_waits > 40) begin
+        fail($sformatf("APB access to 0x%03h never ended", address));
+        break;
+      end
+    end
+    rdata = apb_prdata;
+    error = apb_pslverr;
+    apb_sample_passes = passes_done;
+    if (apb_waits == 0 && $isunknown(apb_pslverr)) begin
+      fail($sformatf("apb_pslverr unknown at the end of an access to 0x%03h", address));
+    end
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_pwdata = rng_next(RNG_APB);
+    apb_ticket_served++;
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    logic error;
+    apb_access(1'b0, address, 32'h0, data, error);
+    if (error !== 1'b0) begin
+      fail($sformatf("read of 0x%03h ended with apb_pslverr", address));
+    end
+    if ($isunknown(data)) begin
+      fail($sformatf("read of 0x%03h returned unknown bits", address));
+    end
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    logic error;
+    apb_access(1'b1, address, data, unused, error);
+    if (error !== 1'b0) begin
+      fail($sformatf("write of 0x%08h to 0x%03h ended with apb_pslverr", data, address));
+    end
+    if (address[11:2] == ADDR_CTRL[11:2]) begin
+      reg_enable = data[0];
+    end
+    if (address[11:2] == ADDR_PASS_LEN[11:2]) begin
+      reg_pass_len = int'(data[6:0]);
+    end
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] want, input string what);
+    logic [31:0] data;
+    apb_read(address, data);
+    if (data !== want) begin
+      fail($sformatf("%s: read 0x%08h at 0x%03h, expected 0x%08h", what, data, address, want));
+    end
+  endtask
+
+  task automatic apb_expect_error(input bit write, input logic [11:0] address, input logic [31:0] wdata, input string what);
+    logic [31:0] data;
+    logic error;
+    apb_access(write, address, wdata, data, error);
+    if (error !== 1'b1) begin
+      fail($sformatf("%s: %s of 0x%03h ended without apb_pslverr", what, write ? "write" : "read", address));
+    end
+    if (!write && data !== 32'h0) begin
+      fail($sformatf("%s: failed read of 0x%03h returned 0x%08h, expected 0", what, address, data));
+    end
+  endtask
+
+  // STATUS fields
+  function automatic bit status_busy(logic [31:0] status);
+    return status[0];
+  endfunction
+
+  function automatic bit status_sat(logic [31:0] status);
+    return status[1];
+  endfunction
+
+  function automatic bit status_sync(logic [31:0] status);
+    return status[2];
+  endfunction
+
+  function automatic int status_passes(logic [31:0] status);
+    return int'(status[31:16]);
+  endfunction
+
+  task automatic wait_sync();
+    logic [31:0] status;
+    int reads;
+    reads = 0;
+    do begin
+      apb_read(ADDR_STATUS, status);
+      reads++;
+    end while (status_sync(status) && reads < 100);
+    if (status_sync(status)) begin
+      fail("STATUS.SYNC stayed 1");
+    end
+  endtask
+
+  task automatic wait_pclk(int edges);
+    repeat (edges) @(posedge pclk);
+  endtask
+
+  // control acts a little after the falling edge, once the drivers have run
+  task automatic control_step();
+    @(negedge clk);
+    #0.05;
+  endtask
+
+  task automatic wait_clk(int edges);
+    repeat (edges) control_step();
+  endtask
+
+  // traffic mix for one pass
+  function automatic int pick_valid_pct();
+    return (rng_range(RNG_CTRL, 0, 1) == 0) ? 100 : rng_range(RNG_CTRL, 15, 99);
+  endfunction
+
+  function automatic void pick_traffic();
+    int choice;
+    a_valid_pct = pick_valid_pct();
+    b_valid_pct = pick_valid_pct();
+    choice = rng_range(RNG_CTRL, 0, 99);
+    if (choice < 25) begin
+      res_mode = RES_ALWAYS;
+    end else if (choice < 65) begin
+      res_mode = RES_RANDOM;
+      res_pct = rng_range(RNG_CTRL, 40, 95);
+    end else if (choice < 85) begin
+      res_mode = RES_SINGLE;
+    end else begin
+      res_mode = RES_LONG;
+    end
+  endfunction
+
+  // a pass has started once one of its beats has left a four-beat skid buffer, or a row of it has left
+  function automatic bit pass_started(int pass);
+    return (a_next - pass_start[pass] >= 5) || (b_next - pass_start[pass] >= 5) || (res_next > 8 * pass);
+  endfunction
+
+  task automatic wait_started(int pass);
+    while (!pass_started(pass)) begin
+      control_step();
+    end
+  endtask
+
+  // Offer passes first to last - 1. A length change is written only once the previous pass has
+  // started, and that pass's beats wait for SYNC = 0, so every pass runs with its own length.
+  task automatic run_passes(int first, int last);
+    for (int pass = first; pass < last; pass++) begin
+      if (pass_len[pass] != reg_pass_len) begin
+        if (pass > first) begin
+          wait_started(pass - 1);
+        end
+        apb_write(ADDR_PASS_LEN, pass_len[pass]);
+        wait_sync();
+      end
+      if (vary_traffic) begin
+        pick_traffic();
+      end
+      if (res_limit < 8 * (pass + 1)) begin
+        res_limit = 8 * (pass + 1);
+      end
+      beat_limit = pass_start[pass + 1];
+    end
+  endtask
+
+  task automatic wait_rows(int target);
+    while (res_next < target) begin
+      control_step();
+    end
+  endtask
+
+  task automatic wait_beats(int target);
+    while (a_next < target || b_next < target) begin
+      control_step();
+    end
+  endtask
+
+  task automatic start_core();
+    apb_write(ADDR_CTRL, 32'h1);
+    wait_sync();
+  endtask
+
+  task automatic restart_stream(int pass);
+    a_next = pass_start[pass];
+    b_next = pass_start[pass];
+    beat_limit = pass_start[pass];
+    res_next = 8 * pass;
+    res_limit = 8 * pass;
+  endtask
+
+  // both domains in reset, then the APB domain, then the core
+  task automatic power_on_reset();
+    #0.1;
+    rst_n = 1'b0;
+    preset_n = 1'b0;
+    wait_pclk(3);
+    @(negedge pclk);
+    #1.3;
+    preset_n = 1'b1;
+    apb_expect(ADDR_STATUS, 32'h0000_0004, "STATUS while the core is in reset");
+    @(negedge clk);
+    #0.2;
+    rst_n = 1'b1;
+    known_armed = 1'b1;
+  endtask
+
+  // Core reset alone. Once an APB access is under way the beats up to open_limit are offered,
+  // and the reset asserts delay cycles after beat wait_target has been accepted on both streams.
+  task automatic core_reset(int restart, int open_limit, int wait_target, int delay);
+    logic [31:0] data;
+    logic error;
+    a_valid_pct = 100;
+    b_valid_pct = 100;
+    @(negedge clk);
+    fork
+      begin
+        apb_access(1'b0, ADDR_ID, 32'h0, data, error);
+        if (error !== 1'b0 || data !== ID_VALUE) begin
+          fail($sformatf("ID read across a core reset returned 0x%08h, error %b", data, error));
+        end
+      end
+      begin
+        @(posedge pclk iff apb_psel === 1'b1);
+        beat_limit = open_limit;
+        wait_beats(wait_target);
+        wait_clk(delay);
+        control_step();
+        #0.15;
+        if (opa_valid !== 1'b1 || opb_valid !== 1'b1) begin
+          fail("bench: operand valid not high as the core reset asserts");
+        end
+        rst_n = 1'b0;
+        $display("core reset asserted at %0.3f ns, beats %0d/%0d, next row %0d", $realtime, a_next, b_next, res_next);
+      end
+    join
+    wait_pclk(6);
+    apb_read(ADDR_STATUS, data);
+    if (!status_sync(data) || status_passes(data) != 0 || status_busy(data) || status_sat(data)) begin
+      fail($sformatf("STATUS during core reset 0x%08h, expected SYNC 1 and BUSY, SAT, PASSES 0", data));
+    end
+    passes_done = 0;
+    sat_sticky = 1'b0;
+    restart_stream(restart);
+    beat_limit = pass_start[restart + 1];
+    res_limit = 8 * (restart + 1);
+    if (pass_len[restart] != reg_pass_len) begin
+      apb_write(ADDR_PASS_LEN, pass_len[restart]);
+    end
+    @(posedge pclk);
+    #2.0;
+    @(negedge clk);
+    #0.2;
+    rst_n = 1'b1;
+    apb_read(ADDR_STATUS, data);
+    if (!status_sync(data) || status_passes(data) != 0) begin
+      fail($sformatf("STATUS in the first cycle after core reset 0x%08h, expected SYNC 1 and PASSES 0", data));
+    end
+    wait_sync();
+    apb_expect(ADDR_CTRL, {31'h0, reg_enable}, "CTRL after core reset");
+    apb_expect(ADDR_PASS_LEN, reg_pass_len, "PASS_LEN after core reset");
+  endtask
+
+  // STATUS once the unit is idle
+  task automatic final_checks();
+    logic [31:0] status;
+    res_mode = RES_ALWAYS;
+    wait_clk(40);
+    wait_pclk(6);
+    apb_read(ADDR_STATUS, status);
+    if (status_busy(status) || status_sync(status) || status[15:3] != 0) begin
+      fail($sformatf("STATUS 0x%08h when idle, expected BUSY 0 and SYNC 0", status));
+    end
+    if (status_passes(status) != (passes_done % 65536)) begin
+      fail($sformatf("STATUS.PASSES %0d, expected %0d", status_passes(status), passes_done % 65536));
+    end
+    if (opa_ready !== 1'b1 || opb_ready !== 1'b1) begin
+      fail("operand ready low with the unit idle and res_ready high");
+    end
+    if (sat_checked && status_sat(status) != sat_sticky) begin
+      fail($sformatf("STATUS.SAT %b, expected %b", status_sat(status), sat_sticky));
+    end
+    if (res_next != res_limit) begin
+      fail($sformatf("rows delivered up to index %0d, expected up to %0d", res_next, res_limit));
+    end
+    $display("rows checked up to index %0d, passes counted %0d, worst stall %0d cycles", res_next, passes_done, stall_worst);
+  endtask
+
+  // tests
+
+  // with beats always offered and res_ready high, first rows leave PASS_LEN + 8 cycles apart
+  function automatic void check_spacing(int first, int last);
+    int wrong;
+    wrong = 0;
+    for (int pass = first + 1; pass < last; pass++) begin
+      if (first_row_cycle[pass] - first_row_cycle[pass - 1] != longint'(pass_len[pass]) + 64'd8) begin
+        wrong++;
+        if (wrong <= 4) begin
+          fail($sformatf("first rows of passes %0d and %0d are %0d cycles apart, expected %0d", pass - 1, pass,
+                         first_row_cycle[pass] - first_row_cycle[pass - 1], pass_len[pass] + 8));
+        end
+      end
+    end
+  endfunction
+
+  task automatic test_workload();
+    longint span;
+    a_valid_pct = 100;
+    b_valid_pct = 100;
+    res_mode = RES_ALWAYS;
+    start_core();
+    run_passes(0, pass_count);
+    wait_rows(8 * pass_count);
+    check_spacing(0, pass_count);
+    if (pass_count > 1) begin
+      span = first_row_cycle[pass_count - 1] - first_row_cycle[0];
+      if (span % longint'(pass_count - 1) == 0) begin
+        $display("FIGURE pass_cycles %0d", span / longint'(pass_count - 1));
+      end else begin
+        $display("FIGURE pass_cycles %0.2f", real'(span) / real'(pass_count - 1));
+      end
+      if (span != 64'd72 * longint'(pass_count - 1)) begin
+        fail($sformatf("mean pass interval %0.2f cycles, expected 72", real'(span) / real'(pass_count - 1)));
+      end
+    end
+    $display("FIGURE load_start_ns %0.1f", first_beat_ns);
+    $display("FIGURE load_end_ns %0.1f", last_row_ns);
+  endtask
+
+  task automatic test_random();
+    vary_traffic = 1'b1;
+    start_core();
+    run_passes(0, pass_count);
+    wait_rows(8 * pass_count);
+  endtask
+
+  task automatic test_saturate();
+    logic [31:0] status;
+    int turn;
+    int reads;
+    a_valid_pct = 100;
+    b_valid_pct = 100;
+    res_mode = RES_RANDOM;
+    res_pct = 85;
+    turn = 0;
+    start_core();
+    for (int pass = 0; pass < pass_count; pass++) begin
+      run_passes(pass, pass + 1);
+      if (pass == 0) begin
+        wait_beats(pass_start[1]);
+        res_mode = RES_NEVER;
+        wait_clk(100);
+        apb_read(ADDR_STATUS, status);
+        if (status_sat(status) || !status_busy(status)) begin
+          fail($sformatf("STATUS 0x%08h with the first pass's rows held back, expected SAT 0 and BUSY 1", status));
+        end
+        res_mode = RES_RANDOM;
+      end
+      wait_rows(8 * (pass + 1));
+      wait_pclk(4);
+      apb_read(ADDR_STATUS, status);
+      if (status_sat(status) != sat_sticky) begin
+        fail($sformatf("after pass %0d (saturated rows 0x%02h): STATUS.SAT %b, expected %b", pass, sat_mem[pass],
+                       status_sat(status), sat_sticky));
+      end
+      if (sat_sticky) begin
+        turn++;
+        if (turn % 2 == 1) begin
+          apb_write(ADDR_STATUS, 32'hFFFF_FFFD);
+          wait_sync();
+          apb_read(ADDR_STATUS, status);
+          if (!status_sat(status)) begin
+            fail("STATUS.SAT cleared by a write with bit 1 at 0");
+          end
+          apb_write(ADDR_STATUS, 32'h0000_0002);
+          reads = 0;
+          do begin
+            apb_read(ADDR_STATUS, status);
+            reads++;
+            if (status_sync(status) && !status_sat(status)) begin
+              fail("STATUS.SAT read 0 while SYNC was still 1 after its clear");
+            end
+          end while (status_sync(status) && reads < 100);
+          if (status_sat(status)) begin
+            fail($sformatf("STATUS.SAT still 1 after its clear reached the core (pass %0d)", pass));
+          end
+          sat_sticky = 1'b0;
+        end
+      end
+    end
+  endtask
+
+  task automatic test_flush_zero();
+    vary_traffic = 1'b1;
+    start_core();
+    run_passes(0, pass_count);
+    wait_rows(8 * pass_count);
+  endtask
+
+  task automatic test_stalls();
+    int modes [4];
+    int group;
+    int first;
+    int last;
+    modes = '{RES_SINGLE, RES_LONG, RES_ALTERNATE, RES_RANDOM};
+    a_valid_pct = 100;
+    b_valid_pct = 100;
+    res_pct = 60;
+    group = (pass_count + 3) / 4;
+    start_core();
+    for (int phase = 0; phase < 4; phase++) begin
+      first = phase * group;
+      last = (first + group < pass_count) ? first + group : pass_count;
+      if (first >= last) begin
+        break;
+      end
+      res_mode = modes[phase];
+      run_passes(first, last);
+      wait_rows(8 * last);
+    end
+    $display("FIGURE stall_cycles %0d", stall_worst);
+  endtask
+
+  function automatic int find_pass(int from, int min_len, int avoid_len);
+    for (int pass = from; pass < pass_count; pass++) begin
+      if (pass_len[pass] >= min_len && pass_len[pass] != avoid_len && pass_len[pass] != PASS_MAX) begin
+        return pass;
+      end
+    end
+    for (int pass = from; pass < pass_count; pass++) begin
+      if (pass_len[pass] >= min_len) begin
+        return pass;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic test_reset_core();
+    int during;
+    int restart;
+    int drained;
+    int again;
+    res_mode = RES_RANDOM;
+    res_pct = 90;
+    during = find_pass(1, 12, 0);
+    restart = find_pass(during + 1, 1, pass_len[during]);
+    if (during < 0 || restart < 0 || restart + 5 > pass_count) begin
+      fail("bench: case too short for the core reset run");
+      return;
+    end
+    start_core();
+
+    // during the updates of a pass, with the restart pass's length already written
+    run_passes(0, during + 1);
+    beat_limit = pass_start[during] + pass_len[during] / 2;
+    wait_beats(beat_limit);
+    wait_started(during);
+    apb_write(ADDR_PASS_LEN, pass_len[restart]);
+    wait_sync();
+    core_reset(restart, pass_start[during + 1], beat_limit + 2, 0);
+    run_passes(restart, restart + 3);
+    wait_rows(8 * (restart + 3));
+
+    // during the drain of a pass, with the next passes' beats offered
+    res_mode = RES_ALWAYS;
+    drained = restart + 3;
+    run_passes(drained, drained + 1);
+    beat_limit = pass_start[drained + 1] - 1;
+    wait_beats(beat_limit);
+    again = drained + 1;
+    core_reset(again, pass_start[(drained + 4 < pass_count) ? drained + 4 : pass_count], pass_start[drained + 1], 4);
+    run_passes(again, pass_count);
+    wait_rows(8 * pass_count);
+  endtask
+
+  task automatic test_reset_apb();
+    int during;
+    int after;
+    logic [31:0] data;
+    logic error;
+    res_mode = RES_RANDOM;
+    res_pct = 90;
+    a_valid_pct = 70;
+    b_valid_pct = 70;
+    during = find_pass(1, 12, 0);
+    after = -1;
+    for (int pass = during + 1; pass < pass_count; pass++) begin
+      if (pass_len[pass] == PASS_MAX && after < 0) begin
+        after = pass;
+      end
+    end
+    if (during < 0 || after < 0) begin
+      fail("bench: case has no pass for the APB reset run");
+      return;
+    end
+    start_core();
+    run_passes(0, during + 1);
+    beat_limit = pass_start[during + 1] - 1;
+    wait_started(during);
+
+    // APB reset alone while the pass waits for its last beat
+    @(negedge pclk);
+    #1.7;
+    preset_n = 1'b0;
+    $display("APB reset asserted at %0.3f ns, beats %0d/%0d of pass %0d", $realtime, a_next - pass_start[during],
+             b_next - pass_start[during], during);
+    wait_pclk(4);
+    @(posedge pclk);
+    #2.2;
+    preset_n = 1'b1;
+    apb_access(1'b0, ADDR_PASS_LEN, 32'h0, data, error);
+    if (error !== 1'b0 || data !== 32'h0000_0040) begin
+      fail($sformatf("first PASS_LEN read after APB reset returned 0x%08h, error %b", data, error));
+    end
+    if (apb_waits > 1) begin
+      fail($sformatf("first access after APB reset waited %0d cycles", apb_waits));
+    end
+    reg_pass_len = PASS_MAX;
+    reg_enable = 1'b0;
+    apb_expect(ADDR_ID, ID_VALUE, "ID after APB reset");
+    apb_expect(ADDR_CTRL, 32'h0, "CTRL after APB reset");
+    wait_sync();
+    apb_read(ADDR_STATUS, data);
+    if (!status_busy(data) || status_passes(data) != (passes_done % 65536)) begin
+      fail($sformatf("STATUS 0x%08h after APB reset in a pass, expected BUSY 1 and PASSES %0d", data, passes_done));
+    end
+    sat_checked = 1'b0;
+
+    // the pass in progress ends with its own length
+    beat_limit = pass_start[during + 1];
+    wait_rows(8 * (during + 1));
+
+    // ENABLE = 0 from the pass boundary
+    restart_stream(after);
+    beat_limit = pass_start[after + 1];
+    wait_clk(300);
+    if (a_next - pass_start[after] != 4 || b_next - pass_start[after] != 4) begin
+      fail($sformatf("%0d/%0d beats accepted with CTRL.ENABLE at its reset value, expected 4", a_next - pass_start[after],
+                     b_next - pass_start[after]));
+    end
+    apb_read(ADDR_STATUS, data);
+    if (status_busy(data)) begin
+      fail("STATUS.BUSY 1 with no pass started");
+    end
+
+    // PASS_LEN = 64 from its reset value
+    res_limit = 8 * (after + 1);
+    start_core();
+    wait_rows(8 * (after + 1));
+  endtask
+
+  // a skid buffer takes four beats while no pass starts
+  function automatic int held_beats(int pass);
+    return (pass_len[pass] < 4) ? pass_len[pass] : 4;
+  endfunction
+
+  task automatic test_apb();
+    logic [31:0] status;
+    logic [11:0] unmapped [5];
+    bit seen_busy;
+    int long_pass;
+    int pass;
+    unmapped = '{12'h010, 12'h014, 12'h100, 12'h7F0, 12'hFFC};
+
+    // reset values and address decoding
+    apb_expect(ADDR_ID, ID_VALUE, "ID");
+    apb_expect(ADDR_CTRL, 32'h0, "CTRL reset value");
+    apb_expect(ADDR_PASS_LEN, 32'h40, "PASS_LEN reset value");
+    for (int low = 1; low < 4; low++) begin
+      apb_expect(ADDR_ID | 12'(low), ID_VALUE, "ID with address bits 1:0 set");
+    end
+    apb_expect_error(1'b1, ADDR_ID, 32'h1234_5678, "ID write");
+    apb_expect(ADDR_ID, ID_VALUE, "ID after a write");
+
+    // CTRL
+    apb_write(ADDR_CTRL, 32'hFFFF_FFFF);
+    apb_expect(ADDR_CTRL, 32'h1, "CTRL after writing all ones");
+    apb_write(ADDR_CTRL, 32'hFFFF_FFFE);
+    apb_expect(ADDR_CTRL, 32'h0, "CTRL after writing ENABLE 0");
+
+    // PASS_LEN range
+    apb_write(ADDR_PASS_LEN, 32'h1);
+    apb_expect(ADDR_PASS_LEN, 32'h1, "PASS_LEN 1");
+    apb_write(ADDR_PASS_LEN, 32'd64);
+    apb_expect(ADDR_PASS_LEN, 32'd64, "PASS_LEN 64");
+    apb_write(ADDR_PASS_LEN | 12'h3, 32'd33);
+    apb_expect(ADDR_PASS_LEN, 32'd33, "PASS_LEN written with address bits 1:0 set");
+    apb_expect_error(1'b1, ADDR_PASS_LEN, 32'd0, "PASS_LEN 0");
+    apb_expect(ADDR_PASS_LEN, 32'd33, "PASS_LEN after writing 0");
+    apb_expect_error(1'b1, ADDR_PASS_LEN, 32'd65, "PASS_LEN 65");
+    apb_expect(ADDR_PASS_LEN, 32'd33, "PASS_LEN after writing 65");
+    apb_expect_error(1'b1, ADDR_PASS_LEN, 32'd127, "PASS_LEN 127");
+    apb_expect(ADDR_PASS_LEN, 32'd33, "PASS_LEN after writing 127");
+
+    // unmapped addresses
+    foreach (unmapped[i]) begin
+      apb_expect_error(1'b0, unmapped[i], 32'h0, "unmapped read");
+      apb_expect_error(1'b1, unmapped[i], 32'hFFFF_FFFF, "unmapped write");
+    end
+    apb_expect(ADDR_ID, ID_VALUE, "ID after unmapped writes");
+    apb_expect(ADDR_CTRL, 32'h0, "CTRL after unmapped writes");
+    apb_expect(ADDR_PASS_LEN, 32'd33, "PASS_LEN after unmapped writes");
+    apb_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    wait_sync();
+    apb_expect(ADDR_STATUS, 32'h0, "STATUS when idle after writing all ones");
+
+    // two writes in a row: the last one counts
+    apb_write(ADDR_PASS_LEN, (pass_len[0] % PASS_MAX) + 1);
+    apb_write(ADDR_PASS_LEN, pass_len[0]);
+    wait_sync();
+
+    // ENABLE = 0 holds at most four beats of each stream
+    a_valid_pct = 100;
+    b_valid_pct = 100;
+    res_mode = RES_ALWAYS;
+    run_passes(0, 1);
+    wait_clk(200);
+    if (a_next != held_beats(0) || b_next != held_beats(0) || res_next != 0) begin
+      fail($sformatf("%0d/%0d beats accepted and %0d rows with CTRL.ENABLE 0, expected %0d beats", a_next, b_next, res_next,
+                     held_beats(0)));
+    end
+    if (pass_len[0] > 4 && (opa_ready !== 1'b0 || opb_ready !== 1'b0)) begin
+      fail("operand ready still high with four beats held and CTRL.ENABLE 0");
+    end
+    apb_read(ADDR_STATUS, status);
+    if (status_busy(status)) begin
+      fail("STATUS.BUSY 1 while beats wait with CTRL.ENABLE 0");
+    end
+
+    // BUSY while passes run, up to a long one
+    long_pass = find_pass(1, 30, 0);
+    pass = (long_pass < 0) ? -1 : find_pass(long_pass + 1, 8, 0);
+    if (pass < 0 || pass + 3 > pass_count) begin
+      fail("bench: case too short for the APB run");
+      return;
+    end
+    seen_busy = 1'b0;
+    start_core();
+    fork
+      run_passes(1, long_pass + 1);
+      while (res_next < 8 * (long_pass + 1)) begin
+        apb_read(ADDR_STATUS, status);
+        if (res_next < 8 * (long_pass + 1) && status_busy(status)) begin
+          seen_busy = 1'b1;
+        end
+      end
+    join
+    wait_rows(8 * (long_pass + 1));
+    if (!seen_busy) begin
+      fail("STATUS.BUSY never read 1 while passes ran");
+    end
+
+    // ENABLE = 0 written during a pass stops the unit after it
+    run_passes(long_pass + 1, pass + 1);
+    beat_limit = pass_start[pass] + 6;
+    wait_beats(beat_limit);
+    wait_started(pass);
+    apb_write(ADDR_CTRL, 32'h0);
+    if (pass_len[pass + 1] != reg_pass_len) begin
+      apb_write(ADDR_PASS_LEN, pass_len[pass + 1]);
+    end
+    wait_sync();
+    beat_limit = pass_start[pass + 2];
+    wait_rows(8 * (pass + 1));
+    wait_clk(300);
+    if (res_next != 8 * (pass + 1) || a_next - pass_start[pass + 1] != held_beats(pass + 1)
+        || b_next - pass_start[pass + 1] != held_beats(pass + 1)) begin
+      fail($sformatf("unit went on after CTRL.ENABLE 0: rows %0d, beats %0d/%0d of the next pass", res_next - 8 * (pass + 1),
+                     a_next - pass_start[pass + 1], b_next - pass_start[pass + 1]));
+    end
+    apb_read(ADDR_STATUS, status);
+    if (status_busy(status)) begin
+      fail("STATUS.BUSY 1 after the unit stopped");
+    end
+    res_limit = 8 * (pass + 2);
+    start_core();
+    wait_rows(8 * (pass + 2));
+
+    // rows held by a low res_ready keep BUSY at 1
+    run_passes(pass + 2, pass + 3);
+    wait_beats(pass_start[pass + 3]);
+    res_mode = RES_NEVER;
+    wait_clk(100);
+    apb_read(ADDR_STATUS, status);
+    if (!status_busy(status)) begin
+      fail("STATUS.BUSY 0 with result rows held by res_ready");
+    end
+    res_mode = RES_ALWAYS;
+    wait_rows(8 * (pass + 3));
+  endtask
+
+  task automatic test_passes();
+    logic [31:0] status;
+    int seen;
+    int reads;
+    int changes;
+    bit done;
+    a_valid_pct = 100;
+    b_valid_pct = 100;
+    res_mode = RES_ALWAYS;
+    seen = 0;
+    reads = 0;
+    changes = 0;
+    done = 1'b0;
+    start_core();
+    fork
+      begin
+        run_passes(0, pass_count);
+        wait_rows(8 * pass_count);
+        done = 1'b1;
+      end
+      while (!done) begin
+        apb_read(ADDR_STATUS, status);
+        reads++;
+        if (status_passes(status) < seen || status_passes(status) > (apb_sample_passes % 65536)) begin
+          fail($sformatf("STATUS.PASSES read %0d after %0d, with %0d passes delivered", status_passes(status), seen,
+                         apb_sample_passes));
+        end
+        if (status_passes(status) != seen) begin
+          changes++;
+        end
+        seen = status_passes(status);
+      end
+    join
+    $display("STATUS read %0d times during %0d passes, PASSES changed %0d times", reads, pass_count, changes);
+    check_spacing(0, pass_count);
+    if (changes < 4) begin
+      fail("bench: too few PASSES changes seen while polling");
+    end
+  endtask
+
+  // main
+  initial begin
+    string cases;
+    if ($value$plusargs("test=%s", test_name)) begin
+    end
+    if ($value$plusargs("cases=%s", case_root)) begin
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+    end
+    if ($value$plusargs("period_ns=%f", clk_period)) begin
+    end
+    rng_seed(seed);
+    $display("test %s, seed %0d, clk period %0.5f ns", test_name, seed, clk_period);
+
+    case (test_name)
+      "workload": load_case("workload");
+      "random": load_case("random");
+      "saturate": load_case("saturate");
+      "flush_zero": begin
+        load_case("flush");
+        load_case("zero");
+      end
+      "stalls": load_case("workload");
+      "reset_core": load_case("random");
+      "reset_apb": begin
+        load_case("random");
+        load_case("workload");
+      end
+      "apb": load_case("random");
+      "passes": begin
+        repeat (16) load_case("short");
+      end
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
+    endcase
+    if ($value$plusargs("case=%s", cases)) begin
+      pass_count = 0;
+      beat_count = 0;
+      load_case(cases);
+    end
+
+    fork
+      begin
+        #(100_000.0);
+        fail("watchdog: run did not end within 100 us");
+        finish_run();
+      end
+    join_none
+
+    power_on_reset();
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "saturate": test_saturate();
+      "flush_zero": test_flush_zero();
+      "stalls": test_stalls();
+      "reset_core": test_reset_core();
+      "reset_apb": test_reset_apb();
+      "apb": test_apb();
+      "passes": test_passes();
+      default: ;
+    endcase
+    final_checks();
+    finish_run();
+  end
+
+endmodule
