@@ -9,8 +9,18 @@
     "rtl/mxu_tile.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.01725, "target_ns": 1.01725}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.01725,
+      "target_ns": 1.01725
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "rodna_mxu_tb",
     "files": [
@@ -33,15 +43,39 @@
     ],
     "inc": [],
     "instance": "dut.gen_row[0].gen_col[0].u_tile",
-    "plusargs": ["+test=workload"],
-    "data": ["tests/cases"],
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=saturate",
+      "+test=flush_zero +seed=3",
+      "+test=stalls +seed=4",
+      "+test=reset_core +seed=5",
+      "+test=reset_apb +seed=6",
+      "+test=apb +seed=7",
+      "+test=passes"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40
   },
   "spec": "doc/spec.rst",
   "model": null,
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/mxu_tile/mxu_tile.mk", "sdc": ["constraints/mxu_tile.func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/mxu_tile/mxu_tile.mk",
+    "sdc": [
+      "constraints/mxu_tile.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

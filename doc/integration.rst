@@ -2,8 +2,8 @@ Integration notes
 =================
 
 Rodna-MXU is the complex block-floating-point matrix unit of a DSP cluster. It
-accumulates up to 64 rank-1 updates of an 8-element A column and a 16-element
-B row into an 8 by 16 complex array and drains the result one renormalized row
+accumulates up to 64 rank-1 updates of an 8-element A column and a 20-element
+B row into an 8 by 20 complex array and drains the result one renormalized row
 per cycle. It is delivered as an ASAP7 hard macro (``rodna_mxu``) that
 contains 16 placements of the hardened tile ``mxu_tile`` in four rows of four,
 about 432,000 placed cells and no SRAM. It runs at 983.04 MHz and has its

@@ -3,7 +3,7 @@ Rodna-MXU interface
 
 This page gives what is seen at the ports and registers of both levels. The
 arithmetic behind the results is in :doc:`spec`. Widths are given at
-``MAC_COLS`` = 4.
+``MAC_COLS`` = 5 (20 B elements).
 
 Top ports
 ---------
@@ -17,10 +17,10 @@ opa_valid           in    1      clk        W     A beat offered
 opa_data            in    168    clk        W     A beat
 opa_ready           out   1      clk        W     A beat accepted when both high
 opb_valid           in    1      clk        W     B beat offered
-opb_data            in    261    clk        W     B beat
+opb_data            in    325    clk        W     B beat
 opb_ready           out   1      clk        W     B beat accepted when both high
 res_valid           out   1      clk        E     result row offered
-res_data            out   518    clk        E     result row
+res_data            out   646    clk        E     result row
 res_ready           in    1      clk        E     the result buffer has room
 pclk                in    1                 N     APB clock, 100 MHz
 preset_n            in    1      async      N     APB reset, active low
@@ -46,12 +46,12 @@ beat          bits               field
 opa_data      21i+7 .. 21i       ``aI`` of element i (i = 0 to 7)
 opa_data      21i+15 .. 21i+8    ``aQ`` of element i
 opa_data      21i+20 .. 21i+16   ``ea_i``
-opb_data      16j+7 .. 16j       ``bI`` of element j (j = 0 to 15)
+opb_data      16j+7 .. 16j       ``bI`` of element j (j = 0 to 19)
 opb_data      16j+15 .. 16j+8    ``bQ`` of element j
-opb_data      260 .. 256         ``eb``
+opb_data      324 .. 320         ``eb``
 res_data      32j+15 .. 32j      ``out`` of the row's element j, I part
 res_data      32j+31 .. 32j+16   ``out`` of the row's element j, Q part
-res_data      517 .. 512         row exponent field ``E``
+res_data      645 .. 640         row exponent field ``E``
 ============  =================  =================================================
 
 Mantissas are two's complement and exponents unsigned.
@@ -114,7 +114,7 @@ Registers
 =======  ========  ======  ==========  =============================================
 offset   name      access  reset       fields
 =======  ========  ======  ==========  =============================================
-0x000    ID        RO      0x524D0104  31:16 0x524D, 15:8 version 0x01,
+0x000    ID        RO      0x524D0105  31:16 0x524D, 15:8 version 0x01,
                                        7:0 MAC_COLS
 0x004    CTRL      RW      0x00000000  0 ENABLE
 0x008    PASS_LEN  RW      0x00000040  6:0 updates per pass, 1 to 64
@@ -216,11 +216,11 @@ rst_n          in    1      synchronous reset, registered in the top
 upd_valid      in    1      an update slot
 upd_shift      in    10     shift code of local row k in bits 5k+4 .. 5k
 a_mant         in    32     local row k: I in 16k+7 .. 16k, Q in 16k+15 .. 16k+8
-b_mant         in    64     local column c: I in 16c+7 .. 16c, Q above it
+b_mant         in    80     local column c: I in 16c+7 .. 16c, Q above it
 drain_valid    in    1      a drain slot for one of this tile's rows
 drain_row      in    1      which local row
 out_valid      out   1      a drained row on the outputs
-out_mant       out   128    local column c: I in 32c+15 .. 32c, Q above it
+out_mant       out   160    local column c: I in 32c+15 .. 32c, Q above it
 out_lsc        out   5      the row's local leading-sign count ``m_t``
 out_sat        out   1      the row saturated during its pass
 scan_en        in    1      scan shift enable
@@ -228,8 +228,8 @@ scan_in        in    4      scan chain inputs
 scan_out       out   4      scan chain outputs
 =============  ====  =====  ====================================================
 
-Tile ``(r, c)`` holds rows ``2r`` and ``2r + 1`` and B elements ``4c`` to
-``4c + 3``. A drain slot reads the accumulators in the same cycle in which an
+Tile ``(r, c)`` holds rows ``2r`` and ``2r + 1`` and B elements ``5c`` to
+``5c + 4``. A drain slot reads the accumulators in the same cycle in which an
 update in its place would have been accumulated (R1a), and clears that row's
 saturation flag. R1b registers the outputs at the next edge, so ``out_valid``
 is high for the one cycle after it, with ``out_mant``, ``out_lsc`` and

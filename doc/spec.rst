@@ -1,9 +1,9 @@
 Rodna-MXU specification
 =======================
 
-Rodna-MXU computes an 8 by 16 complex matrix as a sum of rank-1 updates held in
+Rodna-MXU computes an 8 by 20 complex matrix as a sum of rank-1 updates held in
 block floating point. Each update takes one A column of 8 complex elements, each
-with its own exponent, and one B row of 16 complex elements with a shared
+with its own exponent, and one B row of 20 complex elements with a shared
 exponent. It multiplies every pair and adds the products into a 24-bit
 accumulator array that keeps one exponent per row. A pass holds 1 to 64 updates
 and ends by draining the 8 rows, one per cycle, renormalized to 16-bit
@@ -14,7 +14,9 @@ a top level (``rodna_mxu``). Each tile holds 2 accumulator rows by ``MAC_COLS``
 columns of complex MAC cells. The top holds the operand skid buffers, the row
 exponents and issue logic, the distribution registers, the stall and clock
 gating, the drain path with its output FIFO, and the APB registers. At
-``MAC_COLS`` = 4 the unit does 128 complex MACs per cycle at 983.04 MHz.
+``MAC_COLS`` = 5 the unit does 160 complex MACs per cycle at 983.04 MHz. The
+plan's 8 by 16 array at ``MAC_COLS`` = 4 came out at about half the planned
+cell count, so the array was widened to 20 columns (see Sizes).
 
 The ports, registers and protocols are in :doc:`interface`. The faults found in
 the plan and their fixes are in :doc:`design_review`.
@@ -31,7 +33,7 @@ overflow ("A 24-bit Floating-Point Audio DSP Controller Supporting Fast
 Exponentiation", section 3).
 
 An A element ``i`` (0 to 7) has mantissas ``aI``, ``aQ`` (8 bits each) and an
-exponent ``ea_i`` (5 bits). A B element ``j`` (0 to 15) has mantissas ``bI``,
+exponent ``ea_i`` (5 bits). A B element ``j`` (0 to 19) has mantissas ``bI``,
 ``bQ`` and shares the exponent ``eb`` (5 bits) of its beat. An element stands
 for ``(I + jQ) * 2^e``.
 
@@ -71,7 +73,7 @@ first update of a pass        1       1      0            ``p_i``
 ``p_i <= R_i``, ``d = R_i - p_i`` 0   d >= 8  d < 8 ? d : 0  ``R_i``
 ============================  ======  =====  ===========  ==============
 
-Each of the row's 32 accumulators (16 elements, I and Q) then takes
+Each of the row's 40 accumulators (20 elements, I and Q) then takes
 
 .. code-block:: text
 
@@ -99,7 +101,7 @@ rsb(-1) = 23``). For row ``i``:
 
 .. code-block:: text
 
-   m     = min over the row's 32 values of rsb(v)
+   m     = min over the row's 40 values of rsb(v)
    m_eff = min(m, R_i + 1)
    out   = bits 23..8 of (v << m_eff)        for each value
    E     = R_i + 1 - m_eff                   0 .. 63
@@ -158,7 +160,7 @@ R1a    tile                    drained row read, local leading-sign count
 R1b    tile                    shift left by ``m_t``, outputs
 R2     top, south              4:1 select of the tile rows in each column
 R3a    top, east               row minimum, ``m_eff``, shift amounts, ``E``
-R3b    top, east               right shifts of the 32 values
+R3b    top, east               right shifts of the 40 values
 R4     top, east               output FIFO (four rows) and the res port
 =====  ======================  ===============================================
 
@@ -351,10 +353,16 @@ idle standard-cell power                       at most 15% of full load
 Sizes
 -----
 
-``MAC_COLS`` is a constant of ``mxu_pkg`` (3 to 5, planned 4), never a
-parameter override. B has ``4 * MAC_COLS`` elements, so ``opb_data`` is ``64 *
-MAC_COLS + 5`` bits and ``res_data`` is ``128 * MAC_COLS + 6``. The plan counts
-about 26,000 cells for the tile and 16,000 to 17,000 for the top's own logic,
-about 432,000 placed cells in all. The counts measured at the first synthesis
-and placement, and the choice of ``MAC_COLS`` that follows, are recorded in
-``runs/``.
+``MAC_COLS`` is a constant of ``mxu_pkg`` (3 to 5), never a parameter
+override, and the C model takes it from the package. B has ``4 * MAC_COLS``
+elements, so ``opb_data`` is ``64 * MAC_COLS + 5`` bits and ``res_data`` is
+``128 * MAC_COLS + 6``.
+
+The plan counted about 26,000 cells for the tile at ``MAC_COLS`` = 4 and
+16,000 to 17,000 for the top's own logic, about 432,000 placed cells in all.
+At the first synthesis and placement the tile came out at 12,866 and 13,363
+cells, so the unit at ``MAC_COLS`` = 4 would be about 230,000 cells. Each MAC
+column adds about 2,800 cells to a tile, so ``MAC_COLS`` = 5 gives about
+16,000 a tile and 270,000 for the unit, the value nearest 432,000 within the
+range. ``MAC_COLS`` is therefore 5, and the unit is an 8 by 20 array. We add no
+logic to reach the planned size. The counts are in ``runs/``.

@@ -3,8 +3,13 @@
 BUILD ?= build
 MODEL_BUILD := $(BUILD)/model
 MODEL_CC := gcc
-MODEL_CFLAGS := -std=c11 -O2 -Wall -Wextra -Werror
-MODEL_SOURCES := model/mxu_model.c model/mxu_model.h
+# One source for the array width: the RTL package
+MAC_COLS := $(shell sed -n 's/.*localparam int MAC_COLS = \([0-9]*\);.*/\1/p' rtl/mxu_pkg.sv)
+ifeq ($(MAC_COLS),)
+$(error MAC_COLS not found in rtl/mxu_pkg.sv)
+endif
+MODEL_CFLAGS := -std=c11 -O2 -Wall -Wextra -Werror -DMXU_MAC_COLS=$(MAC_COLS)
+MODEL_SOURCES := model/mxu_model.c model/mxu_model.h rtl/mxu_pkg.sv
 MODEL_CASES := tests/cases
 
 .PHONY: model cases cases-check model-fault

@@ -5,7 +5,7 @@
 #include <stdint.h>
 
 #ifndef MXU_MAC_COLS
-#define MXU_MAC_COLS 4
+#error "MXU_MAC_COLS comes from rtl/mxu_pkg.sv through model/model.mk"
 #endif
 
 /* Sizes */

@@ -1,0 +1,91 @@
+{
+  "top": "rodna_mxu",
+  "files": [
+    "rtl/mxu_pkg.sv",
+    "rtl/mxu_accumulate.sv",
+    "rtl/mxu_apb_regs.sv",
+    "rtl/mxu_array_ctrl.sv",
+    "rtl/mxu_cfg_copy.sv",
+    "rtl/mxu_clock_gate.sv",
+    "rtl/mxu_cmac.sv",
+    "rtl/mxu_dist_a.sv",
+    "rtl/mxu_dist_b.sv",
+    "rtl/mxu_drain_select.sv",
+    "rtl/mxu_drain_track.sv",
+    "rtl/mxu_issue.sv",
+    "rtl/mxu_lsc.sv",
+    "rtl/mxu_normalize.sv",
+    "rtl/mxu_out_fifo.sv",
+    "rtl/mxu_reset_sync.sv",
+    "rtl/mxu_skid.sv",
+    "rtl/mxu_status.sv",
+    "rtl/mxu_sync.sv",
+    "rtl/mxu_tile.sv",
+    "rtl/rodna_mxu.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.01725,
+      "target_ns": 1.01725
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "preset_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "rodna_mxu_tb",
+    "files": [
+      "tb/rodna_mxu_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=saturate",
+      "+test=flush_zero +seed=3",
+      "+test=stalls +seed=4",
+      "+test=reset_core +seed=5",
+      "+test=reset_apb +seed=6",
+      "+test=apb +seed=7",
+      "+test=passes"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/mxu_model.c",
+  "macros": [
+    "mxu_tile"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/rodna_mxu/rodna_mxu.mk",
+    "sdc": [
+      "constraints/rodna_mxu.func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
