@@ -8,6 +8,7 @@ include tools/tools.mk
 include model/model.mk
 include flow/mxu_tile/mxu_tile.mk
 include flow/rodna_mxu/rodna_mxu.mk
+include scripts/checks.mk
 
 .PHONY: help
 help:

@@ -82,8 +82,9 @@ passes leave in the order of their operand beats. ``res_data`` is stable while
 ``res_ready`` means that the result buffer has room. It must not wait for
 ``res_valid``: the unit stalls on a low ``res_ready`` whether or not rows are
 pending, and a sink that waits for ``res_valid`` before raising ``res_ready``
-can deadlock the unit. From a cycle where ``res_ready`` falls, the unit accepts
-operand beats for at most 3 more edges (the requirement is 4).
+can deadlock the unit. Counted from the first clk edge that samples
+``res_ready`` low, while it stays low, the last operand beat is accepted at
+most 3 edges later (the requirement is 4).
 
 Timing of a pass
 ~~~~~~~~~~~~~~~~
@@ -133,9 +134,9 @@ CTRL.ENABLE
   stops the unit after the pass in progress, once that pass has all its beats.
 
 PASS_LEN
-  The number of updates in a pass. A write of 1 to 64 is stored. A write of 0
-  or more than 64 ends with ``apb_pslverr`` high and leaves the register
-  unchanged. A pass uses the value held in the core's copy when the pass
+  The number of updates in a pass. A write whose whole 32-bit value lies in 1
+  to 64 is stored. Any other value (0, 65, or 0x101, for example) ends with
+  ``apb_pslverr`` high and leaves the register unchanged. A pass uses the value held in the core's copy when the pass
   starts, so a write during a pass changes the next pass, not the current one.
 
 STATUS.BUSY
@@ -144,7 +145,8 @@ STATUS.BUSY
 
 STATUS.SAT
   Sticky. Set when a row is delivered on the res port whose pass saturated any
-  of that row's accumulators. Writing 1 clears it: the clear travels to the
+  of that row's accumulators. A write with bit 1 at 0 changes nothing and
+  starts no transfer. Writing 1 clears it: the clear travels to the
   core with the next configuration transfer, so SAT reads 1 until SYNC returns
   to 0, and 0 after that unless a later delivered row saturated. A core reset
   clears it too.
@@ -198,6 +200,10 @@ event                  what is seen
                        values reach the core and apply at its next pass
                        boundary
 =====================  =====================================================
+
+BUSY, SAT and PASSES are held in the core, so a reset of the APB domain alone
+leaves them as they were. A reset of the core alone leaves every APB register
+as it was.
 
 A master may start an access or offer a beat in the first cycle after a reset
 ends. It is not accepted until the ready output is high.

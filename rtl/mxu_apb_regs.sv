@@ -101,7 +101,7 @@ module mxu_apb_regs
   assign select_ctrl = apb_paddr[11:2] == ADDR_CTRL[11:2];
   assign select_pass_len = apb_paddr[11:2] == ADDR_PASS_LEN[11:2];
   assign select_status = apb_paddr[11:2] == ADDR_STATUS[11:2];
-  assign pass_len_legal = apb_pwdata[6:0] != 7'd0 && apb_pwdata[6:0] <= 7'(PASS_MAX);
+  assign pass_len_legal = apb_pwdata != 32'd0 && apb_pwdata <= 32'(PASS_MAX);
 
   always_comb begin
     error = 1'b1;

@@ -241,14 +241,32 @@ module rodna_mxu
     );
   end
 
-  // tiles; top scan chain k runs through the four chains of tile k
+  // scan chains through the tiles
+  // The 64 tile chains are shared out in order over chains 0 to 14, four or
+  // five to a chain. Chain 15 holds only pclk registers, so it passes no tile.
+  localparam int TILE_CHAINS = TILE_ROWS * TILE_COLS * TILE_SCAN_CHAINS;
+  localparam int CLK_CHAINS = SCAN_CHAINS - 1;
+
+  logic [TILE_CHAINS-1:0] tile_scan_in;
+  logic [TILE_CHAINS-1:0] tile_scan_out;
+
+  for (genvar chain = 0; chain < CLK_CHAINS; chain++) begin : gen_chain
+    localparam int FIRST = TILE_CHAINS * chain / CLK_CHAINS;
+    localparam int LAST = TILE_CHAINS * (chain + 1) / CLK_CHAINS - 1;
+
+    assign tile_scan_in[FIRST] = scan_in[chain];
+    for (genvar link = FIRST + 1; link <= LAST; link++) begin : gen_link
+      assign tile_scan_in[link] = tile_scan_out[link-1];
+    end
+    assign scan_out[chain] = tile_scan_out[LAST];
+  end
+
+  assign scan_out[SCAN_CHAINS-1] = 1'b0;
+
+  // tiles
   for (genvar row = 0; row < TILE_ROWS; row++) begin : gen_row
     for (genvar column = 0; column < TILE_COLS; column++) begin : gen_col
-      logic [TILE_SCAN_CHAINS-1:0] chain_in;
-      logic [TILE_SCAN_CHAINS-1:0] chain_out;
-
-      assign chain_in = {chain_out[TILE_SCAN_CHAINS-2:0], scan_in[TILE_COLS*row + column]};
-      assign scan_out[TILE_COLS*row + column] = chain_out[TILE_SCAN_CHAINS-1];
+      localparam int BASE = TILE_SCAN_CHAINS * (TILE_COLS * row + column);
 
       mxu_tile u_tile (
         .clk(array_clk),
@@ -264,8 +282,8 @@ module rodna_mxu
         .out_lsc(tile_out_lsc[column][row]),
         .out_sat(tile_out_sat[column][row]),
         .scan_en(scan_en),
-        .scan_in(chain_in),
-        .scan_out(chain_out)
+        .scan_in(tile_scan_in[BASE +: TILE_SCAN_CHAINS]),
+        .scan_out(tile_scan_out[BASE +: TILE_SCAN_CHAINS])
       );
     end
   end
