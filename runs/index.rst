@@ -1,0 +1,15 @@
+Runs
+====
+
+Every layout run that decided something has a record here, failed ones too.
+The table lists the stage each run reached and its main figures (slack in ps
+at the slow corner, cell area in um2 without taps).
+
+.. csv-table::
+   :file: runs.csv
+   :header-rows: 1
+
+.. toctree::
+   :glob:
+
+   *
