@@ -175,7 +175,8 @@ write while a transfer is in flight           sent in the next transfer
 W1C of SAT as a saturated row is delivered    order is free: SAT may read 1 or 0
                                               after SYNC returns to 0
 core reset during an APB access               the access ends normally; SYNC
-                                              reads 1
+                                              reads 1 from the second pclk edge
+                                              after the core reset asserts
 APB reset during a pass                       the pass finishes with its old
                                               configuration; the reset values
                                               apply from the next pass

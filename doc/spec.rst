@@ -237,8 +237,11 @@ In shift mode ``scan_en`` is 1 and both clocks run at 100 MHz.
 ``clk`` enters at the middle of the north edge and runs to a root at the centre
 channel crossing. There two clock gates split the tree. The array gate feeds
 the tiles and the top's pipeline registers and takes the array enable. The
-other branch feeds the skid buffers, the output FIFO, the stall flop, the
-configuration copy and the synchronizers, each group with its own local gate.
+other branch feeds the skid buffers, the output FIFO, the stall flop and the
+configuration copy, each group with its own local gate, and the
+synchronizers, which sample every edge and so are never gated. Behind the
+array gate, the drain registers of R2, R3a and R3b have gates of their own,
+enabled by their stage's valid flag.
 An H-tree in the channels reaches the 16 tile clock pins at the middle of each
 tile's north edge. Inside the tile, gates by stage valid stop the product,
 accumulator and drain registers between slots. Every clock gate is a wrapper
@@ -299,7 +302,7 @@ synchronizer, and every clock gate passes the clock while ``scan_en`` is 1.
 The tile has four chains. At the top, chains 0 to 14 hold the clk registers
 and chain 15 holds the pclk registers, so the two domains never share a chain.
 The 64 tile chains (tile ``t`` = row ``t / 4``, column ``t % 4``, chain ``j``
-numbered ``4t + j``) are shared out in order over chains 0 to 14, four or five
+numbered ``4t + j``) are divided in order over chains 0 to 14, four or five
 to a chain: top chain ``k`` runs through tile chains ``floor(64k / 15)`` to
 ``floor(64(k + 1) / 15) - 1`` in series, and then through the top's own clk
 registers assigned to it, which even out the lengths. The chains are stitched

@@ -5,7 +5,7 @@
 // transfer asks for it, and flip the acknowledge one edge after that, so the
 // APB side never sees the acknowledge ahead of the cleared flag. While in
 // reset the acknowledge follows the request, so a stale request is never taken
-// for a new transfer; the APB side resends on seeing that we hold no copy.
+// for a new transfer. The APB side resends when it sees that we hold no copy.
 
 module mxu_cfg_copy
   import mxu_pkg::*;

@@ -4,6 +4,7 @@ module mxu_drain_select
   import mxu_pkg::*;
 (
   input  logic clk,
+  input  logic reset_active,
   input  logic scan_en,
   input  logic select_valid,
   input  logic [1:0] select_tile_row,
@@ -19,7 +20,7 @@ module mxu_drain_select
 
   mxu_clock_gate u_lane_gate (
     .clk(clk),
-    .enable(select_valid),
+    .enable(select_valid || reset_active),
     .test_enable(scan_en),
     .gated_clk(lane_clk)
   );

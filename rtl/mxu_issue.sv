@@ -55,18 +55,21 @@ module mxu_issue
     logic [EXP_BITS-1:0] a_exp;
     logic [ROW_EXP_BITS-1:0] product_exp;
     logic [ROW_EXP_BITS-1:0] rise;
-    logic [ROW_EXP_BITS-1:0] fall;
-    logic [ROW_EXP_BITS-1:0] distance;
+    logic [ROW_EXP_BITS:0] fall;
     logic above;
     logic flush;
+    logic [2:0] amount;
 
     assign a_exp = a_beat[A_ELEM_BITS*row + 2*MANT_BITS +: EXP_BITS];
     assign product_exp = {1'b0, a_exp} + {1'b0, b_exp};
-    assign rise = product_exp - row_exp[row];
-    assign fall = row_exp[row] - product_exp;
-    assign above = product_exp > row_exp[row];
-    assign distance = above ? rise : fall;
-    assign flush = distance[ROW_EXP_BITS-1:3] != '0;
+
+    // Both differences are taken from the three exponents at once, and the
+    // sign of R_i - p_i picks between them last, since it settles last.
+    assign rise = {1'b0, a_exp} + {1'b0, b_exp} - row_exp[row];
+    assign fall = {1'b0, row_exp[row]} - {2'b0, a_exp} - {2'b0, b_exp};
+    assign above = fall[ROW_EXP_BITS];
+    assign flush = above ? rise[ROW_EXP_BITS-1:3] != '0 : fall[ROW_EXP_BITS-1:3] != '0;
+    assign amount = above ? rise[2:0] : fall[2:0];
 
     always_comb begin
       if (first) begin
@@ -74,7 +77,7 @@ module mxu_issue
       end else if (flush) begin
         shift_code[SHIFT_BITS*row +: SHIFT_BITS] = {above, 1'b1, 3'd0};
       end else begin
-        shift_code[SHIFT_BITS*row +: SHIFT_BITS] = {above, 1'b0, distance[2:0]};
+        shift_code[SHIFT_BITS*row +: SHIFT_BITS] = {above, 1'b0, amount};
       end
     end
 

@@ -11,6 +11,7 @@ module mxu_normalize
 (
   input  logic clk,
   input  logic reset_n,
+  input  logic reset_active,
   input  logic scan_en,
   input  logic held_valid,
   input  logic [2:0] held_row,
@@ -27,13 +28,16 @@ module mxu_normalize
 
   localparam int VALUES = TILE_OUT_BITS / OUT_BITS;
 
-  logic [LSC_BITS-1:0] low_pair;
-  logic [LSC_BITS-1:0] high_pair;
-  logic [LSC_BITS-1:0] minimum;
+  localparam int CANDIDATES = TILE_COLS + 1;
+
   logic [ROW_EXP_BITS:0] limit;
-  logic [LSC_BITS-1:0] effective;
-  logic [ROW_EXP_BITS-1:0] exponent_next;
+  logic [CANDIDATES-1:0][ROW_EXP_BITS:0] candidate;
+  logic [CANDIDATES-1:0][CANDIDATES-1:0] ahead;
+  logic [CANDIDATES-1:0] smallest;
+  logic [TILE_COLS-1:0][CANDIDATES-1:0][LSC_BITS-1:0] difference;
+  logic [CANDIDATES-1:0][ROW_EXP_BITS-1:0] exponent;
   logic [TILE_COLS-1:0][LSC_BITS-1:0] shift_next;
+  logic [ROW_EXP_BITS-1:0] exponent_next;
 
   logic shift_valid;
   logic shift_clk;
@@ -46,23 +50,58 @@ module mxu_normalize
   logic row_clk;
   logic [TILE_COLS*TILE_OUT_BITS-1:0] shifted;
 
-  // row minimum and m_eff
-  assign low_pair = lane_lsc[0] < lane_lsc[1] ? lane_lsc[0] : lane_lsc[1];
-  assign high_pair = lane_lsc[2] < lane_lsc[3] ? lane_lsc[2] : lane_lsc[3];
-  assign minimum = low_pair < high_pair ? low_pair : high_pair;
+  // candidates for m_eff: the four column counts and R_i + 1
   assign limit = {1'b0, held_exp} + 7'd1;
-  assign effective = limit < {2'b0, minimum} ? limit[LSC_BITS-1:0] : minimum;
-  // E lies in 0 to 63, so six bits of the difference suffice
-  assign exponent_next = limit[ROW_EXP_BITS-1:0] - {1'b0, effective};
 
-  for (genvar column = 0; column < TILE_COLS; column++) begin : gen_amount
-    assign shift_next[column] = lane_lsc[column] - effective;
+  for (genvar column = 0; column < TILE_COLS; column++) begin : gen_candidate
+    assign candidate[column] = {2'b0, lane_lsc[column]};
+  end
+
+  assign candidate[TILE_COLS] = limit;
+
+  // We compare every pair at once and flag the first smallest candidate,
+  // rather than chain the minimum, the limit and the subtractions.
+  for (genvar first = 0; first < CANDIDATES; first++) begin : gen_pair
+    for (genvar second = 0; second < CANDIDATES; second++) begin : gen_second
+      if (first < second) begin : gen_compare
+        assign ahead[first][second] = candidate[first] <= candidate[second];
+      end else if (first > second) begin : gen_mirror
+        assign ahead[first][second] = !ahead[second][first];
+      end else begin : gen_self
+        assign ahead[first][second] = 1'b1;
+      end
+    end
+
+    assign smallest[first] = &ahead[first];
+  end
+
+  // shift amounts and exponents for each candidate
+  // A limit that wins is at most 23, so its low five bits suffice.
+  for (genvar winner = 0; winner < CANDIDATES; winner++) begin : gen_winner
+    for (genvar column = 0; column < TILE_COLS; column++) begin : gen_column
+      assign difference[column][winner] = lane_lsc[column] - candidate[winner][LSC_BITS-1:0];
+    end
+
+    assign exponent[winner] = limit[ROW_EXP_BITS-1:0] - candidate[winner][ROW_EXP_BITS-1:0];
+  end
+
+  always_comb begin
+    shift_next = '0;
+    exponent_next = '0;
+    for (int winner = 0; winner < CANDIDATES; winner++) begin
+      if (smallest[winner]) begin
+        for (int column = 0; column < TILE_COLS; column++) begin
+          shift_next[column] = shift_next[column] | difference[column][winner];
+        end
+        exponent_next = exponent_next | exponent[winner];
+      end
+    end
   end
 
   // R3a registers
   mxu_clock_gate u_shift_gate (
     .clk(clk),
-    .enable(held_valid),
+    .enable(held_valid || reset_active),
     .test_enable(scan_en),
     .gated_clk(shift_clk)
   );
@@ -88,7 +127,7 @@ module mxu_normalize
   // R3b registers
   mxu_clock_gate u_row_gate (
     .clk(clk),
-    .enable(shift_valid),
+    .enable(shift_valid || reset_active),
     .test_enable(scan_en),
     .gated_clk(row_clk)
   );

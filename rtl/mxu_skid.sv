@@ -1,4 +1,12 @@
-// Four-beat operand buffer
+// Four-beat buffer: each operand skid buffer, and the rows of the output FIFO
+//
+// We hold the oldest beat in a head register, so that its reader (the issue
+// stage, or the res port) takes it straight from flops, and up to three
+// younger beats in a ring behind it. A
+// beat pushed into an empty buffer goes straight to the head, any other joins
+// the ring, and each pop refills the head from the ring. When the only beat
+// leaves as a new one arrives, the new one goes to the head and its copy in
+// the ring is skipped, so that the ring's write gates never wait for the pop.
 
 module mxu_skid #(
   parameter int WIDTH = 8
@@ -15,16 +23,40 @@ module mxu_skid #(
   output logic full
 );
 
-  localparam int DEPTH = 4;
+  localparam int RING = 3;
 
   logic control_clk;
-  logic [1:0] write_pointer;
-  logic [1:0] read_pointer;
   logic [2:0] count;
-  logic [DEPTH-1:0] entry_clk;
-  logic [DEPTH-1:0][WIDTH-1:0] entries;
+  logic [2:0] count_next;
+  logic [RING-1:0] write_select;
+  logic [RING-1:0] read_select;
+  logic ring_nonempty;
+  logic ring_push;
+  logic ring_pop;
+  logic head_load;
+  logic head_clk;
+  logic [RING-1:0] entry_clk;
+  logic [RING-1:0][WIDTH-1:0] entries;
+  logic [WIDTH-1:0] ring_data;
 
-  // pointers and count
+  assign full = count[2];
+
+  // the ring holds every beat but the head
+  assign ring_nonempty = count[2] || count[1];
+  assign ring_push = push && count != 3'd0;
+  assign ring_pop = pop && (ring_nonempty || push);
+  assign head_load = (push && count == 3'd0) || ring_pop;
+
+  always_comb begin
+    count_next = count;
+    if (push && !pop) begin
+      count_next = count + 3'd1;
+    end else if (pop && !push) begin
+      count_next = count - 3'd1;
+    end
+  end
+
+  // count, flags and ring pointers
   mxu_clock_gate u_control_gate (
     .clk(clk),
     .enable(push || pop || reset_active),
@@ -34,37 +66,32 @@ module mxu_skid #(
 
   always_ff @(posedge control_clk) begin
     if (!reset_n) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
       count <= '0;
+      nonempty <= 1'b0;
+      write_select <= RING'(1);
+      read_select <= RING'(1);
     end else begin
-      if (push) begin
-        write_pointer <= write_pointer + 2'd1;
+      count <= count_next;
+      nonempty <= count_next != 3'd0;
+      if (ring_push) begin
+        write_select <= {write_select[RING-2:0], write_select[RING-1]};
       end
-      if (pop) begin
-        read_pointer <= read_pointer + 2'd1;
-      end
-      if (push && !pop) begin
-        count <= count + 3'd1;
-      end else if (pop && !push) begin
-        count <= count - 3'd1;
+      if (ring_pop) begin
+        read_select <= {read_select[RING-2:0], read_select[RING-1]};
       end
     end
   end
 
-  assign nonempty = count != '0;
-  assign full = count[2];
+  // ring entries, each behind its own gate
+  for (genvar entry = 0; entry < RING; entry++) begin : gen_entry
+    logic [WIDTH-1:0] data;
 
-  // entries, each behind its own gate
-  for (genvar entry = 0; entry < DEPTH; entry++) begin : gen_entry
     mxu_clock_gate u_entry_gate (
       .clk(clk),
-      .enable(push && write_pointer == 2'(entry)),
+      .enable((ring_push && write_select[entry]) || reset_active),
       .test_enable(scan_en),
       .gated_clk(entry_clk[entry])
     );
-
-    logic [WIDTH-1:0] data;
 
     always_ff @(posedge entry_clk[entry]) begin
       data <= push_data;
@@ -73,6 +100,25 @@ module mxu_skid #(
     assign entries[entry] = data;
   end
 
-  assign head_data = entries[read_pointer];
+  always_comb begin
+    ring_data = '0;
+    for (int entry = 0; entry < RING; entry++) begin
+      if (read_select[entry]) begin
+        ring_data = ring_data | entries[entry];
+      end
+    end
+  end
+
+  // head
+  mxu_clock_gate u_head_gate (
+    .clk(clk),
+    .enable(head_load || reset_active),
+    .test_enable(scan_en),
+    .gated_clk(head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_data <= ring_nonempty ? ring_data : push_data;
+  end
 
 endmodule

@@ -242,7 +242,7 @@ module rodna_mxu
   end
 
   // scan chains through the tiles
-  // The 64 tile chains are shared out in order over chains 0 to 14, four or
+  // The 64 tile chains are divided in order among chains 0 to 14, four or
   // five to a chain. Chain 15 holds only pclk registers, so it passes no tile.
   localparam int TILE_CHAINS = TILE_ROWS * TILE_COLS * TILE_SCAN_CHAINS;
   localparam int CLK_CHAINS = SCAN_CHAINS - 1;
@@ -307,6 +307,7 @@ module rodna_mxu
   for (genvar column = 0; column < TILE_COLS; column++) begin : gen_lane
     mxu_drain_select u_drain_select (
       .clk(array_clk),
+      .reset_active(reset_active),
       .scan_en(scan_en),
       .select_valid(select_valid),
       .select_tile_row(select_tile_row),
@@ -330,6 +331,7 @@ module rodna_mxu
   mxu_normalize u_normalize (
     .clk(array_clk),
     .reset_n(core_reset_n),
+    .reset_active(reset_active),
     .scan_en(scan_en),
     .held_valid(held_valid),
     .held_row(held_row),
