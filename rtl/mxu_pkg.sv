@@ -1,4 +1,4 @@
-// Rodna-MXU shared sizes and field layouts
+// Rodna-MXU sizes and field layouts
 
 package mxu_pkg;
 
