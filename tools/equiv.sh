@@ -67,7 +67,7 @@ clock: ['$clock']
 constants: {$scan_enable: 0}
 hints: ['in/stages']
 budget_wall_s: 1200
-threads: 8
+threads: ${EQUIV_THREADS:-6}
 report_json: report.json
 log_file: eqcheck.log
 YAML

@@ -11,3 +11,17 @@ proc hook::after_constraints {} {
 proc hook::after_placement {folder} {
   report_failing_paths -format tsv -slack_max 0 -file $folder/failing_paths.tsv
 }
+
+# The tree builder spends skew on timing unless a bound is given.
+proc hook::clock_tree_options {skew} {
+  return [list -max_skew $skew]
+}
+
+# Repair on extracted parasitics, then the router's own clean-up of markers
+proc hook::after_detailed_route {rules} {
+  repair_routed_timing -hold_margin 5 -extract_args [list -ext_model_file $rules]
+  set left [finish_route]
+  puts "route: $left markers left after finish_route"
+  set faults [check_wiring]
+  puts "route: $faults wiring faults"
+}
