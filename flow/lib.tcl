@@ -28,15 +28,22 @@ proc kit_lef {flavours} {
 # Cells kept out of synthesis and layout: the weak xp sizes, latches, flops
 # without a scan twin or with an asynchronous control, and scan flops in
 # synthesis, since they are swapped in after the floorplan. Registers and
-# clock gates stay in the first flavour.
-proc kit_dont_use {flavours step} {
-  set cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*}
+# clock gates stay in the first flavour. A level with reset synchronizers
+# passes async_flops 1 to keep the flop with asynchronous set and reset, in
+# the first flavour only.
+proc kit_dont_use {flavours step {async_flops 0}} {
+  set cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* SDFL*}
+  if {!$async_flops} {
+    lappend cells DFFASRHQN*
+  }
   if {$step eq "synthesis"} {
     lappend cells SDF*
   }
   foreach flavour [lrange $flavours 1 end] {
     set suffix [dict get {LVT L RVT R SLVT SL} $flavour]
-    lappend cells DFFHQN*_ASAP7_75t_$suffix SDFH*_ASAP7_75t_$suffix ICG*_ASAP7_75t_$suffix
+    foreach family {DFFHQN DFFASRHQN SDFH ICG} {
+      lappend cells ${family}*_ASAP7_75t_$suffix
+    }
   }
   return $cells
 }
@@ -94,15 +101,65 @@ proc check_macros {} {
   return $bad
 }
 
+# Inputs that start a maximum delay or a false path in the constraints, so
+# that they are timed as asynchronous (resets) and need no input delay
+proc asynchronous_inputs {} {
+  close [file tempfile path .sdc]
+  write_sdc -no_timestamp $path
+  set stream [open $path]
+  set text [string map [list "\\\n" " "] [read $stream]]
+  close $stream
+  file delete $path
+  set names {}
+  foreach line [split $text \n] {
+    if {![regexp {^\s*(set_max_delay|set_false_path)\M} $line]} continue
+    if {![regexp {\-from\s+(.*?)(\s+-to\M|\s+-through\M|$)} $line -> from]} continue
+    foreach {all braced bare} [regexp -all -inline {get_ports\s+(?:\{([^\}]*)\}|([^\]\s]+))} $from] {
+      lappend names {*}$braced {*}$bare
+    }
+  }
+  return [lsort -unique $names]
+}
+
 # Fails the stage on an unconstrained endpoint or any other gap that
 # check_setup finds, a constraint that matched nothing, an illegal macro or an
-# open supply pin.
+# open supply pin. An input without an input delay passes where the
+# constraints time it as asynchronous.
 proc check_stage {} {
   utl::redirectStringBegin
   check_setup -verbose
   set setup [string trim [utl::redirectStringEnd]]
-  if {$setup ne ""} { puts $setup }
-  set gaps [regexp -all -line {^Warning} $setup]
+
+  set asynchronous [asynchronous_inputs]
+  set sections {}
+  foreach line [split $setup \n] {
+    if {[string match Warning* $line]} {
+      lappend sections [list $line]
+    } elseif {[llength $sections]} {
+      lset sections end [concat [lindex $sections end] [list $line]]
+    }
+  }
+  set gaps 0
+  foreach section $sections {
+    set head [lindex $section 0]
+    set items [lrange $section 1 end]
+    if {[string match {*missing set_input_delay*} $head]} {
+      set kept {}
+      foreach item $items {
+        set name [string trim $item]
+        if {$name in $asynchronous} {
+          puts "stage check: input $name is timed as asynchronous"
+        } else {
+          lappend kept $item
+        }
+      }
+      if {![llength $kept]} continue
+      set items $kept
+    }
+    incr gaps
+    puts [join [concat [list $head] $items] \n]
+  }
+
   set macros [check_macros]
   set supplies [check_supplies]
   puts "stage check: $gaps constraint gaps, $::unmatched_constraints unmatched constraints, $macros illegal macros, $supplies open supply pins"
@@ -135,6 +192,7 @@ proc report_stage {folder} {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set size [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]]} continue
     if {[$master getType] eq "CORE_WELLTAP"} {
       set tap_area [expr {$tap_area + $size}]
       continue
@@ -161,4 +219,20 @@ proc report_stage {folder} {
   puts $stream [join $lines \n]
   close $stream
   puts [join $lines \n]
+}
+
+# Clock tree reports: skew, and the mean insertion delay at each corner
+proc report_tree {folder} {
+  file mkdir $folder
+  report_clock_skew -digits 1 > $folder/clock_skew.txt
+  set stream [open $folder/clock_tree.txt w]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    foreach corner [sta::corners] {
+      set line "clock $name corner [$corner name] insertion_ps [format %.1f [mean_clock_arrival $name [$corner name]]]"
+      puts $stream $line
+      puts $line
+    }
+  }
+  close $stream
 }

@@ -1,7 +1,7 @@
 # mxu_tile floorplan
 
 source flow/mxu_tile/setup.tcl
-source flow/mxu_tile/scan.tcl
+source flow/scan.tcl
 
 set db [ord::get_db]
 set block [ord::get_db_block]

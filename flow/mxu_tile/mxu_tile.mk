@@ -1,4 +1,4 @@
-# mxu_tile: synthesis, floorplan and placement, checks and views
+# mxu_tile: synthesis to GDS, checks, views and hand-off
 
 TILE_BUILD := $(BUILD)/mxu_tile
 TILE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/mxu_tile.json"))["files"]))')
@@ -7,6 +7,10 @@ TILE_LIBERTY := $(shell echo 'source flow/lib.tcl; puts [kit_liberty SS {LVT RVT
 TILE_SESSION := flow/lib.tcl flow/mxu_tile/setup.tcl $(TILE_SDC) $(PNR_HOOKS)
 TILE_SIGNOFF := signoff/mxu_tile.toml
 
+# At most six threads, on cores of their own
+TILE_CPUS ?= 8-13
+tile_pin = taskset -c $(TILE_CPUS) env
+
 # Each stage depends on a stamp that holds the hashes of its inputs and the
 # tool's version. The stamp is rewritten only when these change, so a stage is
 # redone when the content of its inputs changes, not their dates.
@@ -14,8 +18,8 @@ tile_stamp = @mkdir -p $(@D); \
   { sha256sum $(1); echo '$(2)'; } > $@.new; \
   if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: tile-synth tile-floorplan tile-global tile-place tile-equiv tile-equiv-fail tile-check \
-  tile-check-fail tile-stage-check-fail tile-early tile-views tile-ci tile-stamps-always
+.PHONY: tile-synth tile-floorplan tile-global tile-place tile-cts tile-route tile-final tile-equiv tile-equiv-fail tile-check \
+  tile-check-fail tile-stage-check-fail tile-early tile-views tile-early-views tile-handoff tile-ci tile-stamps-always
 
 tile-stamps-always:
 
@@ -25,28 +29,28 @@ $(TILE_BUILD)/stamps/synth: tile-stamps-always
 
 $(TILE_BUILD)/synth/mxu_tile.v: $(TILE_BUILD)/stamps/synth
 	@mkdir -p $(@D)
-	$(call synth_run,mxu_tile,$(TILE_RTL),$(TILE_SDC),$(@D),$(@D)/synth.log)
-	@grep -h "FLOW-040" $(@D)/synth.log
+	$(tile_pin) $(call synth_run,mxu_tile,$(TILE_RTL),$(TILE_SDC),$(@D),$(@D)/synth.log)
+	@$(call synth_summary,$(@D)/synth.log)
 
 tile-synth: $(TILE_BUILD)/synth/mxu_tile.v
 
 # Floorplan: die, pins, scan flops, taps and grid
 $(TILE_BUILD)/stamps/floorplan: tile-stamps-always $(TILE_BUILD)/synth/mxu_tile.v
-	$(call tile_stamp,$(TILE_BUILD)/synth/mxu_tile.v $(TILE_SESSION) flow/mxu_tile/floorplan.tcl flow/mxu_tile/pdn.tcl flow/mxu_tile/scan.tcl,$(pnr_version))
+	$(call tile_stamp,$(TILE_BUILD)/synth/mxu_tile.v $(TILE_SESSION) flow/mxu_tile/floorplan.tcl flow/mxu_tile/pdn.tcl flow/scan.tcl,$(pnr_version))
 
 $(TILE_BUILD)/floorplan/mxu_tile.odb: $(TILE_BUILD)/stamps/floorplan
 	@mkdir -p $(@D)
-	BUILD=$(BUILD) $(call pnr_run,flow/mxu_tile/floorplan.tcl,$(@D)/floorplan.log)
+	$(tile_pin) BUILD=$(BUILD) $(call pnr_run,flow/mxu_tile/floorplan.tcl,$(@D)/floorplan.log)
 
 tile-floorplan: $(TILE_BUILD)/floorplan/mxu_tile.odb
 
 # Global placement and scan chains
 $(TILE_BUILD)/stamps/global: tile-stamps-always $(TILE_BUILD)/floorplan/mxu_tile.odb
-	$(call tile_stamp,$(TILE_BUILD)/floorplan/mxu_tile.odb $(TILE_SESSION) flow/mxu_tile/place.tcl flow/mxu_tile/scan.tcl,$(pnr_version))
+	$(call tile_stamp,$(TILE_BUILD)/floorplan/mxu_tile.odb $(TILE_SESSION) flow/mxu_tile/place.tcl flow/scan.tcl,$(pnr_version))
 
 $(TILE_BUILD)/place/global.odb: $(TILE_BUILD)/stamps/global
 	@mkdir -p $(@D)
-	BUILD=$(BUILD) PLACE_STEP=global $(call pnr_run,flow/mxu_tile/place.tcl,$(@D)/global.log)
+	$(tile_pin) BUILD=$(BUILD) PLACE_STEP=global $(call pnr_run,flow/mxu_tile/place.tcl,$(@D)/global.log)
 
 tile-global: $(TILE_BUILD)/place/global.odb
 
@@ -55,10 +59,109 @@ $(TILE_BUILD)/stamps/place: tile-stamps-always $(TILE_BUILD)/place/global.odb
 	$(call tile_stamp,$(TILE_BUILD)/place/global.odb $(TILE_SESSION) flow/mxu_tile/place.tcl,$(pnr_version))
 
 $(TILE_BUILD)/place/mxu_tile.odb: $(TILE_BUILD)/stamps/place
-	BUILD=$(BUILD) PLACE_STEP=detail $(call pnr_run,flow/mxu_tile/place.tcl,$(@D)/place.log)
+	$(tile_pin) BUILD=$(BUILD) PLACE_STEP=detail $(call pnr_run,flow/mxu_tile/place.tcl,$(@D)/place.log)
 	@cat $(@D)/reports/summary.txt
 
 tile-place: $(TILE_BUILD)/place/mxu_tile.odb
+
+# Clock tree and repair on its latencies
+$(TILE_BUILD)/stamps/cts: tile-stamps-always $(TILE_BUILD)/place/mxu_tile.odb
+	$(call tile_stamp,$(TILE_BUILD)/place/mxu_tile.odb $(TILE_SESSION) flow/mxu_tile/cts.tcl,$(pnr_version))
+
+$(TILE_BUILD)/cts/mxu_tile.odb: $(TILE_BUILD)/stamps/cts
+	@mkdir -p $(@D)
+	$(tile_pin) BUILD=$(BUILD) $(call pnr_run,flow/mxu_tile/cts.tcl,$(@D)/cts.log)
+	@cat $(@D)/reports/summary.txt $(@D)/reports/clock_tree.txt
+
+tile-cts: $(TILE_BUILD)/cts/mxu_tile.odb
+
+# Global and detailed route
+$(TILE_BUILD)/stamps/route: tile-stamps-always $(TILE_BUILD)/cts/mxu_tile.odb
+	$(call tile_stamp,$(TILE_BUILD)/cts/mxu_tile.odb $(TILE_SESSION) flow/mxu_tile/route.tcl,$(pnr_version))
+
+$(TILE_BUILD)/route/mxu_tile.odb: $(TILE_BUILD)/stamps/route
+	@mkdir -p $(@D)
+	$(tile_pin) BUILD=$(BUILD) $(call pnr_run,flow/mxu_tile/route.tcl,$(@D)/route.log)
+	@cat $(@D)/reports/summary.txt
+	@grep -h "^route:" $(@D)/route.log
+
+tile-route: $(TILE_BUILD)/route/mxu_tile.odb
+
+# Fill, final database, netlist and parasitics
+$(TILE_BUILD)/stamps/final: tile-stamps-always $(TILE_BUILD)/route/mxu_tile.odb
+	$(call tile_stamp,$(TILE_BUILD)/route/mxu_tile.odb $(TILE_SESSION) flow/mxu_tile/final.tcl,$(pnr_version))
+
+$(TILE_BUILD)/final/mxu_tile.odb: $(TILE_BUILD)/stamps/final
+	@mkdir -p $(@D)
+	$(tile_pin) BUILD=$(BUILD) $(call pnr_run,flow/mxu_tile/final.tcl,$(@D)/final.log)
+	@cat $(@D)/reports/summary.txt $(@D)/reports/clock_tree.txt
+
+# GDS: the kit's cell layouts merged under the final DEF. The technology file
+# names its LEFs relative to the DEF's folder, so it is made there.
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+TILE_LEFS := $(shell echo 'source flow/lib.tcl; puts [kit_lef {LVT RVT SLVT}]' | tclsh)
+TILE_CELL_GDS := $(foreach tag,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+$(TILE_BUILD)/final/mxu_tile.gds: $(TILE_BUILD)/final/mxu_tile.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \
+	  --output $(@D)/klayout.lyt --lef-files $(TILE_LEFS) --reference-dir $(@D)
+	$(tile_pin) klayout -zz -rd design_name=mxu_tile -rd in_def=$$(realpath $(@D))/mxu_tile.def \
+	  -rd in_files="$(TILE_CELL_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(@D)/klayout.lyt \
+	  -rd out_file=$(@D)/mxu_tile.new.gds -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	mv $(@D)/mxu_tile.new.gds $@
+
+tile-final: $(TILE_BUILD)/final/mxu_tile.gds
+
+# Abstract and timing views, one corner a session: from the placed tile for
+# early work at the top and CI, and from the routed tile for hand-off
+TILE_EARLY_VIEWS := $(TILE_BUILD)/place/views/mxu_tile.lef $(foreach corner,ss ff tt,$(TILE_BUILD)/place/views/mxu_tile_$(corner).lib)
+TILE_VIEWS := $(TILE_BUILD)/views/mxu_tile.lef $(TILE_BUILD)/views/mxu_tile.gds \
+  $(foreach corner,ss ff tt,$(TILE_BUILD)/views/mxu_tile_$(corner).lib)
+
+$(TILE_BUILD)/stamps/early_views: tile-stamps-always $(TILE_BUILD)/place/mxu_tile.odb
+	$(call tile_stamp,$(TILE_BUILD)/place/mxu_tile.odb $(TILE_SESSION) flow/mxu_tile/views.tcl,$(pnr_version))
+
+$(TILE_BUILD)/place/views/mxu_tile_%.lib: $(TILE_BUILD)/stamps/early_views
+	@mkdir -p $(@D)
+	$(tile_pin) BUILD=$(BUILD) VIEW_STAGE=place CORNER=$(shell echo $* | tr a-z A-Z) MXU_VIEW=1 \
+	  $(call pnr_run,flow/mxu_tile/views.tcl,$(@D)/views_$*.log)
+
+$(TILE_BUILD)/place/views/mxu_tile.lef: $(TILE_BUILD)/place/views/mxu_tile_ss.lib
+
+tile-early-views: $(TILE_EARLY_VIEWS)
+
+$(TILE_BUILD)/stamps/views: tile-stamps-always $(TILE_BUILD)/final/mxu_tile.gds
+	$(call tile_stamp,$(TILE_BUILD)/final/mxu_tile.odb $(TILE_BUILD)/final/mxu_tile.spef $(TILE_BUILD)/final/mxu_tile.gds $(TILE_SESSION) flow/mxu_tile/views.tcl,$(pnr_version))
+
+$(TILE_BUILD)/views/mxu_tile_%.lib: $(TILE_BUILD)/stamps/views
+	@mkdir -p $(@D)
+	$(tile_pin) BUILD=$(BUILD) VIEW_STAGE=final CORNER=$(shell echo $* | tr a-z A-Z) MXU_VIEW=1 \
+	  $(call pnr_run,flow/mxu_tile/views.tcl,$(@D)/views_$*.log)
+
+$(TILE_BUILD)/views/mxu_tile.lef $(TILE_BUILD)/views/mxu_tile.gds: $(TILE_BUILD)/views/mxu_tile_ss.lib
+
+tile-views: $(TILE_VIEWS)
+
+# Hand-off: views, final netlist, parasitics and the constraints of each mode,
+# with scan held as sign-off holds it
+TILE_HANDOFF := $(BUILD)/views/mxu_tile
+TILE_HANDOFF_FILES := $(addprefix $(TILE_HANDOFF)/,mxu_tile.gds mxu_tile.lef mxu_tile_ss.lib mxu_tile_tt.lib \
+  mxu_tile_ff.lib mxu_tile.v mxu_tile.spef mxu_tile.func.sdc mxu_tile.shift.sdc)
+
+$(TILE_HANDOFF)/%.lib $(TILE_HANDOFF)/%.lef $(TILE_HANDOFF)/%.gds: $(TILE_VIEWS)
+	@mkdir -p $(@D)
+	cp $(TILE_BUILD)/views/$(@F) $@
+
+$(TILE_HANDOFF)/mxu_tile.v $(TILE_HANDOFF)/mxu_tile.spef: $(TILE_BUILD)/final/mxu_tile.gds
+	@mkdir -p $(@D)
+	cp $(TILE_BUILD)/final/$(@F) $@
+
+$(TILE_HANDOFF)/mxu_tile.%.sdc: $(TILE_BUILD)/final/mxu_tile.gds constraints/mxu_tile.%.sdc flow/mxu_tile/sdc.tcl
+	@mkdir -p $(@D)
+	$(tile_pin) BUILD=$(BUILD) SIGNOFF_MODE=$* SDC=constraints/mxu_tile.$*.sdc SDC_OUT=$@ \
+	  $(call pnr_run,flow/mxu_tile/sdc.tcl,$(TILE_BUILD)/final/sdc_$*.log)
+
+tile-handoff: $(TILE_HANDOFF_FILES)
 
 # Equivalence of the netlist after global placement with the RTL
 $(TILE_BUILD)/stamps/equiv: tile-stamps-always $(TILE_BUILD)/place/global.odb
@@ -67,7 +170,7 @@ $(TILE_BUILD)/stamps/equiv: tile-stamps-always $(TILE_BUILD)/place/global.odb
 $(TILE_BUILD)/equiv/passed: $(TILE_BUILD)/stamps/equiv
 	@rm -f $@
 	@echo "equivalence: $(TILE_BUILD)/place/global.v against the RTL, scan held off"
-	@$(call equiv_run,mxu_tile,$(TILE_RTL),$(TILE_BUILD)/place/global.v,$(TILE_BUILD)/synth/stages,$(@D),clk,scan_out,scan_en,$(TILE_LIBERTY))
+	@$(tile_pin) $(call equiv_run,mxu_tile,$(TILE_RTL),$(TILE_BUILD)/place/global.v,$(TILE_BUILD)/synth/stages,$(@D),clk,scan_out,scan_en,$(TILE_LIBERTY))
 	@touch $@
 
 tile-equiv: $(TILE_BUILD)/equiv/passed
@@ -78,7 +181,7 @@ tile-equiv-fail: $(TILE_BUILD)/equiv/passed
 	sed '0,/AND2x2_ASAP7_75t_/ s/AND2x2_ASAP7_75t_/OR2x2_ASAP7_75t_/' $(TILE_BUILD)/place/global.v > $(TILE_BUILD)/place/wrong_gate.v
 	! cmp -s $(TILE_BUILD)/place/global.v $(TILE_BUILD)/place/wrong_gate.v
 	@echo "equivalence: $(TILE_BUILD)/place/wrong_gate.v against the RTL, which must differ"
-	@$(call equiv_run,mxu_tile,$(TILE_RTL),$(TILE_BUILD)/place/wrong_gate.v,$(TILE_BUILD)/synth/stages,$(TILE_BUILD)/equiv_fail,clk,scan_out,scan_en,$(TILE_LIBERTY)) > /dev/null; \
+	@$(tile_pin) $(call equiv_run,mxu_tile,$(TILE_RTL),$(TILE_BUILD)/place/wrong_gate.v,$(TILE_BUILD)/synth/stages,$(TILE_BUILD)/equiv_fail,clk,scan_out,scan_en,$(TILE_LIBERTY)) > /dev/null; \
 	  test $$? -eq 1
 	grep -h "NOT-EQUIVALENT" $(TILE_BUILD)/equiv_fail/run.log
 
@@ -96,34 +199,24 @@ tile-check-fail: $(TILE_BUILD)/place/global.odb
 	grep "FAIL clock pin clk on S edge" $(TILE_BUILD)/place/moved_clock.txt
 
 # The stage checks must fail on constraints that name a missing port and leave
-# the outputs without a delay, and on a cell whose supply pin is open.
+# the ports without a delay, and on a cell whose supply pin is open.
 tile-stage-check-fail: $(TILE_BUILD)/place/global.odb
-	sed -e 's/^set_output_delay .*//' -e '$$a set_input_delay 0 -clock clk [get_ports no_such_port]' \
+	sed -e 's/^set_output_delay .*//' -e 's/^set_input_delay .*//' \
+	  -e '$$a set_input_delay 0 -clock clk [get_ports no_such_port]' \
 	  $(TILE_SDC) > $(TILE_BUILD)/place/broken.sdc
-	! BUILD=$(BUILD) CHECK_STAGE=place/global SDC=$(TILE_BUILD)/place/broken.sdc \
+	! $(tile_pin) BUILD=$(BUILD) CHECK_STAGE=place/global SDC=$(TILE_BUILD)/place/broken.sdc \
 	  $(call pnr_run,flow/mxu_tile/check.tcl,$(TILE_BUILD)/place/broken_sdc.log)
 	grep -E "stage check: [1-9][0-9]* constraint gaps, [1-9][0-9]* unmatched" $(TILE_BUILD)/place/broken_sdc.log
-	! BUILD=$(BUILD) CHECK_STAGE=place/global CHECK_OPEN_SUPPLY=1 \
+	grep "input ports missing set_input_delay" $(TILE_BUILD)/place/broken_sdc.log
+	! $(tile_pin) BUILD=$(BUILD) CHECK_STAGE=place/global CHECK_OPEN_SUPPLY=1 \
 	  $(call pnr_run,flow/mxu_tile/check.tcl,$(TILE_BUILD)/place/open_supply.log)
 	grep -E "stage check: .* [1-9][0-9]* open supply pins" $(TILE_BUILD)/place/open_supply.log
 
 # Constraints and taps before routing
+TILE_EARLY_OUT ?= $(BUILD)/signoff/mxu_tile.early
+
 tile-early: $(TILE_BUILD)/place/global.odb
-	signoff run $(TILE_SIGNOFF) --early $(TILE_BUILD)/place/global.def --out $(BUILD)/signoff/mxu_tile.early -j $(THREADS)
-
-# Abstract and timing views of the placed tile, one corner a session
-TILE_VIEWS := $(TILE_BUILD)/views/mxu_tile.lef $(foreach corner,ss ff tt,$(TILE_BUILD)/views/mxu_tile_$(corner).lib)
-
-$(TILE_BUILD)/stamps/views: tile-stamps-always $(TILE_BUILD)/place/mxu_tile.odb
-	$(call tile_stamp,$(TILE_BUILD)/place/mxu_tile.odb $(TILE_SESSION) flow/mxu_tile/views.tcl,$(pnr_version))
-
-$(TILE_BUILD)/views/mxu_tile_%.lib: $(TILE_BUILD)/stamps/views
-	@mkdir -p $(@D)
-	BUILD=$(BUILD) CORNER=$(shell echo $* | tr a-z A-Z) MXU_VIEW=1 $(call pnr_run,flow/mxu_tile/views.tcl,$(@D)/views_$*.log)
-
-$(TILE_BUILD)/views/mxu_tile.lef: $(TILE_BUILD)/views/mxu_tile_ss.lib
-
-tile-views: $(TILE_VIEWS)
+	$(tile_pin) signoff run $(TILE_SIGNOFF) --early $(TILE_BUILD)/place/global.def --out $(TILE_EARLY_OUT) -j $(THREADS)
 
 # What CI runs: the flow through global placement, then the checks
 tile-ci: tile-equiv tile-equiv-fail tile-check tile-check-fail tile-stage-check-fail tile-early

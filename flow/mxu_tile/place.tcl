@@ -4,7 +4,7 @@
 if {$::env(PLACE_STEP) eq "global"} {
   set from_stage floorplan/mxu_tile
   source flow/mxu_tile/setup.tcl
-  source flow/mxu_tile/scan.tcl
+  source flow/scan.tcl
 
   # The target density leaves room for the scan enable tree and repair.
   global_placement -timing_driven -density 0.70

@@ -10,10 +10,19 @@ set flavours {LVT RVT SLVT}
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/$design.func.sdc"}]
 
-set_thread_count 8
-
-foreach lib [kit_liberty $corner $flavours] {
-  read_liberty $lib
+# One corner, or several where a stage sets corners before it sources this
+# file (SS first, for setup)
+if {[info exists corners]} {
+  define_corners {*}$corners
+  foreach name $corners {
+    foreach lib [kit_liberty $name $flavours] {
+      read_liberty -corner $name $lib
+    }
+  }
+} else {
+  foreach lib [kit_liberty $corner $flavours] {
+    read_liberty $lib
+  }
 }
 
 if {[info exists from_stage]} {

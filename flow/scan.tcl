@@ -3,8 +3,9 @@
 
 # Each DFFHQN becomes the SDFH of the same drive and flavour under its own
 # name, with its scan enable on the enable port. SDFH has only QN, like the
-# flop that it replaces, so each chain inverts at every stage.
-proc scan_swap {enable} {
+# flop that it replaces, so each chain inverts at every stage. Flops whose
+# names match a pattern of exempt (reset synchronizers) stay as they are.
+proc scan_swap {enable {exempt {}}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set enable_net [[$block findBTerm $enable] getNet]
@@ -13,6 +14,7 @@ proc scan_swap {enable} {
     set master [$inst getMaster]
     if {![regexp {^DFFHQNx([0-9]+)(_ASAP7_75t_[A-Z]+)$} [$master getName] -> drive flavour]} continue
     set name [$inst getName]
+    if {[scan_matches $name $exempt]} continue
     $inst rename $name.plain
     set twin [odb::dbInst_create $block [$db findMaster SDFHx$drive$flavour] $name]
     foreach pin {CLK D QN} {
@@ -28,7 +30,7 @@ proc scan_swap {enable} {
   }
 
   foreach inst [$block getInsts] {
-    if {[string match DFF* [[$inst getMaster] getName]]} {
+    if {[string match DFF* [[$inst getMaster] getName]] && ![scan_matches [$inst getName] $exempt]} {
       error "scan: [$inst getName] ([[$inst getMaster] getName]) has no scan twin"
     }
   }
