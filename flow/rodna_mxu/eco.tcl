@@ -1,0 +1,18 @@
+# rodna_mxu ECO on the routed top at the fast corner
+# The flow repairs hold at SS with a margin. Sign-off found scan links that
+# still missed hold at FF by up to 2.2 ps, so this session loads the fast
+# corner's views and repairs on the extracted top before the final stage.
+
+set from_stage route/rodna_mxu
+source flow/rodna_mxu/setup.tcl
+check_stage
+set ::clock_tree_built 1
+read_constraints $sdc
+set_propagated_clock [all_clocks]
+
+# The hook repairs on the extracted layout and routes what it changed.
+run_hook after_detailed_route $kit_dir/rcx_patterns.rules
+
+write_stage $build/eco/$design
+estimate_parasitics -global_routing
+report_stage $build/eco/reports

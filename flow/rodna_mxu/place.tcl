@@ -1,0 +1,77 @@
+# rodna_mxu placement, in two steps that make runs apart: global placement,
+# then repair and detailed placement
+
+# Worst setup slack between the top's units, along the data flow
+proc report_interfaces {file} {
+  set tiles [get_cells {gen_row*u_tile}]
+  set skid [get_cells {u_skid_a.* u_skid_b.*}]
+  set steps [list \
+    "operands to skid" [get_ports {opa_* opb_*}] $skid \
+    "skid to issue" $skid [get_cells u_issue.*] \
+    "issue to A rows" [get_cells u_issue.*] [get_cells gen_dist_a*] \
+    "issue to B columns" [get_cells u_issue.*] [get_cells gen_dist_b*] \
+    "A rows to tiles" [get_cells gen_dist_a*] $tiles \
+    "B columns to tiles" [get_cells gen_dist_b*] $tiles \
+    "tiles to lanes" $tiles [get_cells gen_lane*] \
+    "lanes to R3a" [get_cells gen_lane*] [get_cells u_normalize.*] \
+    "R3a to R3b" [get_cells u_normalize.*] [get_cells u_normalize.*] \
+    "R3b to FIFO" [get_cells u_normalize.*] [get_cells u_out_fifo.*] \
+    "FIFO to res" [get_cells u_out_fifo.*] [get_ports res_*] \
+    "res_ready" [get_ports res_ready] [all_registers] \
+    "APB to core" [get_cells u_apb_regs.*] [get_cells {u_cfg_copy.* u_status.*}] \
+    "core to APB" [get_cells {u_cfg_copy.* u_status.*}] [get_cells u_apb_regs.*] \
+    "reset to ready" [get_ports rst_n] [get_ports {opa_ready opb_ready}]]
+  set stream [open $file w]
+  foreach {label from to} $steps {
+    set path [lindex [find_timing_paths -from $from -to $to -path_delay max -sort_by_slack] 0]
+    if {$path eq ""} {
+      puts $stream [format "%-20s no path" $label]
+      continue
+    }
+    puts $stream [format "%-20s %8.1f ps  %s to %s" $label [sta::time_sta_ui [$path slack]] \
+      [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
+  }
+  close $stream
+}
+
+if {$::env(PLACE_STEP) eq "global"} {
+  set from_stage floorplan/rodna_mxu
+  source flow/rodna_mxu/setup.tcl
+
+  # The top's rows are sparsely used, so the target density is that of the
+  # regions, which hold most of the top's cells.
+  global_placement -timing_driven -density 0.60
+
+  source flow/scan.tcl
+  source flow/rodna_mxu/scan.tcl
+  top_scan_stitch [tile_chain_length $::env(TILE_NETLIST) 4] {*.first_stage*}
+
+  check_stage
+  write_stage $build/place/global
+  estimate_parasitics -placement
+  report_stage $build/place/global_reports
+} else {
+  set from_stage place/global
+  source flow/rodna_mxu/setup.tcl
+
+  estimate_parasitics -placement
+  buffer_ports
+  repair_design
+  detailed_placement
+  improve_placement
+
+  # Setup repair on ideal clocks, keeping the logic's form for the
+  # equivalence check. The clock tree stage repeats it on the real latencies.
+  estimate_parasitics -placement
+  repair_timing -setup -skip_pin_swap
+  detailed_placement
+  check_placement -verbose
+  global_connect
+
+  estimate_parasitics -placement
+  check_stage
+  write_stage $build/place/rodna_mxu
+  report_stage $build/place/reports
+  report_interfaces $build/place/reports/interfaces.txt
+  run_hook after_placement $build/place/reports
+}

@@ -1,0 +1,36 @@
+# rodna_mxu routing on M2 to M7, with repair on the global route's estimates
+
+set from_stage clock/rodna_mxu
+source flow/rodna_mxu/setup.tcl
+check_stage
+set ::clock_tree_built 1
+read_constraints $sdc
+set_propagated_clock [all_clocks]
+
+# Global route
+# Over the tiles only M7 is open, by the floorplan's obstructions, so the
+# channels and strips carry every other layer.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.2
+global_route -congestion_report_file $build/route/congestion.rpt
+
+# Repair on the routed estimates
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -skip_pin_swap -hold_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/route/congestion_repair.rpt
+check_placement -verbose
+global_connect
+
+# Detailed route
+# The hook repairs what extraction shows on the routed top and routes again.
+detailed_route -bottom_routing_layer M1 -top_routing_layer M7 \
+  -output_drc $build/route/drc.rpt -verbose 0
+run_hook after_detailed_route $kit_dir/rcx_patterns.rules
+
+write_stage $build/route/$design
+estimate_parasitics -global_routing
+report_stage $build/route/reports

@@ -1,0 +1,118 @@
+Top route at MAC_COLS = 5
+=========================
+
+The first run of ``rodna_mxu`` from synthesis to a routed GDS with the
+``MAC_COLS`` = 5 tile (``make top-gds``), on the tile views of the tile's
+first sign-off run (``tile_signoff_1.rst``) and the RTL of commit ee6805c
+with the working tree's top-level changes. Every figure below is at SS, on
+estimated wires up to the clock stage and on the extracted SPEF after it.
+
+Floorplan
+---------
+
+The tile came out at 68.040 um, so the tile pitch is 79.920 um in both
+directions and the channels are 11.880 um. The strips are sized from the
+tile's pins: the north strip carries four B column buses (320 wires) and the
+south strip four drain lanes (668 wires) at 60% of the M4 and M6 tracks,
+36.5 per um. The width then follows from the 1.1:1 outline.
+
+==================  ====================  ====================
+item                MAC_COLS = 4 tile     MAC_COLS = 5 tile
+==================  ====================  ====================
+die                 350.352 x 318.600 um  390.960 x 355.590 um
+aspect              1.0997                1.0995
+tile side           60.750 um             68.040 um
+channels            11.826 x 11.880 um    11.880 x 11.880 um
+strips W, E         34.560, 34.722 um     40.176, 40.392 um
+strips N, S         13.500, 24.300 um     14.850, 30.780 um
+==================  ====================  ====================
+
+Congestion at the east strip
+----------------------------
+
+The first global route stopped with GRT-0116::
+
+   [WARNING GRT-9012] 12% of the die asks for more than detailed routing can fill,
+     up to 3334% near (346.6, 111.7) um.
+   [WARNING GRT-1285] 6862 nets must cross the edge of the area from (0.0, 0.0) to
+     (348.3, 355.6) um, but at these settings the router counts 3765 tracks across it
+
+Synthesis keeps the unit's name only on registers, so the regions held the
+registers and nothing else. The drain shifters and the FIFO's read
+multiplexers were placed along the channels between the tile rows, 17,724
+cells in all (6,007 gates and 11,717 repair buffers), and their nets crowded
+the channel mouths at the east strip. Soft blockages over the channels then
+pushed the same gates into the south strip, and placement missed by 895 ps.
+
+The floorplan now gives each gate to the region of the registers that it
+feeds, or, for the port drivers, of the registers that feed it (11,913
+gates). The placer keeps every other cell out of a region, so a 4 um band
+along the die's edge stays free for the port buffers, and the lower half of
+the south strip for the lanes' repeaters. Before the band, the output buffers
+of ``res_data`` were pushed 300 um west and placement missed by 286 ps.
+
+==========================  ===============  ===============  ==========
+figure                      first route      regions only     final
+==========================  ===============  ===============  ==========
+cells in the channels       17,724           13,948           7,046
+setup after placement       -30.4 ps         -285.8 ps        +59.4 ps
+global route                GRT-0116         not run          no overflow
+==========================  ===============  ===============  ==========
+
+Clock tree
+----------
+
+The trunk runs from the pin down the centre channel to the array gate, and
+an H-tree of BUFx16f in the channels reaches the 16 tile clock pins. The
+tree builder then makes the trees of the registers, and each group of
+registers (each gate's, the array gate's own, the lone free-running ones,
+and the tiles at their pin plus their own insertion) gets a chain of delay
+buffers up to a common aim. On estimated wires that gave a mean of 592.7 ps
+and a window of 50.9 ps over every clk register of the top and the tiles.
+
+Extraction put the tree about 80 ps earlier than the estimates: the mean
+over the top's registers, midway between early and late as sign-off counts
+it, was 481.2 ps. The ECO step (``flow/rodna_mxu/eco.tcl``) measures the
+routed tree and adds delay buffers to the trunk, about 26.6 ps each,
+rounded up so that the mean is not short of the aim. Five give 614.2 ps. We
+also tried four (about 588 ps) by rounding to the nearest, but the router
+left the chain's nets open in each of the three places that we put them.
+
+=============================  ===========  ===========
+insertion at SS (extracted)    before ECO   after ECO
+=============================  ===========  ===========
+top registers, mean            481.2 ps     614.2 ps
+top registers, range                        593.8 to 636.9 ps
+tile clock pins, range                      506.3 to 515.2 ps
+tile flops (pin plus view)                  632 to 664 ps (estimate)
+=============================  ===========  ===========
+
+Routing
+-------
+
+Global routing on M2 to M7 (M7 alone over the tiles) ended with 39 gcell
+edges over the adjusted capacity, all of them with free tracks. Detailed
+routing took 4 min 48 s on four threads and left no marker, and the wiring
+check found no fault. The total wire is 1,062,526 um, 210,011 um of it on M7.
+
+=====================  =======  =========  ========  ======  ===========
+stage                  cells    setup ps   hold ps   util.   cell area
+=====================  =======  =========  ========  ======  ===========
+synthesis (estimate)   19,838   +1
+detailed placement     35,761   +59.4      +25.5     58.2%   79,445 um2
+clock tree             38,805   +35.1      +16.7     59.1%   80,673 um2
+routing (extracted)    48,775   +57.9      +19.9     59.5%   81,226 um2
+final, after the ECO   48,780   +51.6      +19.9     59.5%   81,227 um2
+=====================  =======  =========  ========  ======  ===========
+
+Cells and cell area count the 16 tiles (74,070 um2). The top's own cells
+grow from 19,822 to 48,764, mostly repeaters on the tile lanes and B buses
+over the tiles and hold buffers on the scan links.
+
+What was not checked
+--------------------
+
+The flow times SS alone. The fast corner, the shift mode and the window over
+the tiles' own flops rest on sign-off and on the tile's view
+(``top_signoff_1.rst``). The mean over every register including the tiles'
+40,400 flops is about 642 ps, above the 595 ps planned.
