@@ -491,9 +491,17 @@ static void coherent_pass(int length, int coherent_rows, int last_coherent,
     }
 }
 
+/* Long enough for every coherent product to saturate */
+#define SINGLE_SATURATE_LENGTH 34
+#define RECOVER_LENGTH (SINGLE_SATURATE_LENGTH + 5)
+
+/* I up, I down, Q up, Q down, each with its way back */
+static const int recover_kind[4][2] = {{1, 2}, {2, 1}, {0, 3}, {3, 0}};
+
 static void case_saturate(const char *root)
 {
     struct case_output output;
+    long single_saturated = 0;
 
     random_seed(0x0003);
     case_open(&output, root, "saturate");
@@ -581,7 +589,60 @@ static void case_saturate(const char *root)
     }
     emit_pass(&output, 24);
 
+    /*
+     * One saturating cell per pass, in each local row of each tile in turn.
+     * Everything else is zero, so only that tile's row flag can set SAT.
+     */
+    for (int pass = 0; pass < MXU_ROWS * MXU_TILE_COLS; pass++) {
+        int tile = pass / 2;
+        int row = 2 * (tile / MXU_TILE_COLS) + pass % 2;
+        int col = MXU_MAC_COLS * (tile % MXU_TILE_COLS) +
+                  (tile + pass % 2) % MXU_MAC_COLS;
+        int kind = pass % 4;
+        int a_exponent = random_range(0, 15);
+        int b_exponent = random_range(0, 15);
+
+        for (int update = 0; update < SINGLE_SATURATE_LENGTH; update++) {
+            struct mxu_a_beat *a = &pass_a[update];
+            struct mxu_b_beat *b = &pass_b[update];
+
+            for (int other = 0; other < MXU_ROWS; other++)
+                set_a_row(a, other, 0, 0, a_exponent);
+            set_a_row(a, row, coherent_a[kind][0], coherent_a[kind][1],
+                      a_exponent);
+            set_b_all(b, 0, 0, b_exponent);
+            b->i[col] = -128;
+            b->q[col] = -128;
+        }
+        emit_pass(&output, SINGLE_SATURATE_LENGTH);
+        for (int other = 0; other < MXU_ROWS; other++) {
+            if (output.state.saturated[other] != (other == row))
+                break;
+            if (other == MXU_ROWS - 1)
+                single_saturated++;
+        }
+    }
+
+    /*
+     * Every I accumulator, then every Q accumulator, saturates up and then
+     * down, and each pass ends with a few products of the other sign, which
+     * step back from the limit while the top bits still show it.
+     */
+    for (int pass = 0; pass < 4; pass++) {
+        for (int update = 0; update < RECOVER_LENGTH; update++) {
+            int kind = recover_kind[pass][update >= SINGLE_SATURATE_LENGTH];
+
+            for (int row = 0; row < MXU_ROWS; row++)
+                set_a_row(&pass_a[update], row, coherent_a[kind][0],
+                          coherent_a[kind][1], 4);
+            set_b_all(&pass_b[update], -128, -128, 4);
+        }
+        emit_pass(&output, RECOVER_LENGTH);
+    }
+
     case_close(&output);
+    require(&output, single_saturated, MXU_ROWS * MXU_TILE_COLS,
+            "passes that saturate one cell");
     require(&output, output.coverage.max_i, 1, "I values at +8388607");
     require(&output, output.coverage.min_i, 1, "I values at -8388608");
     require(&output, output.coverage.max_q, 1, "Q values at +8388607");
@@ -834,6 +895,299 @@ static void case_zero(const char *root)
             "rows limited by R_i + 1");
 }
 
+/*
+ * Renormalization sweep. Each tile row holds a single nonzero value, whose
+ * highest sign change steps through bits 0 to 22 while its place steps
+ * through the tile's 2 * MAC_COLS values, so every bit of each leading-sign
+ * count decides one row. A row's value is aI * b * 8 * repeat / 2^shift, and
+ * the shift comes from a first update of zeros at an exponent that much
+ * higher. A negative value needs a magnitude one above the positive range for
+ * the same highest change. The row exponents stay above 22, so the R_i + 1
+ * limit never applies.
+ */
+#define TILE_VALUES (2 * MXU_MAC_COLS)
+#define SIGN_BITS 23
+
+/*
+ * Tile columns of different sizes, so that each column's count and the
+ * R_i + 1 limit win in turn and the other columns need right shifts of up to
+ * 15. B is coherent, random, tiny or scaled down by column, A keeps its
+ * values through a pass, and a low exponent in some rows brings in the limit.
+ */
+#define SPREAD_PASSES 80
+#define SPREAD_WANTED (MXU_TILE_COLS * MXU_TILE_COLS * 4)
+
+static void spread_pass(struct case_output *output, long seen[][MXU_TILE_COLS][4])
+{
+    int length = random_range(1, 16);
+    int style[MXU_TILE_COLS];
+    int b_exponent = random_range(0, 31);
+
+    for (int tile_col = 0; tile_col < MXU_TILE_COLS; tile_col++)
+        style[tile_col] = random_range(0, 3);
+    random_a(&pass_a[0], 0, 31);
+    for (int row = 0; row < MXU_ROWS; row++) {
+        if (one_in(3))
+            pass_a[0].exponent[row] = (uint8_t)random_range(0, 3);
+    }
+    if (one_in(3))
+        b_exponent = random_range(0, 3);
+
+    for (int update = 0; update < length; update++) {
+        struct mxu_b_beat *b = &pass_b[update];
+
+        pass_a[update] = pass_a[0];
+        for (int col = 0; col < MXU_COLS; col++) {
+            int scale = col / MXU_MAC_COLS + 1;
+
+            switch (style[col / MXU_MAC_COLS]) {
+            case 0:
+                b->i[col] = -128;
+                b->q[col] = -128;
+                break;
+            case 1:
+                b->i[col] = (int8_t)random_mantissa();
+                b->q[col] = (int8_t)random_mantissa();
+                break;
+            case 2:
+                b->i[col] = (int8_t)random_range(-1, 1);
+                b->q[col] = (int8_t)random_range(-1, 1);
+                break;
+            default:
+                b->i[col] = (int8_t)(random_mantissa() >> (2 * scale));
+                b->q[col] = (int8_t)(random_mantissa() >> (2 * scale));
+                break;
+            }
+        }
+        b->exponent = (uint8_t)b_exponent;
+    }
+    emit_pass(output, length);
+
+    /* the R3a choice that the top makes for each row */
+    for (int row = 0; row < MXU_ROWS; row++) {
+        int count[MXU_TILE_COLS + 1];
+        int nonzero[MXU_TILE_COLS] = {0};
+        int winner = 0;
+
+        for (int tile_col = 0; tile_col < MXU_TILE_COLS; tile_col++) {
+            count[tile_col] = SIGN_BITS;
+            for (int col = 0; col < MXU_MAC_COLS; col++) {
+                int index = MXU_MAC_COLS * tile_col + col;
+                int32_t pair[2] = {output->state.acc_i[row][index],
+                                   output->state.acc_q[row][index]};
+
+                for (int k = 0; k < 2; k++) {
+                    if (mxu_rsb(pair[k]) < count[tile_col])
+                        count[tile_col] = mxu_rsb(pair[k]);
+                    nonzero[tile_col] |= pair[k] != 0 && pair[k] != -1;
+                }
+            }
+        }
+        count[MXU_TILE_COLS] = output->state.row_exponent[row] + 1;
+        for (int candidate = 1; candidate <= MXU_TILE_COLS; candidate++) {
+            if (count[candidate] < count[winner])
+                winner = candidate;
+        }
+        for (int tile_col = 0; tile_col < MXU_TILE_COLS; tile_col++) {
+            int shift = count[tile_col] - count[winner];
+
+            for (int bit = 0; bit < 4; bit++) {
+                if (nonzero[tile_col] && (shift >> bit) & 1)
+                    seen[winner][tile_col][bit]++;
+            }
+        }
+    }
+}
+
+static void case_renorm(const char *root)
+{
+    static int seen[MXU_ROWS][MXU_TILE_COLS][TILE_VALUES][SIGN_BITS];
+    static long spread_seen[MXU_TILE_COLS + 1][MXU_TILE_COLS][4];
+    struct case_output output;
+    long combinations = 0;
+    long spread_count = 0;
+
+    random_seed(0x0007);
+    case_open(&output, root, "renorm");
+
+    for (int pass = 0; pass < SIGN_BITS * TILE_VALUES; pass++) {
+        int target = pass / TILE_VALUES;
+        int scale = target < 10 ? 0 : (target < 16 ? 6 : 7);
+        int b_value = scale == 7 ? -128 : 1 << scale;
+        int repeat = target > 17 ? 1 << (target - 17) : 1;
+        int place[MXU_TILE_COLS];
+        int shift[MXU_ROWS];
+        int a_value[MXU_ROWS];
+        int a_exponent[MXU_ROWS];
+        int first = 0;
+        int length;
+
+        /* B: one element part per tile column */
+        set_b_all(&pass_b[0], 0, 0, random_range(13, 24));
+        for (int tile_col = 0; tile_col < MXU_TILE_COLS; tile_col++) {
+            int index;
+
+            place[tile_col] = (pass + 3 * tile_col) % TILE_VALUES;
+            index = MXU_MAC_COLS * tile_col + place[tile_col] / 2;
+            if (place[tile_col] % 2)
+                pass_b[0].q[index] = (int8_t)b_value;
+            else
+                pass_b[0].i[index] = (int8_t)b_value;
+        }
+
+        /* A: the highest change of the value is target = m + 3 + scale - shift */
+        for (int row = 0; row < MXU_ROWS; row++) {
+            a_exponent[row] = random_range(10, 24);
+            shift[row] = 0;
+            if (target >= 17) {
+                a_value[row] = -128;
+            } else {
+                int low = 3 + scale - target;
+                int high = 9 + scale - target;
+                int negative = one_in(2);
+                int magnitude;
+                int size;
+
+                high = high < 3 + scale ? high : 3 + scale;
+                shift[row] = random_range(low > 0 ? low : 0, high < 7 ? high : 7);
+                magnitude = target - 3 - scale + shift[row];
+                size = random_range(1 << magnitude, (1 << (magnitude + 1)) - 1) + negative;
+                if (negative == (b_value < 0) && size > 127)
+                    size = 127;
+                a_value[row] = negative == (b_value < 0) ? size : -size;
+            }
+            if (shift[row] > 0)
+                first = 1;
+        }
+
+        length = first + repeat;
+        for (int update = 0; update < length; update++) {
+            pass_b[update] = pass_b[0];
+            for (int row = 0; row < MXU_ROWS; row++) {
+                if (update < first)
+                    set_a_row(&pass_a[update], row, 0, 0,
+                              a_exponent[row] + shift[row]);
+                else
+                    set_a_row(&pass_a[update], row, a_value[row], 0,
+                              a_exponent[row]);
+            }
+        }
+        emit_pass(&output, length);
+
+        for (int row = 0; row < MXU_ROWS; row++) {
+            for (int tile_col = 0; tile_col < MXU_TILE_COLS; tile_col++) {
+                int index = MXU_MAC_COLS * tile_col + place[tile_col] / 2;
+                int32_t value = place[tile_col] % 2 ? output.state.acc_q[row][index]
+                                                     : output.state.acc_i[row][index];
+                int bit = SIGN_BITS - 1 - mxu_rsb(value);
+
+                if (bit == target && !seen[row][tile_col][place[tile_col]][bit]) {
+                    seen[row][tile_col][place[tile_col]][bit] = 1;
+                    combinations++;
+                }
+            }
+        }
+    }
+
+    for (int pass = 0; pass < SPREAD_PASSES; pass++)
+        spread_pass(&output, spread_seen);
+
+    case_close(&output);
+    require(&output, combinations,
+            MXU_ROWS * MXU_TILE_COLS * TILE_VALUES * SIGN_BITS,
+            "values by place and highest sign change");
+    for (int winner = 0; winner <= MXU_TILE_COLS; winner++) {
+        for (int tile_col = 0; tile_col < MXU_TILE_COLS; tile_col++) {
+            for (int bit = 0; bit < 4; bit++) {
+                if (winner != tile_col)
+                    spread_count += spread_seen[winner][tile_col][bit] != 0;
+            }
+        }
+    }
+    require(&output, spread_count, SPREAD_WANTED,
+            "right shift bits by winning count and tile column");
+}
+
+/*
+ * Random walks of full-scale products at one exponent, so that every
+ * accumulator crosses multiples of 2^20 both ways while above 2^20 or below
+ * -2^20, where the carry changes the top four bits. A and B mantissas are
+ * -128 or 127, so each product part is near 0 or near +-32768.
+ */
+#define WALK_PASSES 20
+#define WALK_LIMIT (1 << 20)
+
+static int walk_mantissa(void)
+{
+    return one_in(2) ? -128 : 127;
+}
+
+static void walk_step(int32_t acc, int32_t product, long *up, long *down)
+{
+    int32_t addend = product * (1 << MXU_GUARD);
+    int32_t low = (acc & (WALK_LIMIT - 1)) + (addend & (WALK_LIMIT - 1));
+
+    if (acc < -WALK_LIMIT && addend > 0 && low >= WALK_LIMIT)
+        (*up)++;
+    if (acc >= WALK_LIMIT && addend < 0 && low < WALK_LIMIT)
+        (*down)++;
+}
+
+static void case_walk(const char *root)
+{
+    static long up[MXU_ROWS][2 * MXU_COLS];
+    static long down[MXU_ROWS][2 * MXU_COLS];
+    struct case_output output;
+    long both = 0;
+
+    random_seed(0x0008);
+    case_open(&output, root, "walk");
+
+    for (int pass = 0; pass < WALK_PASSES; pass++) {
+        struct mxu_state state = output.state;
+
+        random_a(&pass_a[0], 0, 31);
+        random_b(&pass_b[0], 0, 31);
+        for (int update = 0; update < MAX_PASS_LEN; update++) {
+            struct mxu_a_beat *a = &pass_a[update];
+            struct mxu_b_beat *b = &pass_b[update];
+
+            for (int row = 0; row < MXU_ROWS; row++)
+                set_a_row(a, row, walk_mantissa(), walk_mantissa(),
+                          pass_a[0].exponent[row]);
+            set_b_all(b, 0, 0, pass_b[0].exponent);
+            for (int col = 0; col < MXU_COLS; col++) {
+                b->i[col] = (int8_t)walk_mantissa();
+                b->q[col] = (int8_t)walk_mantissa();
+            }
+
+            for (int row = 0; row < MXU_ROWS && update > 0; row++) {
+                for (int col = 0; col < MXU_COLS; col++) {
+                    int32_t pI;
+                    int32_t pQ;
+
+                    mxu_product(a->i[row], a->q[row], b->i[col], b->q[col], &pI,
+                                &pQ);
+                    walk_step(state.acc_i[row][col], pI, &up[row][2 * col],
+                              &down[row][2 * col]);
+                    walk_step(state.acc_q[row][col], pQ, &up[row][2 * col + 1],
+                              &down[row][2 * col + 1]);
+                }
+            }
+            mxu_update(&state, a, b, update == 0);
+        }
+        emit_pass(&output, MAX_PASS_LEN);
+    }
+
+    case_close(&output);
+    for (int row = 0; row < MXU_ROWS; row++) {
+        for (int k = 0; k < 2 * MXU_COLS; k++)
+            both += up[row][k] > 0 && down[row][k] > 0;
+    }
+    require(&output, both, MXU_ROWS * 2 * MXU_COLS,
+            "accumulators that carry both ways beyond 2^20");
+}
+
 /* Passes of one update */
 static void case_short(const char *root)
 {
@@ -859,6 +1213,8 @@ int main(int argc, char **argv)
     case_saturate(root);
     case_flush(root);
     case_zero(root);
+    case_renorm(root);
+    case_walk(root);
     case_short(root);
 
     if (errors) {

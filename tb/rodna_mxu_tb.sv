@@ -120,7 +120,6 @@ module rodna_mxu_tb;
   int quiet_cycles = 0;
   int passes_done = 0;
   bit sat_sticky = 1'b0;
-  bit sat_checked = 1'b1;
   int stall_worst = 0;
   bit stall_reported = 1'b0;
   bit known_armed = 1'b0;
@@ -465,8 +464,8 @@ module rodna_mxu_tb;
       if (apb_release_edges <= 2 && apb_pready !== 1'b0) begin
         fail($sformatf("apb_pready high at pclk edge %0d after APB reset ends", apb_release_edges));
       end
-      if (known_armed && apb_release_edges > 3 && $isunknown(apb_pready)) begin
-        fail("apb_pready unknown");
+      if (known_armed && apb_release_edges > 2 && apb_pready !== 1'b1) begin
+        fail($sformatf("apb_pready not high at pclk edge %0d after APB reset ends", apb_release_edges));
       end
     end
   end
@@ -702,6 +701,34 @@ module rodna_mxu_tb;
     known_armed = 1'b1;
   endtask
 
+  // Core released first. With the APB domain still in reset the core gets no copy of the
+  // configuration, so both ready outputs stay low however long we wait.
+  task automatic power_on_reset_core_first();
+    #0.1;
+    rst_n = 1'b0;
+    preset_n = 1'b0;
+    wait_pclk(3);
+    @(negedge clk);
+    #0.2;
+    rst_n = 1'b1;
+    known_armed = 1'b1;
+    repeat (80) begin
+      control_step();
+      if (opa_ready !== 1'b0 || opb_ready !== 1'b0 || res_valid !== 1'b0) begin
+        fail("operand ready or res_valid high while the core has no configuration");
+        break;
+      end
+    end
+    @(negedge pclk);
+    #1.3;
+    preset_n = 1'b1;
+    apb_expect(ADDR_STATUS, 32'h0000_0004, "STATUS in the first access after the APB reset ends");
+    if (apb_waits > 2) begin
+      fail($sformatf("first access after APB reset waited %0d cycles", apb_waits));
+    end
+    wait_sync();
+  endtask
+
   // Core reset alone. Once an APB access is under way the beats up to open_limit are offered,
   // and the reset asserts delay cycles after beat wait_target has been accepted on both streams.
   task automatic core_reset(int restart, int open_limit, int wait_target, int delay);
@@ -774,7 +801,7 @@ module rodna_mxu_tb;
     if (opa_ready !== 1'b1 || opb_ready !== 1'b1) begin
       fail("operand ready low with the unit idle and res_ready high");
     end
-    if (sat_checked && status_sat(status) != sat_sticky) begin
+    if (status_sat(status) != sat_sticky) begin
       fail($sformatf("STATUS.SAT %b, expected %b", status_sat(status), sat_sticky));
     end
     if (res_next != res_limit) begin
@@ -860,14 +887,17 @@ module rodna_mxu_tb;
         fail($sformatf("after pass %0d (saturated rows 0x%02h): STATUS.SAT %b, expected %b", pass, sat_mem[pass],
                        status_sat(status), sat_sticky));
       end
+      // Clear SAT before every saturating pass, and otherwise after every other one, so
+      // that SAT is also seen to stay set through a pass without saturation.
       if (sat_sticky) begin
         turn++;
-        if (turn % 2 == 1) begin
+        if (turn % 2 == 1 || (pass + 1 < pass_count && sat_mem[pass + 1] != 8'h00)) begin
           apb_write(ADDR_STATUS, 32'hFFFF_FFFD);
-          wait_sync();
-          apb_read(ADDR_STATUS, status);
-          if (!status_sat(status)) begin
-            fail("STATUS.SAT cleared by a write with bit 1 at 0");
+          repeat (2) begin
+            apb_read(ADDR_STATUS, status);
+            if (!status_sat(status) || status_sync(status)) begin
+              fail($sformatf("STATUS 0x%08h after a write with bit 1 at 0, expected SAT 1 and SYNC 0", status));
+            end
           end
           apb_write(ADDR_STATUS, 32'h0000_0002);
           reads = 0;
@@ -932,6 +962,25 @@ module rodna_mxu_tb;
     return -1;
   endfunction
 
+  // a pass that saturates nothing, for a restart
+  function automatic int find_clean_pass(int from, int avoid_len);
+    for (int pass = from; pass < pass_count; pass++) begin
+      if (sat_mem[pass] == 8'h00 && pass_len[pass] != avoid_len && pass_len[pass] != PASS_MAX) begin
+        return pass;
+      end
+    end
+    return find_pass(from, 1, avoid_len);
+  endfunction
+
+  task automatic expect_sat(string what);
+    logic [31:0] status;
+    wait_pclk(4);
+    apb_read(ADDR_STATUS, status);
+    if (status_sat(status) != sat_sticky) begin
+      fail($sformatf("STATUS.SAT %b %s, expected %b", status_sat(status), what, sat_sticky));
+    end
+  endtask
+
   task automatic test_reset_core();
     int during;
     int restart;
@@ -940,22 +989,27 @@ module rodna_mxu_tb;
     res_mode = RES_RANDOM;
     res_pct = 90;
     during = find_pass(1, 12, 0);
-    restart = find_pass(during + 1, 1, pass_len[during]);
+    restart = find_clean_pass(during + 1, pass_len[during]);
     if (during < 0 || restart < 0 || restart + 5 > pass_count) begin
       fail("bench: case too short for the core reset run");
       return;
     end
     start_core();
 
-    // during the updates of a pass, with the restart pass's length already written
+    // Late in the updates of a pass, with the restart pass's length already written. The
+    // saturate case has saturated rows 0 to 3 by then, and the restart passes saturate
+    // nothing, so a row flag that survives the reset would show in STATUS.SAT.
     run_passes(0, during + 1);
-    beat_limit = pass_start[during] + pass_len[during] / 2;
+    beat_limit = pass_start[during] + pass_len[during] - 5;
     wait_beats(beat_limit);
     wait_started(during);
     apb_write(ADDR_PASS_LEN, pass_len[restart]);
     wait_sync();
     core_reset(restart, pass_start[during + 1], beat_limit + 2, 0);
-    run_passes(restart, restart + 3);
+    run_passes(restart, restart + 2);
+    wait_rows(8 * (restart + 2));
+    expect_sat($sformatf("after passes %0d and %0d following a core reset", restart, restart + 1));
+    run_passes(restart + 2, restart + 3);
     wait_rows(8 * (restart + 3));
 
     // during the drain of a pass, with the next passes' beats offered
@@ -1018,10 +1072,13 @@ module rodna_mxu_tb;
     apb_expect(ADDR_CTRL, 32'h0, "CTRL after APB reset");
     wait_sync();
     apb_read(ADDR_STATUS, data);
-    if (!status_busy(data) || status_passes(data) != (passes_done % 65536)) begin
-      fail($sformatf("STATUS 0x%08h after APB reset in a pass, expected BUSY 1 and PASSES %0d", data, passes_done));
+    if (passes_done == 0 || !sat_sticky) begin
+      fail("bench: no saturated pass delivered before the APB reset");
     end
-    sat_checked = 1'b0;
+    if (!status_busy(data) || status_passes(data) != (passes_done % 65536) || status_sat(data) != sat_sticky) begin
+      fail($sformatf("STATUS 0x%08h after APB reset in a pass, expected BUSY 1, SAT %b and PASSES %0d", data, sat_sticky,
+                     passes_done));
+    end
 
     // the pass in progress ends with its own length
     beat_limit = pass_start[during + 1];
@@ -1054,10 +1111,12 @@ module rodna_mxu_tb;
   task automatic test_apb();
     logic [31:0] status;
     logic [11:0] unmapped [5];
+    logic [31:0] wide_len [6];
     bit seen_busy;
     int long_pass;
     int pass;
     unmapped = '{12'h010, 12'h014, 12'h100, 12'h7F0, 12'hFFC};
+    wide_len = '{32'h0000_0101, 32'h0000_0140, 32'h0000_0081, 32'h8000_0020, 32'hFFFF_FFFF, 32'h0001_0001};
 
     // reset values and address decoding
     apb_expect(ADDR_ID, ID_VALUE, "ID");
@@ -1088,6 +1147,10 @@ module rodna_mxu_tb;
     apb_expect(ADDR_PASS_LEN, 32'd33, "PASS_LEN after writing 65");
     apb_expect_error(1'b1, ADDR_PASS_LEN, 32'd127, "PASS_LEN 127");
     apb_expect(ADDR_PASS_LEN, 32'd33, "PASS_LEN after writing 127");
+    foreach (wide_len[i]) begin
+      apb_expect_error(1'b1, ADDR_PASS_LEN, wide_len[i], $sformatf("PASS_LEN 0x%08h", wide_len[i]));
+      apb_expect(ADDR_PASS_LEN, 32'd33, $sformatf("PASS_LEN after writing 0x%08h", wide_len[i]));
+    end
 
     // unmapped addresses
     foreach (unmapped[i]) begin
@@ -1100,6 +1163,12 @@ module rodna_mxu_tb;
     apb_write(ADDR_STATUS, 32'hFFFF_FFFF);
     wait_sync();
     apb_expect(ADDR_STATUS, 32'h0, "STATUS when idle after writing all ones");
+
+    // a STATUS write with bit 1 at 0 starts no transfer
+    apb_write(ADDR_STATUS, 32'hFFFF_FFFD);
+    repeat (3) begin
+      apb_expect(ADDR_STATUS, 32'h0, "STATUS after a write with bit 1 at 0");
+    end
 
     // two writes in a row: the last one counts
     apb_write(ADDR_PASS_LEN, (pass_len[0] % PASS_MAX) + 1);
@@ -1242,16 +1311,23 @@ module rodna_mxu_tb;
 
     case (test_name)
       "workload": load_case("workload");
-      "random": load_case("random");
+      "random": begin
+        load_case("random");
+        load_case("walk");
+      end
       "saturate": load_case("saturate");
       "flush_zero": begin
         load_case("flush");
         load_case("zero");
+        load_case("renorm");
       end
       "stalls": load_case("workload");
-      "reset_core": load_case("random");
-      "reset_apb": begin
+      "reset_core": begin
+        load_case("saturate");
         load_case("random");
+      end
+      "reset_apb": begin
+        load_case("saturate");
         load_case("workload");
       end
       "apb": load_case("random");
@@ -1277,7 +1353,11 @@ module rodna_mxu_tb;
       end
     join_none
 
-    power_on_reset();
+    if (test_name == "reset_apb") begin
+      power_on_reset_core_first();
+    end else begin
+      power_on_reset();
+    end
     case (test_name)
       "workload": test_workload();
       "random": test_random();
