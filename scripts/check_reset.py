@@ -1,0 +1,122 @@
+#!/usr/bin/env python3
+"""Four-state reset check of the control outputs."""
+
+import argparse
+import fnmatch
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import netlist  # noqa: E402
+
+OUTPUTS = ["opa_ready", "opb_ready", "res_valid", "apb_pready", "apb_pslverr", "apb_prdata"]
+FLOPS = ["SDFH*", "DFFHQN*"]
+CONE_DEPTH = 4
+
+
+def judge(args):
+    try:
+        text = open(args.log).read()
+    except OSError as error:
+        print(f"CHECK reset_{args.name} FAIL no simulation log: {error}")
+        return 1
+    samples = re.search(r"^reset: (\d+) clk and (\d+) pclk samples", text, re.M)
+    total = re.search(r"^reset: (\d+) outputs unknown", text, re.M)
+    if not samples or not total or int(samples.group(1)) == 0 or int(samples.group(2)) == 0:
+        print(f"CHECK reset_{args.name} FAIL the simulation did not finish its watch ({args.log})")
+        return 1
+    unknown = re.findall(r"^reset: (\w+) unknown in (\d+) samples, first at ([\d.]+) ns", text, re.M)
+    if len(unknown) != int(total.group(1)):
+        print(f"CHECK reset_{args.name} FAIL unreadable report in {args.log}")
+        return 1
+    for name, count, first in unknown:
+        print(f"reset: {name} unknown in {count} samples from {first} ns")
+    print(f"FIGURE reset_unknown_outputs_{args.name} {len(unknown)}")
+    watched = f"{samples.group(1)} clk and {samples.group(2)} pclk samples"
+    if unknown:
+        names = " ".join(name for name, _, _ in unknown)
+        print(f"CHECK reset_{args.name} FAIL unknown after reset: {names} ({watched})")
+        return 1
+    print(f"CHECK reset_{args.name} PASS {', '.join(OUTPUTS)} known in {watched}")
+    return 0
+
+
+def unreset(args):
+    """Ties D to QN on every register within a few gates of the port.
+
+    Such a register holds X for ever in a four-state run, as one without any
+    reset would, so the check must then fail.
+    """
+    modules = netlist.read([args.netlist])
+    module = modules[args.module]
+    drivers = {}
+    for instance in module.instances:
+        for pin in ("Y", "QN", "Q", "CON", "SN"):
+            bits = instance.pins.get(pin)
+            if bits:
+                drivers[bits[0]] = instance
+    for left, right in module.assigns:
+        drivers.setdefault(left, right)
+
+    flops = {}
+    frontier = [bit for bit in module.bits(args.port)]
+    seen = set(frontier)
+    for _ in range(CONE_DEPTH):
+        following = []
+        for net in frontier:
+            driver = drivers.get(net)
+            if driver is None:
+                continue
+            if isinstance(driver, str):
+                inputs = [driver]
+            elif any(fnmatch.fnmatchcase(driver.cell, pattern) for pattern in FLOPS):
+                flops[driver.name] = driver
+                continue
+            else:
+                inputs = [bits[0] for pin, bits in driver.pins.items() if bits and pin not in ("Y", "QN", "Q", "CON", "SN")]
+            for net_in in inputs:
+                if net_in not in seen:
+                    seen.add(net_in)
+                    following.append(net_in)
+        frontier = following
+    if not flops:
+        print(f"unreset: no register drives {args.port}")
+        return 1
+
+    text = open(args.netlist).read()
+    for name, flop in flops.items():
+        escaped = re.escape(("\\" + name + " ") if re.search(r"[^\w$]", name) else name + " ")
+        match = re.search(escaped + r"\s*\((.*?)\);", text, re.S)
+        if not match:
+            print(f"unreset: {name} not found in the text")
+            return 1
+        body = match.group(1)
+        qn = flop.pins["QN"][0]
+        qn_text = re.search(r"\.QN\(([^)]*)\)", body).group(1)
+        changed = re.sub(r"\.D\([^)]*\)", f".D({qn_text})", body)
+        text = text[:match.start(1)] + changed + text[match.end(1):]
+        print(f"unreset: {name} takes its own QN ({qn})")
+    with open(args.output, "w") as stream:
+        stream.write(text)
+    print(f"unreset: {len(flops)} registers behind {args.port} in {args.output}")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    steps = parser.add_subparsers(dest="step", required=True)
+    first = steps.add_parser("judge", help="read the simulation's log")
+    first.add_argument("name")
+    first.add_argument("log")
+    second = steps.add_parser("unreset", help="copy a netlist whose registers behind a port never leave X")
+    second.add_argument("netlist")
+    second.add_argument("module")
+    second.add_argument("port")
+    second.add_argument("output")
+    args = parser.parse_args()
+    return judge(args) if args.step == "judge" else unreset(args)
+
+
+if __name__ == "__main__":
+    sys.exit(main())

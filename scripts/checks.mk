@@ -1,0 +1,247 @@
+# Checks of the targets that sign-off does not measure
+
+CHECKS := $(BUILD)/checks
+
+# At most two threads, on cores of their own. A run that outlives the
+# time-out fails.
+CHECK_CPUS ?= 12-13
+CHECK_TIMEOUT ?= 1800
+check_pin = timeout $(CHECK_TIMEOUT) taskset -c $(CHECK_CPUS) env
+check-estimates check-flat check-timing-fail check-clock-fail check-power check-power-fail: THREADS := 2
+
+# Inputs: the sign-off runs of both levels, or with CHECK_STAGE=place the
+# placed databases, parasitics estimated from placement and ideal clocks.
+# check_tile_spef and check_top_spef give a level's SPEF at a corner (SS, FF
+# or TT). A SPEF under CHECKS/estimate is estimated from CHECK_TILE_DB or
+# CHECK_TOP_DB.
+CHECK_STAGE ?= final
+ifeq ($(CHECK_STAGE),place)
+CHECK_TILE_NETLIST ?= $(TILE_BUILD)/place/mxu_tile.v
+CHECK_TOP_NETLIST ?= $(TOP_BUILD)/place/rodna_mxu.v
+CHECK_TILE_DEF ?= $(TILE_BUILD)/place/mxu_tile.def
+CHECK_TOP_DEF ?= $(TOP_BUILD)/place/rodna_mxu.def
+check_tile_spef = $(CHECKS)/estimate/mxu_tile.spef
+check_top_spef = $(CHECKS)/estimate/rodna_mxu.spef
+CHECK_TREE ?= 0
+CHECK_NOTE ?= placed netlists, estimated parasitics, ideal clocks
+else
+CHECK_TILE_RUN ?= $(BUILD)/signoff/mxu_tile
+CHECK_TOP_RUN ?= $(BUILD)/signoff/rodna_mxu
+CHECK_TILE_NETLIST ?= $(CHECK_TILE_RUN)/layout/final.v
+CHECK_TOP_NETLIST ?= $(CHECK_TOP_RUN)/layout/final.v
+CHECK_TILE_DEF ?= $(CHECK_TILE_RUN)/layout/final.def
+CHECK_TOP_DEF ?= $(CHECK_TOP_RUN)/layout/final.def
+check_tile_spef = $(CHECK_TILE_RUN)/parasitics/$(1).spef
+check_top_spef = $(CHECK_TOP_RUN)/parasitics/$(1).spef
+CHECK_TREE ?= 1
+CHECK_NOTE ?= routed netlists, extracted parasitics
+endif
+CHECK_TILE_DB ?= $(TILE_BUILD)/place/mxu_tile.odb
+CHECK_TOP_DB ?= $(TOP_BUILD)/place/rodna_mxu.odb
+CHECK_TILE_LEF ?= $(TILE_BUILD)/views/mxu_tile.lef
+CHECK_TILE_SYNTH ?= $(TILE_BUILD)/synth/mxu_tile.v
+CHECK_TOP_SYNTH ?= $(TOP_BUILD)/synth/rodna_mxu.v
+
+CHECK_PACKAGE := rtl/mxu_pkg.sv
+CHECK_CELLS := $(CHECKS)/cells.v
+
+# Each check's lines also go to CHECKS/NAME.txt.
+check_log = set -o pipefail; mkdir -p $(CHECKS); $(1) 2>&1 | tee $(CHECKS)/$(2).txt
+
+# A missing input fails the check that needs it.
+check_inputs = for file in $(1); do \
+  test -s $$file || { echo "CHECK $(2) FAIL missing input $$file"; exit 1; }; done
+
+.PHONY: checks checks-fail check-flat check-timing check-timing-fail check-clock check-clock-fail \
+  check-floorplan check-floorplan-fail check-vt check-vt-fail check-power check-power-fail \
+  check-scan check-scan-tile check-scan-top check-scan-fail check-reset check-reset-fail \
+  check-estimates
+
+checks: check-timing check-clock check-floorplan check-vt check-power check-scan check-reset
+
+checks-fail: check-timing-fail check-clock-fail check-floorplan-fail check-vt-fail check-power-fail \
+  check-scan-fail check-reset-fail
+
+# Cell models for the simulator, every flavour, from the kit's RVT models
+$(CHECK_CELLS): scripts/cell_models.py
+	@mkdir -p $(@D)
+	python3 scripts/cell_models.py $@
+
+# Estimated parasitics, for the levels whose SPEF lies under CHECKS/estimate
+# $(call check_estimate,DATABASE,SPEF)
+check_estimate = $(if $(findstring $(CHECKS)/estimate/,$(2)), \
+  $(call check_inputs,$(1),estimates); mkdir -p $(CHECKS)/estimate; \
+  $(check_pin) ESTIMATE_DB=$(1) ESTIMATE_SPEF=$(2) $(call pnr_run,scripts/estimate_spef.tcl,$(2:.spef=.log)),true)
+
+check-estimates:
+	@$(call check_estimate,$(CHECK_TILE_DB),$(call check_tile_spef,SS))
+	@$(call check_estimate,$(CHECK_TOP_DB),$(call check_top_spef,SS))
+
+# Flat sessions of the top and its 16 tiles, at SS and FF
+# $(call check_flat_run,CORNER,FOLDER,SDC,EXTRA_TCL)
+check_flat_run = rm -rf $(2) $(2).log; mkdir -p $(2); \
+  ( $(check_pin) FLAT_CORNER=$(1) FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_TILE_NETLIST=$(CHECK_TILE_NETLIST) \
+  FLAT_TOP_SPEF=$(call check_top_spef,$(1)) FLAT_TILE_SPEF=$(call check_tile_spef,$(1)) \
+  FLAT_SDC=$(3) FLAT_TREE=$(CHECK_TREE) FLAT_REPORTS=$(2) FLAT_EXTRA=$(4) \
+  $(call pnr_run,scripts/flat_timing.tcl,$(2).log) )
+
+check_levels = --top-netlist $(CHECK_TOP_NETLIST) --tile-netlist $(CHECK_TILE_NETLIST)
+
+check_flat_inputs = $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) \
+  $(foreach corner,$(1),$(call check_top_spef,$(corner)) $(call check_tile_spef,$(corner)))
+
+check-flat: check-estimates
+	@$(call check_inputs,$(call check_flat_inputs,SS FF),flat_timing)
+	@for corner in SS FF; do \
+	  echo "flat: $$corner session"; \
+	  $(call check_flat_run,$$corner,$(CHECKS)/flat/$$corner,$(TOP_SDC),) \
+	    || { echo "CHECK flat_timing FAIL the $$corner session stopped"; exit 1; }; \
+	done
+
+check-timing: check-flat
+	@$(call check_log,python3 scripts/check_flat.py timing $(CHECKS)/flat/SS $(CHECKS)/flat/FF $(check_levels) --note "$(CHECK_NOTE)",timing)
+
+check-clock: check-flat
+	@$(call check_log,python3 scripts/check_flat.py clock $(CHECKS)/flat/SS $(CHECKS)/flat/FF $(check_levels) --note "$(CHECK_NOTE)",clock)
+
+# A clock period of 300 ps must fail flat timing.
+check-timing-fail: check-estimates
+	@$(call check_inputs,$(call check_flat_inputs,SS FF),flat_timing)
+	mkdir -p $(CHECKS)/fail
+	sed 's/^set clk_period .*/set clk_period 300.0/' $(TOP_SDC) > $(CHECKS)/fail/fast_clock.sdc
+	! cmp -s $(TOP_SDC) $(CHECKS)/fail/fast_clock.sdc
+	@for corner in SS FF; do \
+	  $(call check_flat_run,$$corner,$(CHECKS)/fail/flat_$$corner,$(CHECKS)/fail/fast_clock.sdc,) || exit 1; \
+	done
+	! python3 scripts/check_flat.py timing $(CHECKS)/fail/flat_SS $(CHECKS)/fail/flat_FF $(check_levels) > $(CHECKS)/fail/timing.txt
+	grep "CHECK flat_timing FAIL setup" $(CHECKS)/fail/timing.txt
+
+# 300 ps more on the clock of one tile's registers must fail the spread.
+check-clock-fail: check-estimates
+	@$(call check_inputs,$(call check_flat_inputs,SS FF),clock_tree)
+	mkdir -p $(CHECKS)/fail
+	@for corner in SS FF; do \
+	  $(call check_flat_run,$$corner,$(CHECKS)/fail/skew_$$corner,$(TOP_SDC),scripts/late_tile_clock.tcl) || exit 1; \
+	done
+	! python3 scripts/check_flat.py clock $(CHECKS)/fail/skew_SS $(CHECKS)/fail/skew_FF $(check_levels) > $(CHECKS)/fail/clock.txt
+	grep "CHECK clock_tree FAIL.* spread" $(CHECKS)/fail/clock.txt
+
+# Utilization, outline, channels and pins, by the placement checks on the final DEFs
+check-floorplan:
+	@$(call check_inputs,$(CHECK_TILE_DEF) $(CHECK_TOP_DEF) $(CHECK_TILE_LEF),floorplan)
+	@mkdir -p $(CHECKS); status=0; \
+	python3 scripts/check_floorplan.py mxu_tile $(CHECK_TILE_DEF) > $(CHECKS)/floorplan_tile.log || status=1; \
+	python3 scripts/check_floorplan_top.py $(CHECK_TOP_DEF) --lef $(CHECK_TILE_LEF) > $(CHECKS)/floorplan_top.log || status=1; \
+	{ grep -h "^FAIL" $(CHECKS)/floorplan_tile.log $(CHECKS)/floorplan_top.log; \
+	  sed -n 's/^[A-Z]* utilization \([0-9.]*\)%.*/FIGURE tile_utilization_pct \1/p' $(CHECKS)/floorplan_tile.log; \
+	  sed -n 's/^[A-Z]* outline .* aspect \([0-9.]*\) .*/FIGURE top_aspect \1/p' $(CHECKS)/floorplan_top.log; \
+	  if [ $$status = 0 ]; then echo "CHECK floorplan PASS tile and top targets met on $(CHECK_TILE_DEF) and $(CHECK_TOP_DEF)"; \
+	  else echo "CHECK floorplan FAIL $$(cat $(CHECKS)/floorplan_*.log | grep -c '^FAIL') targets missed, see $(CHECKS)/floorplan_*.log"; fi; \
+	} | tee $(CHECKS)/floorplan.txt; exit $$status
+
+# A top outline 20% wider must fail.
+check-floorplan-fail:
+	@$(call check_inputs,$(CHECK_TOP_DEF) $(CHECK_TILE_LEF),floorplan)
+	mkdir -p $(CHECKS)/fail
+	awk '$$1 == "DIEAREA" { $$7 = int($$7 * 1.2) } { print }' $(CHECK_TOP_DEF) > $(CHECKS)/fail/wide.def
+	! python3 scripts/check_floorplan_top.py $(CHECKS)/fail/wide.def --lef $(CHECK_TILE_LEF) > $(CHECKS)/fail/floorplan.txt
+	grep "^FAIL outline" $(CHECKS)/fail/floorplan.txt
+
+# SLVT share of the whole unit
+check-vt:
+	@$(call check_inputs,$(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST),slvt_share)
+	@$(call check_log,python3 scripts/check_vt.py $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST),vt)
+
+# Every RVT cell of the tile made SLVT must fail.
+check-vt-fail:
+	@$(call check_inputs,$(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST),slvt_share)
+	mkdir -p $(CHECKS)/fail
+	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(CHECK_TILE_NETLIST) > $(CHECKS)/fail/slvt_tile.v
+	! python3 scripts/check_vt.py $(CHECK_TOP_NETLIST) $(CHECKS)/fail/slvt_tile.v > $(CHECKS)/fail/vt.txt
+	grep "CHECK slvt_share FAIL" $(CHECKS)/fail/vt.txt
+
+# Idle and full-load activity of the whole unit's netlist, and its power at TT
+CHECK_POWER_CLKS ?= 288
+CHECK_POWER_CASES ?= tests/cases/workload
+
+# $(call check_power_sim,WINDOW)
+check_power_sim = printf '%s\n' $(CHECK_PACKAGE) $(CHECK_CELLS) $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) \
+  tests/power/power_tb.sv +window=$(1) +cases=$(CHECK_POWER_CASES) +vcd=$(CHECKS)/power/$(1).vcd \
+  +bounds=$(CHECKS)/power/$(1).bounds +clks=$(CHECK_POWER_CLKS) > $(CHECKS)/power/$(1).f; \
+  $(check_pin) $(call sim_run,$(CHECKS)/power/$(1).f,power_tb,1) > $(CHECKS)/power/$(1).log 2>&1 \
+  || { tail -5 $(CHECKS)/power/$(1).log; echo "CHECK idle_power FAIL the $(1) simulation stopped"; exit 1; }
+
+# $(call check_power_run,WINDOW)
+check_power_run = ( $(check_pin) FLAT_CORNER=TT FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_TILE_NETLIST=$(CHECK_TILE_NETLIST) \
+  FLAT_TOP_SPEF=$(call check_top_spef,TT) FLAT_TILE_SPEF=$(call check_tile_spef,TT) \
+  FLAT_SDC=$(TOP_SDC) FLAT_TREE=$(CHECK_TREE) POWER_SCOPE=power_tb/dut POWER_VCD=$(CHECKS)/power/$(1).vcd \
+  POWER_BOUNDS=$(CHECKS)/power/$(1).bounds POWER_REPORT=$(CHECKS)/power/$(1).power \
+  $(call pnr_run,scripts/flat_power.tcl,$(CHECKS)/power/power_$(1).log) )
+
+check-power: $(CHECK_CELLS) check-estimates
+	@$(call check_inputs,$(call check_flat_inputs,TT),idle_power)
+	@rm -rf $(CHECKS)/power; mkdir -p $(CHECKS)/power
+	@for window in idle full; do \
+	  echo "power: $$window simulation and analysis"; \
+	  $(call check_power_sim,$$window); \
+	  $(call check_power_run,$$window) || { echo "CHECK idle_power FAIL the $$window power analysis stopped"; exit 1; }; \
+	  rm -f $(CHECKS)/power/$$window.vcd; \
+	done
+	@$(call check_log,python3 scripts/check_power.py $(CHECKS)/power/idle.power $(CHECKS)/power/full.power \
+	  --idle-log $(CHECKS)/power/idle.log --full-log $(CHECKS)/power/full.log $(check_levels) --note "$(CHECK_NOTE)",power)
+
+# The full-load report given as the idle one must fail on the ratio.
+check-power-fail: check-power
+	mkdir -p $(CHECKS)/fail
+	! python3 scripts/check_power.py $(CHECKS)/power/full.power $(CHECKS)/power/full.power \
+	  --idle-log $(CHECKS)/power/idle.log --full-log $(CHECKS)/power/full.log $(check_levels) > $(CHECKS)/fail/power.txt
+	grep "CHECK idle_power FAIL idle .* is 100.00% of full load" $(CHECKS)/fail/power.txt
+
+# Scan shift through every chain, tile and top
+# $(call check_scan_run,LEVEL,TOP,NETLISTS,DEFINES)
+check_scan_run = rm -rf $(CHECKS)/scan_$(1); \
+  python3 scripts/check_scan.py prepare $(1) $(CHECKS)/scan_$(1) $(3) --top $(2) && \
+  printf '%s\n' $(CHECK_CELLS) $(3) tests/scan/scan_shift_tb.sv $(4) +pattern=$(CHECKS)/scan_$(1)/pattern.txt \
+    +out=$(CHECKS)/scan_$(1)/out.txt +cycles=$$(python3 -c 'import json; print(json.load(open("$(CHECKS)/scan_$(1)/chains.json"))["cycles"])') \
+    > $(CHECKS)/scan_$(1)/files.f && \
+  { $(check_pin) $(call sim_run,$(CHECKS)/scan_$(1)/files.f,scan_shift_tb,1) > $(CHECKS)/scan_$(1)/sim.log 2>&1 \
+    || echo "scan: the simulation stopped, see $(CHECKS)/scan_$(1)/sim.log"; } && \
+  python3 scripts/check_scan.py judge $(1) $(CHECKS)/scan_$(1)
+
+check-scan: check-scan-tile check-scan-top
+
+check-scan-tile: $(CHECK_CELLS)
+	@$(call check_inputs,$(CHECK_TILE_NETLIST),scan_shift_tile)
+	@$(call check_log,$(call check_scan_run,tile,mxu_tile,$(CHECK_TILE_NETLIST),),scan_tile)
+
+check-scan-top: $(CHECK_CELLS)
+	@$(call check_inputs,$(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST),scan_shift_top)
+	@$(call check_log,$(call check_scan_run,top,rodna_mxu,$(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST),+define+SCAN_TOP),scan_top)
+
+# A tile whose first scan flop has its enable held low must fail.
+check-scan-fail: $(CHECK_CELLS)
+	@$(call check_inputs,$(CHECK_TILE_NETLIST),scan_shift_tile)
+	mkdir -p $(CHECKS)/fail
+	python3 scripts/check_scan.py tie $(CHECK_TILE_NETLIST) $(CHECKS)/fail/tied_tile.v
+	! { $(call check_scan_run,tile_tied,mxu_tile,$(CHECKS)/fail/tied_tile.v,); } > $(CHECKS)/fail/scan.txt
+	grep "CHECK scan_shift_tile_tied FAIL" $(CHECKS)/fail/scan.txt
+
+# Four-state reset of the RTL and of the synthesized netlists
+# $(call check_reset_run,NAME,SOURCES)
+check_reset_run = rm -rf $(CHECKS)/reset_$(1); mkdir -p $(CHECKS)/reset_$(1); \
+  printf '%s\n' $(CHECK_PACKAGE) $(CHECK_CELLS) $(2) tests/reset/reset_tb.sv > $(CHECKS)/reset_$(1)/files.f; \
+  $(check_pin) $(call sim_run,$(CHECKS)/reset_$(1)/files.f,reset_tb,1) > $(CHECKS)/reset_$(1)/sim.log 2>&1; \
+  python3 scripts/check_reset.py judge $(1) $(CHECKS)/reset_$(1)/sim.log
+
+check-reset: $(CHECK_CELLS)
+	@$(call check_inputs,$(CHECK_TOP_SYNTH) $(CHECK_TILE_SYNTH),reset)
+	@$(call check_log,{ $(call check_reset_run,rtl,$(filter-out $(CHECK_PACKAGE),$(TOP_RTL))); status=$$?; \
+	  $(call check_reset_run,netlist,$(CHECK_TOP_SYNTH) $(CHECK_TILE_SYNTH)) || status=1; exit $$status; },reset)
+
+# The netlist whose registers behind res_valid have no reset must fail.
+check-reset-fail: $(CHECK_CELLS)
+	@$(call check_inputs,$(CHECK_TOP_SYNTH) $(CHECK_TILE_SYNTH),reset)
+	mkdir -p $(CHECKS)/fail
+	python3 scripts/check_reset.py unreset $(CHECK_TOP_SYNTH) rodna_mxu res_valid $(CHECKS)/fail/unreset.v
+	! { $(call check_reset_run,unreset,$(CHECKS)/fail/unreset.v $(CHECK_TILE_SYNTH)); } > $(CHECKS)/fail/reset.txt
+	grep "CHECK reset_unreset FAIL unknown after reset: res_valid" $(CHECKS)/fail/reset.txt
