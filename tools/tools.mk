@@ -29,6 +29,10 @@ sim_run = $(SIM) sim -f $(1) --top $(2) --seed $(3)
 # $(call equiv_run,TOP,SOURCES,NETLIST,STAGES,WORK_DIR,CLOCK,SCAN_OUT,SCAN_ENABLE,LIBERTY)
 equiv_run = EQUIV_THREADS=$(THREADS) EQUIV_LIBS="$(9)" $(SHELL) tools/equiv.sh $(1) "$(2)" $(3) $(4) $(5) $(6) $(7) $(8)
 
+# The line of an equivalence run that reports a difference
+# $(call equiv_difference,WORK_DIR)
+equiv_difference = grep -h "NOT-EQUIVALENT" $(1)/run.log
+
 # Versions, for the stamps of the stages that each tool runs
 synth_version = $(shell $(SYNTH) --version)
 pnr_version = $(shell $(PNR) --version)
