@@ -1,8 +1,12 @@
 run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,notes
 tile_place_mac4,2026-12-19,22260e4,mxu_tile,detailed placement,76.1,0.0,4.0,,,2034.6,13363,MAC_COLS=4; ideal clock; decided MAC_COLS=5 (tile_place_mac4.rst)
 top_place_mac4,2026-12-19,22260e4,rodna_mxu,detailed placement,-3099.1,-6168.0,30.6,,,63577.6,30484,MAC_COLS=4 tile views; 2 scan endpoints on chain 15 fail (RTL then wired chain 15 through tile 15 on clk); clk paths +125 ps
-tile_place_mac5,2026-12-20,ee6805c,mxu_tile,detailed placement,51.4,0.0,2.4,,,2557.4,17099,MAC_COLS=5; ideal clock; 59.4% of a 65.88 um core
-tile_cts_mac5,2026-12-20,ee6805c,mxu_tile,clock tree,19.0,0.0,10.0,,,2626.5,17581,LVT tree on M5 estimates; 155 to 166 ps latency and 11 ps skew at SS (builder)
-tile_route_mac5,2026-12-20,ee6805c,mxu_tile,final (extracted),48.0,0.0,12.3,0,0,2649.9,17908,M1 to M6; 22.9% of tracks; hold margin 15 ps and routed repair (tile_signoff_1.rst)
-tile_signoff_1,2026-12-20,ee6805c,mxu_tile,sign-off,54.4,0.0,11.8,0,0,2649.9,17908,SIGNOFF FAIL on record alone (no row yet); hold at FF; 141 ps insertion at SS
-tile_signoff_1_record,2026-12-20,ee6805c,mxu_tile,sign-off,54.4,0.0,11.8,0,0,2649.9,17908,SIGNOFF PASS with --record; runs/signoff.csv written
+tile_place_mac5,2026-12-20,6a652a4,mxu_tile,detailed placement,51.4,0.0,2.4,,,2557.4,17099,MAC_COLS=5; ideal clock; 59.4% of a 65.88 um core
+tile_cts_mac5,2026-12-20,6a652a4,mxu_tile,clock tree,19.0,0.0,10.0,,,2626.5,17581,LVT tree on M5 estimates; 155 to 166 ps latency and 11 ps skew at SS (builder)
+tile_route_mac5,2026-12-20,6a652a4,mxu_tile,final (extracted),48.0,0.0,12.3,0,0,2649.9,17908,M1 to M6; 22.9% of tracks; hold margin 15 ps and routed repair (tile_signoff_1.rst)
+tile_signoff_1,2026-12-20,6a652a4,mxu_tile,sign-off,54.4,0.0,11.8,0,0,2649.9,17908,SIGNOFF FAIL on record alone (no row yet); hold at FF; 141 ps insertion at SS
+tile_signoff_1_record,2026-12-20,6a652a4,mxu_tile,sign-off,54.4,0.0,11.8,0,0,2649.9,17908,SIGNOFF PASS with --record; runs/signoff.csv written
+top_route_1,2026-12-20,ee6805c,rodna_mxu,final (extracted),46.7,0.0,21.1,0,0,81234.5,48880,MAC_COLS=5 tiles; 390.960 x 355.590 um die; ECO stage at FF; 3 trunk delay buffers; insertion 591.0 ps mean over every register and 68.2 ps window at SS (top_route_1.rst)
+top_signoff_1,2026-12-20,ee6805c,rodna_mxu,sign-off,53.3,0.0,-2.2,0,0,81226.6,48780,whole run stopped in drc after 56 min; structure and FF hold failed; fixed in top_route_1 (top_signoff_1.rst)
+tile_signoff_2,2026-12-20,6a652a4,mxu_tile,sign-off,54.4,0.0,11.8,0,0,2649.9,17908,make signoff-tile on the GDS streamed again; SIGNOFF PASS with record compared (27 checks)
+top_signoff_3,2026-12-20,4ce937f,rodna_mxu,sign-off (--only),57.7,0.0,-2.1,0,0,81234.5,48880,layout; timing; structure and equiv checks; hold at FF -2.1 ps on 2 scan links; levels waits for a tile run on its new GDS; drc not run (top_signoff_1.rst)

@@ -183,7 +183,7 @@ tile-equiv-fail: $(TILE_BUILD)/equiv/passed
 	@echo "equivalence: $(TILE_BUILD)/place/wrong_gate.v against the RTL, which must differ"
 	@$(tile_pin) $(call equiv_run,mxu_tile,$(TILE_RTL),$(TILE_BUILD)/place/wrong_gate.v,$(TILE_BUILD)/synth/stages,$(TILE_BUILD)/equiv_fail,clk,scan_out,scan_en,$(TILE_LIBERTY)) > /dev/null; \
 	  test $$? -eq 1
-	grep -h "NOT-EQUIVALENT" $(TILE_BUILD)/equiv_fail/run.log
+	$(call equiv_difference,$(TILE_BUILD)/equiv_fail)
 
 # Floorplan and scan targets, on the placed design
 tile-check: $(TILE_BUILD)/place/global.odb

@@ -24,10 +24,11 @@ check_placement -verbose
 global_connect
 
 # Detailed route
-# The hook repairs what extraction shows on the routed tile and routes again.
+# The hook repairs what extraction shows on the routed tile, with a hold
+# margin of 5 ps, and routes again.
 detailed_route -bottom_routing_layer M1 -top_routing_layer M6 \
   -output_drc $build/route/drc.rpt -verbose 0
-run_hook after_detailed_route $kit_dir/rcx_patterns.rules
+run_hook after_detailed_route $kit_dir/rcx_patterns.rules 5
 
 check_stage
 write_stage $build/route/mxu_tile
