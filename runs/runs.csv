@@ -6,7 +6,8 @@ tile_cts_mac5,2026-12-20,6a652a4,mxu_tile,clock tree,19.0,0.0,10.0,,,2626.5,1758
 tile_route_mac5,2026-12-20,6a652a4,mxu_tile,final (extracted),48.0,0.0,12.3,0,0,2649.9,17908,M1 to M6; 22.9% of tracks; hold margin 15 ps and routed repair (tile_signoff_1.rst)
 tile_signoff_1,2026-12-20,6a652a4,mxu_tile,sign-off,54.4,0.0,11.8,0,0,2649.9,17908,SIGNOFF FAIL on record alone (no row yet); hold at FF; 141 ps insertion at SS
 tile_signoff_1_record,2026-12-20,6a652a4,mxu_tile,sign-off,54.4,0.0,11.8,0,0,2649.9,17908,SIGNOFF PASS with --record; runs/signoff.csv written
-top_route_1,2026-12-20,ee6805c,rodna_mxu,final (extracted),46.7,0.0,21.1,0,0,81234.5,48880,MAC_COLS=5 tiles; 390.960 x 355.590 um die; ECO stage at FF; 3 trunk delay buffers; insertion 591.0 ps mean over every register and 68.2 ps window at SS (top_route_1.rst)
+top_route_1,2026-12-20,4ce937f,rodna_mxu,final (extracted),56.1,0.0,26.2,0,0,81276.7,49436,MAC_COLS=5 tiles; 390.960 x 355.590 um die; ECO stage at FF with 12 ps hold margin; 3 trunk delay buffers; insertion 597.3 ps mean over every register and 68.4 ps window at SS (top_route_1.rst)
 top_signoff_1,2026-12-20,ee6805c,rodna_mxu,sign-off,53.3,0.0,-2.2,0,0,81226.6,48780,whole run stopped in drc after 56 min; structure and FF hold failed; fixed in top_route_1 (top_signoff_1.rst)
 tile_signoff_2,2026-12-20,6a652a4,mxu_tile,sign-off,54.4,0.0,11.8,0,0,2649.9,17908,make signoff-tile on the GDS streamed again; SIGNOFF PASS with record compared (27 checks)
 top_signoff_3,2026-12-20,4ce937f,rodna_mxu,sign-off (--only),57.7,0.0,-2.1,0,0,81234.5,48880,layout; timing; structure and equiv checks; hold at FF -2.1 ps on 2 scan links; levels waits for a tile run on its new GDS; drc not run (top_signoff_1.rst)
+top_signoff_4,2026-12-20,4ce937f,rodna_mxu,sign-off (--only slack),58.2,0.0,8.0,0,0,81276.7,49436,parasitics; slack and corners on the rebuilt layout with the 12 ps hold margin at FF; every slack item passes (top_signoff_1.rst)

@@ -4,7 +4,9 @@ Tile sign-off at MAC_COLS = 5
 The first run of ``mxu_tile`` from synthesis to GDS at five MAC columns,
 with the tile flow's clock tree, routing and fill stages (``make
 tile-final``), followed by ``signoff run signoff/mxu_tile.toml --out
-build/signoff/tile_full -j 6``. The RTL is that of commit 09b0c11.
+build/signoff/tile_full -j 6``. The flow is that of commit 6a652a4 and the
+tile's RTL that of commit 09b0c11. Later commits changed only a comment in
+the package, and synthesis then gave the same netlist, byte for byte.
 
 Flow
 ----
@@ -72,7 +74,12 @@ to ``runs/signoff.csv`` (25 min 26 s)::
    N/A   record       16 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS mxu_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
 
-The layout was the same in both runs. The mutant figures moved because the
+A third run by ``make signoff-tile`` (``build/signoff/mxu_tile``, 22 min
+16 s) compared the figures with that file and passed all 27 checks
+(``PASS  record       18 of 18 items passed``). Before it, the route stage
+had been rebuilt after a change to how the hold margin reaches the router,
+which gave the same DEF, and the GDS had been streamed again. The layout was
+the same in all three runs. The mutant figures moved because the
 testbench had changed in between.
 
 =========================  ===============  ==============

@@ -70,22 +70,31 @@ and the tiles at their pin plus their own insertion) gets a chain of delay
 buffers up to a common aim. On estimated wires that gave a mean of 592.7 ps
 and a window of 50.9 ps over every clk register of the top and the tiles.
 
-Extraction put the tree about 80 ps earlier than the estimates: the mean
-over the top's registers, midway between early and late as sign-off counts
-it, was 481.2 ps. The ECO step (``flow/rodna_mxu/eco.tcl``) measures the
-routed tree and adds delay buffers to the trunk, about 26.6 ps each,
-rounded up so that the mean is not short of the aim. Five give 614.2 ps. We
-also tried four (about 588 ps) by rounding to the nearest, but the router
-left the chain's nets open in each of the three places that we put them.
+Extraction put the tree about 80 ps earlier than the estimates. The final
+stage measures the routed tree, midway between early and late as sign-off
+counts it, over every clk register of the top and every flop of the tiles
+(each tile's at its pin plus its own insertion from the view, 2,525 flops a
+tile). It then adds delay buffers to the trunk, about 26.6 ps each. The
+first version measured the top's registers alone and added five buffers,
+which put that mean at 614.2 ps but the tiles' flops, 84% of all, near
+649 ps. Counted over every register the tree needed three.
 
-=============================  ===========  ===========
-insertion at SS (extracted)    before ECO   after ECO
-=============================  ===========  ===========
-top registers, mean            481.2 ps     614.2 ps
-top registers, range                        593.8 to 636.9 ps
-tile clock pins, range                      506.3 to 515.2 ps
-tile flops (pin plus view)                  632 to 664 ps (estimate)
-=============================  ===========  ===========
+=============================  ===============  ===================
+insertion at SS (extracted)    before the ECO   after three buffers
+=============================  ===============  ===================
+every register, mean           507.6 ps         597.3 ps
+top registers                  481.2 ps         570.6 (550.2 to 593.3) ps
+tile clock pins                                 467.5 (462.8 to 471.7) ps
+tile flops (pin plus view)     512.7 ps         602.4 (585.9 to 618.6) ps
+window over all registers                       68.4 ps
+pclk registers                                  52.4 (51.8 to 53.3) ps
+=============================  ===============  ===================
+
+Four buffers, tried while the aim was set from the top's registers, left
+the chain's nets open in each of three places that we put them, and three
+buffers 20 um above the trunk buffer left one open after the hold repair of
+the ECO stage had filled the rows there. At 30 um, 3 um apart, they routed
+clean.
 
 Routing
 -------
@@ -95,6 +104,13 @@ edges over the adjusted capacity, all of them with free tracks. Detailed
 routing took 4 min 48 s on four threads and left no marker, and the wiring
 check found no fault. The total wire is 1,062,526 um, 210,011 um of it on M7.
 
+After routing, the ECO stage (``flow/rodna_mxu/eco.tcl``) loads the fast
+corner and repairs hold on the extracted top, because sign-off found 12 scan
+links that missed hold at FF by up to 2.2 ps (``top_signoff_1.rst``). It
+brought the worst hold at FF from +0.1 ps to +5.0 ps in the flow's own
+extraction, which sign-off read as -2.1 ps on two links. With a margin of
+12 ps the stage now ends at +11.8 ps.
+
 =====================  =======  =========  ========  ======  ===========
 stage                  cells    setup ps   hold ps   util.   cell area
 =====================  =======  =========  ========  ======  ===========
@@ -102,17 +118,24 @@ synthesis (estimate)   19,838   +1
 detailed placement     35,761   +59.4      +25.5     58.2%   79,445 um2
 clock tree             38,805   +35.1      +16.7     59.1%   80,673 um2
 routing (extracted)    48,775   +57.9      +19.9     59.5%   81,226 um2
-final, after the ECO   48,780   +51.6      +19.9     59.5%   81,227 um2
+ECO at FF (extracted)  49,431   +262.1 FF  +11.8 FF  59.5%   81,276 um2
+final (extracted)      49,436   +56.1      +26.2     59.5%   81,277 um2
 =====================  =======  =========  ========  ======  ===========
 
 Cells and cell area count the 16 tiles (74,070 um2). The top's own cells
-grow from 19,822 to 48,764, mostly repeaters on the tile lanes and B buses
+grow from 19,822 to 49,420, mostly repeaters on the tile lanes and B buses
 over the tiles and hold buffers on the scan links.
+
+The first final stage measured the tree with an extraction in its own
+session before it wrote the database. Extraction drops the router's patches,
+and the windows of the deck that had run showed M2.A.1, M3.A.1 and
+V1.M2.EN.2 markers, which the tile, written before its extraction, does not
+have. The ECO stage now writes its database first and its SPEF after, and
+the final stage measures the tree from that SPEF.
 
 What was not checked
 --------------------
 
-The flow times SS alone. The fast corner, the shift mode and the window over
-the tiles' own flops rest on sign-off and on the tile's view
-(``top_signoff_1.rst``). The mean over every register including the tiles'
-40,400 flops is about 642 ps, above the 595 ps planned.
+The flow times SS, and FF only in the ECO stage. The shift mode rests on
+sign-off (``top_signoff_1.rst``). The tiles' flops are counted from their
+clock pins and the view's tree paths, not from a flat run.

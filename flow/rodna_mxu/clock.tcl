@@ -2,6 +2,7 @@
 
 set from_stage place/rodna_mxu
 source flow/rodna_mxu/setup.tcl
+source flow/rodna_mxu/tree.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -168,48 +169,6 @@ set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
 
-# Insertion of the tiles' own trees
-# The tile's view gives it as min_ and max_clock_tree_path against the slew
-# at its clock pin, and we take the middle of the two at the slew seen there.
-# A view without them (a placed tile) gets the planned 180 ps.
-proc tree_path_table {text kind} {
-  set pattern {timing_type\s*:\s*KIND_clock_tree_path\s*;\s*cell_rise\s*\((\w+)\)\s*\{\s*values\s*\(\s*"([^"]+)"}
-  if {![regexp [string map [list KIND $kind] $pattern] $text -> template values]} {
-    return {}
-  }
-  set pattern {lu_table_template\s*\(TEMPLATE\)\s*\{[^\}]*index_1\s*\(\s*"([^"]+)"}
-  if {![regexp [string map [list TEMPLATE $template] $pattern] $text -> slews]} {
-    set slews 0
-  }
-  list [split $slews ,] [split $values ,]
-}
-
-proc table_at {table slew} {
-  lassign $table slews values
-  if {[llength $values] == 1} { return [lindex $values 0] }
-  for {set i 1} {$i < [llength $slews] - 1 && [lindex $slews $i] < $slew} {incr i} {}
-  set x0 [lindex $slews [expr {$i - 1}]]
-  set x1 [lindex $slews $i]
-  set y0 [lindex $values [expr {$i - 1}]]
-  set y1 [lindex $values $i]
-  expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
-}
-
-proc tile_insertion {slew} {
-  set tables {}
-  if {[file exists $::tile_lib]} {
-    set stream [open $::tile_lib]
-    set text [read $stream]
-    close $stream
-    set tables [list [tree_path_table $text min] [tree_path_table $text max]]
-  }
-  if {[llength [lindex $tables 0]] && [llength [lindex $tables 1]]} {
-    return [expr {([table_at [lindex $tables 0] $slew] + [table_at [lindex $tables 1] $slew]) / 2}]
-  }
-  puts "clock: the tile's view gives no insertion, the planned 180 ps stands in"
-  return 180.0
-}
-
 # Register groups
 # Each register belongs to the nearest gate or branch buffer above it: the
 # array gate (array), the free-running buffer (free) or a local gate (by its
@@ -279,10 +238,6 @@ proc parent_of {gate} {
     set net [[$driver findITerm A] getNet]
   }
   return free
-}
-
-proc mean {values} {
-  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
 proc spread {label values stream} {

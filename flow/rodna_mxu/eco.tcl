@@ -10,9 +10,18 @@ set ::clock_tree_built 1
 read_constraints $sdc
 set_propagated_clock [all_clocks]
 
-# The hook repairs on the extracted layout and routes what it changed.
-run_hook after_detailed_route $kit_dir/rcx_patterns.rules
+# The hook repairs on the extracted layout and routes what it changed. Its
+# hold margin of 12 ps covers sign-off, which read two links 7 ps worse than
+# this session did.
+run_hook after_detailed_route $kit_dir/rcx_patterns.rules 12
 
 write_stage $build/eco/$design
-estimate_parasitics -global_routing
+
+# Extraction for the final stage's measure of the tree. It comes after the
+# database is written, because extraction drops the router's patches.
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build/eco/$design.spef
+read_spef $build/eco/$design.spef
+read_constraints $sdc
+set_propagated_clock [all_clocks]
 report_stage $build/eco/reports

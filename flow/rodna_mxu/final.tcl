@@ -2,6 +2,7 @@
 
 set from_stage eco/rodna_mxu
 source flow/rodna_mxu/setup.tcl
+source flow/rodna_mxu/tree.tcl
 check_stage
 set ::clock_tree_built 1
 read_constraints $sdc
@@ -28,36 +29,54 @@ while 1 {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
   }
-  if {$driver eq ""} { error "eco: no clock gate above [$tile getName]" }
+  if {$driver eq ""} { error "final: no clock gate above [$tile getName]" }
   if {[string match ICG* [[$driver getMaster] getName]]} break
   set net [[$driver findITerm A] getNet]
 }
 set root_gate $driver
 
-# The extraction is read back from its SPEF, as sign-off reads it: the
-# session's own parasitics put the clock about 170 ps earlier. The
+# The tree is measured on the ECO stage's extraction, read from its SPEF as
+# sign-off reads it. An extraction in this session would drop the router's
+# patches, which then break the minimum area rules in the GDS. The
 # constraints are read again after it, since the port budgets and the
 # measure of the mean keep the arrivals that they were read with.
-proc final_extract {} {
-  extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
-  file mkdir $::build/final
-  write_spef $::build/final/insertion.spef
-  read_spef $::build/final/insertion.spef
-  read_constraints $::sdc
-  set_propagated_clock [all_clocks]
-}
+read_spef $build/eco/$design.spef
+read_constraints $sdc
+set_propagated_clock [all_clocks]
 
-# Each BUFx4 of the chain adds about 26.6 ps. The count is rounded up, so
-# that the mean is never short of the aim.
-final_extract
-set insertion [mean_clock_arrival clk]
-set count [expr {int(ceil(($insertion_aim - $insertion) / $delay_step))}]
+# The mean counts every clk register of the top and every flop of the
+# tiles, each tile's at its pin plus the tile's own insertion, all midway
+# between early and late. Each BUFx4 of the chain adds about 26.6 ps.
+proc midway {pin} {
+  expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}
+}
+set top_arrivals {}
+set tile_arrivals {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set name [string map {[ \\[ ] \\]} [$inst getName]]
+  if {$master eq $tile_master} {
+    set pin [get_pins $name/clk]
+    lappend tile_arrivals [expr {[midway $pin] + [tile_insertion [get_property $pin slew_max_rise]]}]
+  } elseif {[regexp {^(SDFH|DFF)} $master]} {
+    set pin [get_pins $name/CLK]
+    if {[get_name [lindex [get_property $pin clocks] 0]] eq "clk"} {
+      lappend top_arrivals [midway $pin]
+    }
+  }
+}
+set flops [tile_flops]
+set insertion [expr {([tcl::mathop::+ {*}$top_arrivals] + $flops * [tcl::mathop::+ {*}$tile_arrivals]) \
+  / ([llength $top_arrivals] + $flops * [llength $tile_arrivals])}]
+puts [format "final: top registers %.1f ps, tile flops %.1f ps" [mean $top_arrivals] [mean $tile_arrivals]]
+set count [expr {int(round(($insertion_aim - $insertion) / $delay_step))}]
 puts [format "final: mean insertion %.1f ps on the routed tree, %d delay buffers on the trunk" $insertion $count]
 
 if {$count > 0} {
-  # The chain goes ahead of the buffer that drives the array gate, up the
-  # centre channel. Beside the root the rows are full of the trees' own
-  # buffers, and the router found no way into the new pins there.
+  # The chain goes ahead of the buffer that drives the array gate, 30 um up
+  # the centre channel and 3 um apart. Nearer the root the rows are full of
+  # the trees' own buffers and of hold buffers, and the router found no way
+  # into the new pins there.
   global_route -start_incremental
   foreach iterm [[[$root_gate findITerm CLK] getNet] getITerms] {
     if {[$iterm isOutputSignal]} { set last [$iterm getInst] }
@@ -66,11 +85,11 @@ if {$count > 0} {
   set box [$last getBBox]
   set dbu [$block getDbUnitsPerMicron]
   set x [expr {double([$box xMin]) / $dbu}]
-  set y [expr {double([$box yMax]) / $dbu + 20.0}]
+  set y [expr {double([$box yMax]) / $dbu + 30.0}]
   set pins [list [string map {[ \\[ ] \\]} "[$last getName]/A"]]
   for {set i 0} {$i < $count} {incr i} {
     set buffer [insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pins] \
-      -location [list $x [expr {$y + 2.0 * $i}]] -buffer_name clk_delay_final -net_name clk_delay_final]
+      -location [list $x [expr {$y + 3.0 * $i}]] -buffer_name clk_delay_final -net_name clk_delay_final]
     set pins [list "[get_full_name $buffer]/A"]
   }
 
@@ -81,13 +100,9 @@ if {$count > 0} {
   detailed_placement
   global_route -end_incremental
   detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $build/final/drc.rpt -verbose 0
-  run_hook after_detailed_route $kit_dir/rcx_patterns.rules
+  run_hook after_detailed_route $kit_dir/rcx_patterns.rules 5
   global_connect
-
-  final_extract
-  puts [format "final: mean insertion %.1f ps after the delay buffers" [mean_clock_arrival clk]]
 }
-
 
 # Fill
 # Every row is filled, with decap where it fits, as the kit's DRC deck asks.

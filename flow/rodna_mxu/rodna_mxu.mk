@@ -79,7 +79,7 @@ top-place: $(TOP_BUILD)/place/rodna_mxu.odb
 
 # Clock trees and repair on them
 $(TOP_BUILD)/stamps/clock: top-stamps-always $(TOP_BUILD)/place/rodna_mxu.odb
-	$(call top_stamp,$(TOP_BUILD)/place/rodna_mxu.odb $(TOP_SESSION) $(top_tile_files) flow/rodna_mxu/clock.tcl,$(pnr_version))
+	$(call top_stamp,$(TOP_BUILD)/place/rodna_mxu.odb $(TOP_SESSION) $(top_tile_files) flow/rodna_mxu/clock.tcl flow/rodna_mxu/tree.tcl,$(pnr_version))
 
 $(TOP_BUILD)/clock/rodna_mxu.odb: $(TOP_BUILD)/stamps/clock
 	$(call top_stage,flow/rodna_mxu/clock.tcl,$(@D)/clock.log)
@@ -109,7 +109,7 @@ top-eco: $(TOP_BUILD)/eco/rodna_mxu.odb
 
 # Insertion on the routed tree, fill, final database, DEF and netlist
 $(TOP_BUILD)/stamps/final: top-stamps-always $(TOP_BUILD)/eco/rodna_mxu.odb
-	$(call top_stamp,$(TOP_BUILD)/eco/rodna_mxu.odb $(TOP_SESSION) $(top_tile_files) flow/rodna_mxu/final.tcl,$(pnr_version))
+	$(call top_stamp,$(TOP_BUILD)/eco/rodna_mxu.odb $(TOP_SESSION) $(top_tile_files) flow/rodna_mxu/final.tcl flow/rodna_mxu/tree.tcl,$(pnr_version))
 
 $(TOP_BUILD)/final/rodna_mxu.odb: $(TOP_BUILD)/stamps/final
 	$(call top_stage,flow/rodna_mxu/final.tcl,$(@D)/final.log)

@@ -26,10 +26,11 @@ check_placement -verbose
 global_connect
 
 # Detailed route
-# The hook repairs what extraction shows on the routed top and routes again.
+# The hook repairs what extraction shows on the routed top, with a hold
+# margin of 5 ps, and routes again.
 detailed_route -bottom_routing_layer M1 -top_routing_layer M7 \
   -output_drc $build/route/drc.rpt -verbose 0
-run_hook after_detailed_route $kit_dir/rcx_patterns.rules
+run_hook after_detailed_route $kit_dir/rcx_patterns.rules 5
 
 write_stage $build/route/$design
 estimate_parasitics -global_routing
