@@ -21,7 +21,7 @@ help:
 # last line counts them. The run fails when any step fails.
 CI_BUILD := $(BUILD)/ci
 CI_STEPS := model model-fault cases-check \
-  tile-function top-function tile-mutants top-mutants \
+  tile-function top-function tile-mutants top-mutants tile-coverage top-coverage \
   tile-global tile-stage-check tile-equiv tile-equiv-fail tile-check tile-check-fail tile-early \
   top-synth top-early
 
@@ -58,6 +58,13 @@ ci-tile-mutants:
 
 ci-top-mutants:
 	$(tile_pin) signoff run $(TOP_SIGNOFF) --only mutants --out $(CI_BUILD)/top_mutants -j $(THREADS)
+
+# Coverage, from the RTL freeze on
+ci-tile-coverage:
+	$(tile_pin) signoff run $(TILE_SIGNOFF) --only coverage --out $(CI_BUILD)/tile_coverage -j $(THREADS)
+
+ci-top-coverage:
+	$(tile_pin) signoff run $(TOP_SIGNOFF) --only coverage --out $(CI_BUILD)/top_coverage -j $(THREADS)
 
 # The tile through global placement, with the stage checks and the tests
 # that they fail on bad input, then equivalence, floorplan and early sign-off
