@@ -353,6 +353,15 @@ SLVT share                                     at most 32% of cells
 idle standard-cell power                       at most 15% of full load
 =============================================  =================================
 
+The tile's port budgets are our own. Its inputs come from the top's
+distribution registers, up to 400 um away, so the top keeps 60% of the period
+(610 ps) for that hop and the tile's own input paths, which end at the T0
+registers, get the rest. Its outputs go to the lane registers in the south
+strip, up to 300 um away, so the top keeps 55% (559 ps) and the tile's R1b
+registers drive the pins with the rest. The routed tile's own clock tree came
+to 141 ps at SS, against the 180 ps planned, so the top's tree supplies the
+difference toward the 595 ps mean.
+
 Sizes
 -----
 
