@@ -69,7 +69,8 @@ The test command is `make ci` (CI calls it through `.ci/run`). It runs the
 model test and its fault test, the vector check, lock, design, bench, mutants
 and coverage on both levels, the tile flow through global placement with its
 stage checks, equivalence and the floorplan check, and early sign-off on both
-levels, then prints `N passed, M failed`. It takes about 25 minutes.
+levels, then prints `N passed, M failed`. It took 19 min 48 s in a clean clone
+of commit 7985454 (18 steps passed).
 
 | target | what it does |
 |---|---|
