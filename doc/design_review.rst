@@ -8,8 +8,7 @@ only faults they could show with a failing case. The plan was then fixed as
 the table shows.
 
 Bench covers are runs of the top-level testbench, selected by the plusarg
-``+test``. A cover marked planned does not exist yet, and its fault stays open
-until it has run.
+``+test``. Every cover in the table has run.
 
 .. list-table::
    :header-rows: 1
@@ -31,8 +30,9 @@ until it has run.
        every local gate for the depth of the tile reset's registers plus one
        cycle.
      - ``+test=reset_core`` (core reset in mid-drain, then a full pass).
-       Planned: four-state reset simulation. Planned: gate-level runs from
-       random and all-ones starts (sign-off gatesim).
+       Four-state reset simulation of the RTL and the netlist
+       (``make check-reset``). Gate-level runs from random and all-ones
+       starts (sign-off gatesim, both levels).
    * - S2
      - After CTRL.ENABLE = 1 and PASS_LEN = 16 have reached the core, a core
        reset alone returns the core's copy to its reset values while APB still
@@ -55,8 +55,9 @@ until it has run.
      - serious
      - R3 is split into R3a (minimum, ``m_eff``, shift amounts, ``E``) and
        R3b (shifts). The tile's drain read is split into R1a and R1b.
-     - Placed timing of the tile at SS (``runs/``). Planned: placed timing of
-       the top at SS. Planned: flat timing across the hierarchy at SS and FF.
+     - Placed and routed timing of the tile at SS (``runs/``). Routed timing
+       of the top at SS (``runs/top_route_1.rst``). Flat timing across the
+       hierarchy at SS and FF (``make check-timing``).
    * - S4
      - Booth selection, four carry-save levels and the 17-bit carry-propagate
        add of the product stage come to 915 to 975 ps before derate and
