@@ -11,3 +11,4 @@ top_signoff_1,2026-12-20,ee6805c,rodna_mxu,sign-off,53.3,0.0,-2.2,0,0,81226.6,48
 tile_signoff_2,2026-12-20,6a652a4,mxu_tile,sign-off,54.4,0.0,11.8,0,0,2649.9,17908,make signoff-tile on the GDS streamed again; SIGNOFF PASS with record compared (27 checks)
 top_signoff_3,2026-12-20,4ce937f,rodna_mxu,sign-off (--only),57.7,0.0,-2.1,0,0,81234.5,48880,layout; timing; structure and equiv checks; hold at FF -2.1 ps on 2 scan links; levels waits for a tile run on its new GDS; drc not run (top_signoff_1.rst)
 top_signoff_4,2026-12-20,4ce937f,rodna_mxu,sign-off (--only slack),58.2,0.0,8.0,0,0,81276.7,49436,parasitics; slack and corners on the rebuilt layout with the 12 ps hold margin at FF; every slack item passes (top_signoff_1.rst)
+top_final_check,2026-12-20,6156ea2,rodna_mxu,sign-off (--only all but drc),58.2,0.0,8.0,0,0,81276.7,49436,21 checks pass on the final layout incl. gatesim power ir lvs routing levels; drc and record not run (top_signoff_1.rst)

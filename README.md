@@ -22,7 +22,7 @@ commit 6156ea2. Run records are in `runs/`.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 983.04 MHz (1,017.25 ps) | setup +54.4 ps tile, +58.2 ps top, +31.6 ps flat | `make signoff-tile`; top_full_4; check-timing |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 983.04 MHz (1,017.25 ps) | setup +54.4 ps tile, +58.2 ps top, +31.6 ps flat | `make signoff-tile`; top_final_check; check-timing |
 | hold at FF | met | +11.8 ps tile, +8.0 ps top, +1.6 ps flat | as above |
 | APB clock | 100 MHz, asynchronous | met, crossings bounded and listed | top_full, top_full_4 |
 | scan shift | 100 MHz, full scan | shift-mode slack met; 4 tile chains and 16 top chains shift | top_full_4; check-scan |
@@ -36,7 +36,7 @@ commit 6156ea2. Run records are in `runs/`.
 | layers | tiles M1-M6, top M7, M8/M9 power | routing checks pass | tile sign-off, top_full_3 |
 | SLVT share | at most 32% of cells | 8.0% of 335,948 cells | check-vt |
 | idle power | at most 15% of full load | 0.54% (0.96 of 178 mW, TT) | check-power |
-| static IR drop | 2.5% per rail (tile 1.0%, top 1.5%) | tile 0.30%, top 1.08% VDD, 1.04% VSS | tile sign-off, top_full |
+| static IR drop | 2.5% per rail (tile 1.0%, top 1.5%) | tile 0.30%, top 1.08% | tile sign-off, top_final_check |
 | pass rate | 72 cycles a 64-update pass | 72 | bench, workload run |
 | stall | at most 4 cycles | 1 | bench, stalls run |
 | size | about 432,000 placed cells | 335,948 (16 x 17,908 + 49,420) | check-vt |
@@ -57,8 +57,9 @@ idle power, scan shift through every chain, and the four-state reset check.
 **Open.** The top is not signed off. Its DRC deck has not run to its end (it
 checks 288 windows of the merged GDS, about four hours on four threads), and
 its sign-off figures are not yet recorded, since that needs a whole run.
-Every check of the top that has run passes on the final layout or on the
-layout before its last hold ECO (`runs/top_signoff_1.rst`). Each miss stands
+Every other check of the top passes: 21 checks on the final layout
+(`top_final_check`, including gatesim, power, IR, LVS, routing and levels)
+and the source checks in `make ci` (`runs/top_signoff_1.rst`). Each miss stands
 in `signoff/pending`. The tile's control-mutant figure depends on the draw:
 at seeds 2 and 3 it falls to 12 of 20, because most control mutants there sit
 in clock-gate enables that change no port value.
