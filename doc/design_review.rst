@@ -1,11 +1,12 @@
 Design review
 =============
 
-The plan, which is now :doc:`the specification <spec>`, was reviewed
-before any design work by reviewers who had no part in it. They worked
-concrete cases through it step by step, recomputed its budgets and reported
-only faults they could show with a failing case. The plan was then fixed as
-the table shows.
+The plan, which is now :doc:`the specification <spec>`, went through a
+review before any design work. It worked concrete cases through the plan step
+by step, recomputed its budgets and reported only faults that a failing case
+could show. The plan was then fixed as the first table shows. A second review
+of the plan, also by reading alone, gave the cases of the second table, which
+were taken after RTL freeze.
 
 Bench covers are runs of the top-level testbench, selected by the plusarg
 ``+test``. Every cover in the table has run.
@@ -150,6 +151,76 @@ Bench covers are runs of the top-level testbench, selected by the plusarg
        :doc:`the specification <spec>`.
      - Size report at first synthesis (``runs/``), which compares the placed
        counts with 26,000, 16,000 and 432,000.
+
+Second review
+-------------
+
+Each case was turned into a bench run or check and run on the design as it
+stood. Case R2 failed there and was fixed at its cause; R1 held, and R3 and R4
+held in the RTL but not in the plan's text, which the specification now
+settles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 28 24
+
+   * - ID
+     - Failing case
+     - Outcome
+     - Fix or reason
+     - Cover
+   * - R1
+     - A core reset of 2 ns that begins and ends between two pclk edges is
+       never seen by the APB side if the status bit follows the reset, so the
+       configuration is not resent and the operand ready outputs stay low.
+     - already handled
+     - The status bit is the core's no-copy flag: a core reset clears the copy
+       and only the capture of a complete copy sets it again, so the APB side
+       sees it however short the reset. The specification now says so.
+     - ``+test=reset_short`` (core pulses of 2 ns after a pclk edge, of
+       0.3 ns at a random phase and during a configuration transfer; SYNC
+       read, ready back within 48.1 ns, exact passes after). On the RTL
+       before the fix of R2 this run failed only on R2's checks.
+   * - R2
+     - The ready outputs were ANDed with the asynchronously asserted reset,
+       so a reset of the core alone could drop ``opa_ready`` inside the setup
+       window of a neighbour that keeps running, and ``apb_pready`` likewise.
+     - fixed
+     - Each reset synchronizer now has two plain flops behind its two catch
+       flops, so the domain's reset asserts and releases at clock edges only.
+       The ready outputs take it as a register output, fall at the edge where
+       it asserts, and the logic behind them is reset from the next edge.
+       The maximum-delay exception on the reset-to-ready paths is gone.
+     - A check in every run that ``opa_ready``, ``opb_ready``,
+       ``res_valid`` and ``apb_pready`` change only within 0.3 ns of a rising
+       edge of their clock, and a model of each synchronizer that the ready
+       outputs are held to; ``+test=reset_short``, ``+test=reset_core``,
+       ``+test=reset_apb``. Every run failed on the RTL before the fix.
+   * - R3
+     - The plan let the skid buffers absorb beats sent against a ready that
+       was already low, which duplicates or loses a beat with a normal
+       valid/ready source.
+     - already handled
+     - The RTL writes a skid buffer only on valid and ready. The
+       specification now states that a beat transfers only at an edge where
+       both are high, and that a skid buffer never writes while its ready is
+       low.
+     - A check in every run that a source moves only with a transfer
+       or a restart and holds its beat unchanged. ``+test=stalls`` fills both
+       skid buffers in the drain slots and holds ``res_ready`` low for 150
+       cycles, then stops B for 150 cycles in mid-pass. A skid buffer that
+       writes while ready is low fails 8 of the 11 runs.
+   * - R4
+     - A core reset alone discards unequal numbers of A and B beats (13 A, 10
+       B) and part of a pass's rows, and no port carries a pass or row
+       marker, so a source that continues pairs A13 with B10.
+     - already handled in the RTL, settled in the specification
+     - The specification states that a core reset discards every accepted
+       beat and undelivered row, and that both sources and the sink restart
+       at a pass boundary before ready rises again.
+     - ``+test=reset_core``: core reset in mid-pass with A four beats
+       ahead of B, in mid-pass with equal streams and in mid-drain, each
+       followed by a restart at a pass boundary and exact passes.
 
 Later work that changes the architecture goes through the same review before
 it is built.

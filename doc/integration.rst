@@ -74,15 +74,24 @@ Resets
 ------
 
 ``rst_n`` resets the core domain and ``preset_n`` the APB domain. Both are
-active low and asynchronous. Each enters a two-flop synchronizer, so it can be
-asserted and released without regard to the clocks. Every other register takes
-a synchronous reset from that synchronizer, so the domain's clock must run
-while its reset is asserted.
+active low and asynchronous. Each enters a reset synchronizer (two flops that
+it clears, then two plain flops), so it can be asserted and released without
+regard to the clocks, and a pulse of any width resets the domain for at least
+two edges. Every other register takes a synchronous reset from that
+synchronizer, so the domain's clock must run while its reset is asserted.
 
-From the moment a reset asserts, its domain accepts no transfer.
-``opa_ready`` and ``opb_ready`` fall with ``rst_n`` and ``apb_pready`` falls
-with ``preset_n``, on a path with a bounded maximum delay. A beat or an
-access offered in the first cycle after a reset ends waits until ready is high.
+``opa_ready``, ``opb_ready`` and ``apb_pready`` are synchronous outputs at all
+times: under reset they fall just after the second edge of their clock, and the
+logic behind them is reset from the next edge, so a neighbour that is not
+reset samples them like any other output and no port accepts a transfer while
+the logic behind it is in reset. After a reset of the core alone, the operand
+sources and the result sink restart at a pass boundary, since the accepted
+beats of both streams and the undelivered rows are discarded (see the
+interface's reset table). Transfers taken at the first two edges after a
+reset pin falls are discarded with the rest, and a pulse shorter than two
+clock periods can end before ready falls. So a source restarts only after it
+has seen ready low, and an APB write in those two edges may be undone by the
+reset. A beat or an access offered after that waits until ready is high.
 
 A reset of one domain alone leaves the other domain running.
 
@@ -90,8 +99,8 @@ A reset of one domain alone leaves the other domain running.
 reset           effect
 ==============  ==============================================================
 ``rst_n``       The skid buffers, pipeline and output FIFO are emptied, and
-                beats and rows in flight are lost. ``res_valid`` falls within
-                two ``clk`` edges. The row exponents, STATUS.SAT,
+                beats and rows in flight are lost. ``res_valid`` falls just
+                after the third ``clk`` edge. The row exponents, STATUS.SAT,
                 STATUS.PASSES and the core's copy of the configuration are
                 cleared. The APB registers keep their values and are resent
                 to the core when it leaves reset. ``opa_ready`` and

@@ -60,7 +60,9 @@ Operand streams
 ~~~~~~~~~~~~~~~
 
 A beat is transferred at a rising edge of ``clk`` where both valid and ready
-are high. The two streams are independent: the unit pairs the n-th A beat with
+are high, and at no other edge. A skid buffer never takes a beat while its
+ready is low: a source holds its beat until an edge with ready high, and the
+beat is then taken exactly once. The two streams are independent: the unit pairs the n-th A beat with
 the n-th B beat, whatever their arrival times. Ready may fall while valid is
 high. Valid may rise and fall at any time, and data need only be stable at the
 edge where the beat is transferred.
@@ -154,7 +156,10 @@ STATUS.SAT
 STATUS.SYNC
   1 while a register write has not yet reached the core's copy, while a
   transfer is in flight, and while the core has no copy (during a core reset
-  and until the resend after it). Software that changes CTRL or PASS_LEN waits
+  and until the resend after it). The core's no-copy flag is raised by any
+  core reset, however short, and lowered only when a complete copy has been
+  captured, so a reset that begins and ends between two pclk edges still
+  leads to a resend. Software that changes CTRL or PASS_LEN waits
   for SYNC = 0 before it relies on the new value.
 
 STATUS.PASSES
@@ -175,8 +180,9 @@ write while a transfer is in flight           sent in the next transfer
 W1C of SAT as a saturated row is delivered    order is free: SAT may read 1 or 0
                                               after SYNC returns to 0
 core reset during an APB access               the access ends normally; SYNC
-                                              reads 1 from the second pclk edge
-                                              after the core reset asserts
+                                              reads 1 in an access that ends at
+                                              the fourth pclk edge after rst_n
+                                              falls, or later
 APB reset during a pass                       the pass finishes with its old
                                               configuration; the reset values
                                               apply from the next pass
@@ -189,25 +195,42 @@ Resets
 =====================  =====================================================
 event                  what is seen
 =====================  =====================================================
-``rst_n`` asserted     ``opa_ready``, ``opb_ready`` fall at once
-                       (asynchronously); ``res_valid`` falls within two clk
-                       edges; beats and rows in flight are lost
+``rst_n`` asserted     ``opa_ready``, ``opb_ready`` fall just after the
+                       second clk edge (a synchronous output); ``res_valid``
+                       falls one edge later; every accepted beat and every
+                       undelivered row is discarded
 ``rst_n`` released     ready stays low until the configuration has been
                        resent (a few pclk cycles); ``res_valid`` stays low
                        until the first row of a new pass
-``preset_n`` asserted  ``apb_pready`` falls at once; registers return to their
-                       reset values
-``preset_n`` released  ``apb_pready`` rises two pclk edges later; the reset
-                       values reach the core and apply at its next pass
-                       boundary
+``preset_n`` asserted  ``apb_pready`` falls just after the second pclk edge;
+                       registers return to their reset values one edge later
+``preset_n`` released  ``apb_pready`` rises just after the fourth pclk edge;
+                       the reset values reach the core and apply at its next
+                       pass boundary
 =====================  =====================================================
+
+Both resets may be asserted at any time and for any length that the cells
+accept: a pulse shorter than a clock period still resets the domain for at
+least two edges. Ready outputs change only just after a rising edge of their
+clock, never at the moment a reset pin changes.
+
+After a reset of the core alone, the operand sources and the result sink
+restart at a pass boundary: the first A and B beats offered are beat 0 of a
+new pass, and the first row delivered is row 0 of that pass. Beats offered
+before the reset and not yet paired are lost, and the skid buffers may have
+held unequal numbers of A and B beats, so a source that simply continues its
+stream would pair beats of different indices.
 
 BUSY, SAT and PASSES are held in the core, so a reset of the APB domain alone
 leaves them as they were. A reset of the core alone leaves every APB register
 as it was.
 
-A master may start an access or offer a beat in the first cycle after a reset
-ends. It is not accepted until the ready output is high.
+Transfers taken at the first two edges after a reset pin falls, while ready
+is still high, are discarded with the rest, and a pulse shorter than two clock
+periods can end before ready falls. A source therefore restarts only after it
+has seen ready low, and an APB write in those two edges may be undone by the
+reset. A master may then start an access or offer a beat in the first cycle
+after the reset ends. It is not accepted until the ready output is high.
 
 Tile ports
 ----------

@@ -195,7 +195,10 @@ One stall freezes stages I through R3b together. ``res_ready`` is registered at
 the port, the stall flop follows one cycle later, and the root clock gate stops
 the array clock from the next edge. ``opa_ready`` and ``opb_ready`` fall with
 the stall flop, so the last operand beat is accepted at most 3 cycles after
-``res_ready`` falls. The required bound is 4, measured in the bench. The output
+``res_ready`` falls. A beat is transferred only at a clk edge where its
+port's valid and ready are both high, and a skid buffer writes only at such an
+edge: it never takes a beat while its port's ready is low, so a source that
+holds its beat until ready rises sends it exactly once. The required bound is 4, measured in the bench. The output
 FIFO absorbs the rows that leave R3b before the freeze, at most 3 of its 4
 entries under any ``res_ready`` pattern. Because the stall is a clock enable at
 the root, its fanout is a few clock gates, not every pipeline register.
@@ -216,8 +219,8 @@ gated register sees its reset edges. The pclk domain has no clock gates.
 
 Both clocks must run while their reset is asserted and after it. A reset may
 be asserted for any length of time: the synchronizers hold the synchronous
-reset for at least two edges after release, and the stretch covers the tiles'
-registered copy.
+reset for at least two edges, and the stretch covers the tiles' registered
+copy.
 
 Clocks and resets
 -----------------
@@ -255,24 +258,40 @@ Resets
 ~~~~~~
 
 The kit's scan flops have no asynchronous reset. So ``rst_n`` and
-``preset_n`` assert asynchronously only in a two-flop synchronizer for each
-domain, and every other register takes a synchronous reset from it. The tiles
-get ``rst_n`` registered from the top's synchronized core reset. Datapath
-registers (operands, products, accumulators, drained values) have no reset,
-since the first update of a pass flushes the accumulators and every valid flag
-is reset.
+``preset_n`` reach only a reset synchronizer for each domain, and every other
+register takes a synchronous reset from it. The synchronizer has four flops
+in a line. The raw reset clears only the first two, as in a common reset
+synchronizer, so a pulse of any width that the cells accept is caught and
+released through two edges. Two plain flops without a clear follow them, so
+the domain's reset both asserts and releases only at clock edges: it asserts
+at the second edge after the raw reset falls and releases at the fourth edge
+after it rises, and however short the pulse, the logic sees it at two edges
+at least. The tiles get ``rst_n`` registered from the top's synchronized core
+reset. Datapath registers (operands, products, accumulators, drained values)
+have no reset, since the first update of a pass flushes the accumulators and
+every valid flag is reset.
 
 ``opa_ready``, ``opb_ready`` and ``apb_pready`` are ANDed with their domain's
-asynchronously asserted reset, so no port accepts a transfer from the moment
-its reset asserts. That path has a bounded maximum delay with a written reason
-in the constraints.
+synchronized reset, a register output, so they change only as normal
+synchronous outputs, just after a clock edge. They fall at the edge where the
+synchronized reset asserts, and the logic behind them takes the reset at the
+next edge, so no port accepts a transfer while the logic behind it is in reset,
+and a neighbour that keeps running samples ready like any other synchronous
+output. A transfer at the edge where the synchronized reset asserts is taken
+normally and then discarded by the reset.
 
-A reset of the core domain alone (``rst_n``) empties the skid buffers, the
-pipeline and the output FIFO, and clears the row exponents, the saturation flag,
-the pass counter and the core's copy of the configuration. Rows and operand
-beats in flight are lost. The operand ready outputs stay low until a fresh copy
-of the configuration has arrived from the APB side, which resends every field
-when it sees the core leave reset. The APB registers keep their values.
+A reset of the core domain alone (``rst_n``) discards every accepted operand
+beat and every row not yet delivered: it empties the skid buffers, the
+pipeline and the output FIFO, and clears the row exponents, the saturation
+flag, the pass counter and the core's copy of the configuration. The two skid
+buffers may hold unequal numbers of beats at that moment, and no port carries
+a pass or row marker, so the unit cannot restore the pairing by itself. Both
+operand sources and the result sink must therefore restart at a pass
+boundary: the first A and B beats offered after the reset are beat 0 of a new
+pass, and the first row delivered is row 0 of that pass. The sources see the
+same reset, and have time to restart: the operand ready outputs stay low until
+a fresh copy of the configuration has arrived from the APB side (some pclk
+cycles). The APB registers keep their values.
 
 A reset of the APB domain alone (``preset_n``) returns the registers to their
 reset values and sends them to the core, which applies them at its next pass
@@ -287,6 +306,12 @@ the request until the acknowledge returns. The core captures the data into its
 copy when its synchronized request differs from its acknowledge, and then
 flips the acknowledge. The APB side starts a transfer when a register changed,
 or when it sees through a synchronized status bit that the core has no copy.
+That bit is a configuration-missing flag, not a copy of the reset: a core
+reset clears the core's copy and raises it, and only the capture of a complete
+copy lowers it. However short the core reset, the flag stays raised until the
+APB side has sent a copy, so the APB side cannot miss it. While the core is in
+reset its acknowledge follows the request, so a transfer that was in flight
+ends, and the flag then starts a new one.
 The pass length and the enable are taken from the copy when a pass starts.
 
 Status crosses back through two-flop synchronizers. The passes-completed count
@@ -297,7 +322,7 @@ apart.
 Scan
 ----
 
-Every register is a scan flop, except the two flops of each reset
+Every register is a scan flop, except the four flops of each reset
 synchronizer, and every clock gate passes the clock while ``scan_en`` is 1.
 The tile has four chains. At the top, chains 0 to 14 hold the clk registers
 and chain 15 holds the pclk registers, so the two domains never share a chain.
