@@ -70,23 +70,14 @@ set_output_delay {*}$apb -max 4000.0 [get_ports {scan_out[15]}]
 set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[15]}]
 
 # Asynchronous resets
-# rst_n and preset_n assert at any time and reach only their two-flop
-# synchronizers and the gates on the ready outputs. Each is bounded by one
-# period of its own clock, so an assertion is seen by the whole domain within a
-# cycle. Hold has no meaning for an edge that comes with no clock.
+# rst_n and preset_n assert at any time and reach only the clears of the two
+# catch flops of their synchronizers. Each is bounded by one period of its own
+# clock, so a release is seen at the next edge. Hold has no meaning for an edge
+# that comes with no clock. The ready outputs take the synchronized reset, a
+# register, so they are timed as normal outputs.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay $pclk_period -ignore_clock_latency -from [get_ports preset_n]
 set_false_path -hold -from [get_ports {rst_n preset_n}]
-
-# Ready outputs under reset
-# opa_ready, opb_ready and apb_pready are gated by the asserted reset, through
-# the clear of its synchronizer, so that no transfer is accepted from the
-# moment the reset asserts. The master samples them at its next edge, so the
-# fall must arrive within one period of the port's clock, output budget
-# included. The timer follows clear and preset arcs only when told to.
-set sta_preset_clear_arcs_enabled 1
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] -to $operand_outputs
-set_max_delay $pclk_period -ignore_clock_latency -from [get_ports preset_n] -to [get_ports apb_pready]
 
 # Crossings between clk and pclk
 # The clocks are asynchronous. Every crossing ends in a two-flop synchronizer,

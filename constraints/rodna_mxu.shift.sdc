@@ -47,9 +47,9 @@ set_output_delay {*}$apb -max 4000.0 $apb_outputs
 set_output_delay {*}$apb -min 0.0 $apb_outputs
 
 # Asynchronous resets
-# rst_n and preset_n assert at any time and reach only their two-flop
-# synchronizers and the gates on the ready outputs. Each is bounded by one
-# period of its own clock, which in this mode is the shift period. Hold has no
+# rst_n and preset_n assert at any time and reach only the clears of the two
+# catch flops of their synchronizers. Each is bounded by one period of its own
+# clock, which in this mode is the shift period. Hold has no
 # meaning for an edge that comes with no clock.
 set_max_delay $shift_period -ignore_clock_latency -from [get_ports {rst_n preset_n}]
 set_false_path -hold -from [get_ports {rst_n preset_n}]

@@ -32,7 +32,7 @@ modes = ["func"]
 input_ns = [0.0, 0.36]
 output_ns = [0.0, 0.36]
 
-# Resets: each asserts only its two-flop synchronizer
+# Resets: each reaches only the catch flops of its synchronizer
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "preset_n"]
