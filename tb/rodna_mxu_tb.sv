@@ -129,6 +129,9 @@ module rodna_mxu_tb;
   bit first_beat_seen = 1'b0;
   real last_row_ns = 0.0;
 
+  // first pass of the hold cases in the stalls run
+  int hold_first = 0;
+
   // register state as written
   int reg_pass_len = PASS_MAX;
   bit reg_enable = 1'b0;
@@ -287,45 +290,164 @@ module rodna_mxu_tb;
     res_next++;
   endfunction
 
+  // Reset synchronizer models. Each has four flops in a line, and the pin clears
+  // the first two at once, so the synchronized reset asserts at the second edge
+  // after the pin falls and releases at the fourth edge after it rises. A model
+  // is trusted once the first reset has reached the outputs, since the
+  // design's flops start from any value.
+  bit [3:0] core_sync = '0;
+  bit [3:0] apb_sync = '0;
+  bit core_model_valid = 1'b0;
+  bit apb_model_valid = 1'b0;
+  int core_fall_edges = 1000;
+  int core_fall_pclk_edges = 1000;
+  int apb_fall_edges = 1000;
+  int apb_rise_edges = 1000;
+  real core_fall_ns = 0.0;
+
+  always @(negedge rst_n) begin
+    core_sync[1:0] = 2'b00;
+    core_fall_edges = 0;
+    core_fall_pclk_edges = 0;
+    core_fall_ns = $realtime;
+  end
+
+  always @(negedge preset_n) begin
+    apb_sync[1:0] = 2'b00;
+    apb_fall_edges = 0;
+  end
+
+  always @(posedge preset_n) begin
+    apb_rise_edges = 0;
+  end
+
+  // Synchronous outputs
+  // Ready and res_valid come from registers, so each change must come with a
+  // rising edge of its clock. The window leaves room for the cell delays of a
+  // gate-level run. A change at the moment a reset pin moves fails here.
+  localparam real EDGE_WINDOW = 0.3;
+  real clk_rise_ns = 0.0;
+  real pclk_rise_ns = 0.0;
+  bit clk_started = 1'b0;
+  bit pclk_started = 1'b0;
+
+  always @(posedge clk) begin
+    clk_rise_ns = $realtime;
+    clk_started = 1'b1;
+  end
+
+  always @(posedge pclk) begin
+    pclk_rise_ns = $realtime;
+    pclk_started = 1'b1;
+  end
+
+  always @(opa_ready or opb_ready or res_valid) begin
+    if (clk_started && $realtime - clk_rise_ns > EDGE_WINDOW) begin
+      fail($sformatf("opa_ready %b, opb_ready %b, res_valid %b changed %0.3f ns after the last rising clk edge",
+                     opa_ready, opb_ready, res_valid, $realtime - clk_rise_ns));
+    end
+  end
+
+  always @(apb_pready) begin
+    if (pclk_started && $realtime - pclk_rise_ns > EDGE_WINDOW) begin
+      fail($sformatf("apb_pready %b changed %0.3f ns after the last rising pclk edge", apb_pready,
+                     $realtime - pclk_rise_ns));
+    end
+  end
+
   // port monitor
-  int core_reset_edges = 0;
   int core_release_edges = 1000;
+  bit core_taken = 1'b0;
+  real ready_return_ns = -1.0;
+  logic [1:0] ready_after_fall [1:4];
   bit res_low = 1'b0;
   longint res_low_since = 0;
   bit res_low_reported = 1'b0;
   bit res_held = 1'b0;
   logic [RES_BITS-1:0] res_held_data;
 
+  // source models: each moves only with a transfer or a restart
+  int a_moved_to = 0;
+  int b_moved_to = 0;
+  bit a_held = 1'b0;
+  bit b_held = 1'b0;
+  logic [A_BITS-1:0] a_held_data;
+  logic [B_BITS-1:0] b_held_data;
+  int a_hold_run = 0;
+  int b_hold_run = 0;
+  int a_hold_worst = 0;
+  int b_hold_worst = 0;
+
   always @(posedge clk) begin
     bit a_take;
     bit b_take;
+    bit core_held;
     cycle++;
     quiet_cycles++;
     a_take = (opa_valid === 1'b1) && (opa_ready === 1'b1);
     b_take = (opb_valid === 1'b1) && (opb_ready === 1'b1);
 
-    // core reset
-    if (rst_n !== 1'b1) begin
-      core_reset_edges++;
+    // core reset, as the synchronizer model has it before this edge
+    core_held = !core_sync[3];
+    if (core_fall_edges < 1000) begin
+      core_fall_edges++;
+    end
+    if (core_fall_edges == 4) begin
+      core_model_valid = 1'b1;
+    end
+    if (core_held) begin
       core_release_edges = 0;
-      if (opa_ready !== 1'b0 || opb_ready !== 1'b0) begin
-        fail("operand ready is not low during core reset");
+    end else if (core_release_edges < 1000) begin
+      core_release_edges++;
+    end
+    if (core_fall_edges <= 4) begin
+      ready_after_fall[core_fall_edges] = {opa_ready, opb_ready};
+      ready_return_ns = -1.0;
+    end else if (ready_return_ns < 0.0 && opa_ready === 1'b1 && opb_ready === 1'b1) begin
+      ready_return_ns = $realtime;
+    end
+    if (core_model_valid) begin
+      if (core_held && (opa_ready !== 1'b0 || opb_ready !== 1'b0)) begin
+        fail($sformatf("operand ready high with the core's reset asserted, clk edge %0d after rst_n fell", core_fall_edges));
       end
-      if (core_reset_edges > 2 && res_valid !== 1'b0) begin
-        fail($sformatf("res_valid still high %0d clk edges into core reset", core_reset_edges));
+      if (core_release_edges == 1 && (opa_ready !== 1'b0 || opb_ready !== 1'b0)) begin
+        fail("operand ready high at the first clk edge after the core's reset released");
       end
-    end else begin
-      core_reset_edges = 0;
-      if (core_release_edges < 1000) begin
-        core_release_edges++;
-      end
-      if (core_release_edges <= 2 && (opa_ready !== 1'b0 || opb_ready !== 1'b0)) begin
-        fail($sformatf("operand ready high at clk edge %0d after core reset ends", core_release_edges));
+      if (core_taken && res_valid !== 1'b0) begin
+        fail($sformatf("res_valid high at clk edge %0d after rst_n fell, after the core took its reset", core_fall_edges));
       end
       if (known_armed && core_release_edges > 4 && $isunknown({opa_ready, opb_ready, res_valid})) begin
         fail("operand ready or res_valid unknown");
       end
     end
+    core_taken = core_held;
+    core_sync = {core_sync[2:0], rst_n === 1'b1};
+
+    // source models
+    if (a_next != a_moved_to || b_next != b_moved_to) begin
+      fail($sformatf("bench: a source moved to beat %0d/%0d without a transfer, expected %0d/%0d", a_next, b_next, a_moved_to,
+                     b_moved_to));
+    end
+    if (a_held && opa_valid === 1'b1 && opa_data !== a_held_data) begin
+      fail("bench: the A source changed a beat that it was holding");
+    end
+    if (b_held && opb_valid === 1'b1 && opb_data !== b_held_data) begin
+      fail("bench: the B source changed a beat that it was holding");
+    end
+    if (a_take && opa_data !== a_mem[a_next]) begin
+      fail($sformatf("bench: A beat %0d transferred with other data", a_next));
+    end
+    if (b_take && opb_data !== b_mem[b_next][B_BITS-1:0]) begin
+      fail($sformatf("bench: B beat %0d transferred with other data", b_next));
+    end
+    a_held = (opa_valid === 1'b1) && !a_take;
+    b_held = (opb_valid === 1'b1) && !b_take;
+    a_held_data = opa_data;
+    b_held_data = opb_data;
+    a_hold_run = a_held ? a_hold_run + 1 : 0;
+    b_hold_run = b_held ? b_hold_run + 1 : 0;
+    a_hold_worst = (a_hold_run > a_hold_worst) ? a_hold_run : a_hold_worst;
+    b_hold_worst = (b_hold_run > b_hold_worst) ? b_hold_run : b_hold_worst;
 
     // operand beats
     if (a_take) begin
@@ -336,6 +458,8 @@ module rodna_mxu_tb;
       b_next++;
       quiet_cycles = 0;
     end
+    a_moved_to = a_next;
+    b_moved_to = b_next;
     if ((a_take || b_take) && !first_beat_seen) begin
       first_beat_seen = 1'b1;
       first_beat_ns = $realtime;
@@ -364,10 +488,10 @@ module rodna_mxu_tb;
     end
 
     // result rows
-    if (res_held && rst_n === 1'b1 && res_valid === 1'b1 && res_data !== res_held_data) begin
+    if (res_held && !core_held && res_valid === 1'b1 && res_data !== res_held_data) begin
       fail("res_data changed while res_valid was high and res_ready low");
     end
-    res_held = (rst_n === 1'b1) && (res_valid === 1'b1) && (res_ready === 1'b0);
+    res_held = !core_held && (res_valid === 1'b1) && (res_ready === 1'b0);
     res_held_data = res_data;
     if (res_valid === 1'b1 && res_ready === 1'b1) begin
       take_row(res_data);
@@ -411,7 +535,14 @@ module rodna_mxu_tb;
   endfunction
 
   // operand and result drivers, away from the rising edge
+  bit sources_restarted = 1'b0;
+
   always @(negedge clk) begin
+    if (sources_restarted) begin
+      sources_restarted = 1'b0;
+      a_held = 1'b0;
+      b_held = 1'b0;
+    end
     if (a_next < beat_limit && rng_range(RNG_A, 0, 99) < a_valid_pct) begin
       opa_valid = 1'b1;
       opa_data = a_mem[a_next];
@@ -429,45 +560,34 @@ module rodna_mxu_tb;
     res_ready = next_res_ready();
   end
 
-  // ready must fall as soon as its reset asserts
-  always @(negedge rst_n) begin
-    if ($realtime > 0.0) begin
-      #0.01;
-      if (opa_ready !== 1'b0 || opb_ready !== 1'b0) begin
-        fail("operand ready did not fall when rst_n asserted");
-      end
-    end
-  end
-
-  always @(negedge preset_n) begin
-    if ($realtime > 0.0) begin
-      #0.01;
-      if (apb_pready !== 1'b0) begin
-        fail("apb_pready did not fall when preset_n asserted");
-      end
-    end
-  end
-
   // APB monitor
-  int apb_release_edges = 1000;
+  // apb_pready follows the synchronized APB reset alone, so it is checked at
+  // every edge against the model.
+  int apb_access_edge = 0;
+  int apb_access_core_edge = 0;
 
   always @(posedge pclk) begin
-    if (preset_n !== 1'b1) begin
-      apb_release_edges = 0;
-      if (apb_pready !== 1'b0) begin
-        fail("apb_pready is not low during APB reset");
-      end
-    end else begin
-      if (apb_release_edges < 1000) begin
-        apb_release_edges++;
-      end
-      if (apb_release_edges <= 2 && apb_pready !== 1'b0) begin
-        fail($sformatf("apb_pready high at pclk edge %0d after APB reset ends", apb_release_edges));
-      end
-      if (known_armed && apb_release_edges > 2 && apb_pready !== 1'b1) begin
-        fail($sformatf("apb_pready not high at pclk edge %0d after APB reset ends", apb_release_edges));
-      end
+    if (apb_fall_edges < 1000) begin
+      apb_fall_edges++;
     end
+    if (apb_rise_edges < 1000) begin
+      apb_rise_edges++;
+    end
+    if (core_fall_pclk_edges < 1000) begin
+      core_fall_pclk_edges++;
+    end
+    if (apb_fall_edges == 3) begin
+      apb_model_valid = 1'b1;
+    end
+    if (apb_model_valid && apb_pready !== apb_sync[3]) begin
+      fail($sformatf("apb_pready %b at pclk edge %0d after preset_n fell and %0d after it rose, expected %b", apb_pready,
+                     apb_fall_edges, apb_rise_edges, apb_sync[3]));
+    end
+    if (apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1) begin
+      apb_access_edge = apb_rise_edges;
+      apb_access_core_edge = core_fall_pclk_edges;
+    end
+    apb_sync = {apb_sync[2:0], preset_n === 1'b1};
   end
 
   // APB master
@@ -559,6 +679,13 @@ module rodna_mxu_tb;
     end
     if (!write && data !== 32'h0) begin
       fail($sformatf("%s: failed read of 0x%03h returned 0x%08h, expected 0", what, address, data));
+    end
+  endtask
+
+  // the last access ended at pclk edge `edge_number` after preset_n rose
+  task automatic expect_access_edge(int edge_number, string what);
+    if (apb_access_edge != edge_number) begin
+      fail($sformatf("%s ended at pclk edge %0d after preset_n rose, expected %0d", what, apb_access_edge, edge_number));
     end
   endtask
 
@@ -680,6 +807,9 @@ module rodna_mxu_tb;
   task automatic restart_stream(int pass);
     a_next = pass_start[pass];
     b_next = pass_start[pass];
+    a_moved_to = a_next;
+    b_moved_to = b_next;
+    sources_restarted = 1'b1;
     beat_limit = pass_start[pass];
     res_next = 8 * pass;
     res_limit = 8 * pass;
@@ -723,15 +853,14 @@ module rodna_mxu_tb;
     #1.3;
     preset_n = 1'b1;
     apb_expect(ADDR_STATUS, 32'h0000_0004, "STATUS in the first access after the APB reset ends");
-    if (apb_waits > 2) begin
-      fail($sformatf("first access after APB reset waited %0d cycles", apb_waits));
-    end
+    expect_access_edge(5, "first access after the APB reset");
     wait_sync();
   endtask
 
   // Core reset alone. Once an APB access is under way the beats up to open_limit are offered,
   // and the reset asserts delay cycles after beat wait_target has been accepted on both streams.
-  task automatic core_reset(int restart, int open_limit, int wait_target, int delay);
+  // With lead above 0 the B source then stops until the A stream is that many beats ahead.
+  task automatic core_reset(int restart, int open_limit, int wait_target, int delay, int lead = 0);
     logic [31:0] data;
     logic error;
     a_valid_pct = 100;
@@ -749,15 +878,28 @@ module rodna_mxu_tb;
         beat_limit = open_limit;
         wait_beats(wait_target);
         wait_clk(delay);
+        if (lead > 0) begin
+          b_valid_pct = 0;
+          while (a_next - b_next < lead) begin
+            control_step();
+          end
+        end
         control_step();
         #0.15;
-        if (opa_valid !== 1'b1 || opb_valid !== 1'b1) begin
+        if (opa_valid !== 1'b1 || (lead == 0 && opb_valid !== 1'b1)) begin
           fail("bench: operand valid not high as the core reset asserts");
         end
         rst_n = 1'b0;
         $display("core reset asserted at %0.3f ns, beats %0d/%0d, next row %0d", $realtime, a_next, b_next, res_next);
       end
     join
+    if (lead > 0) begin
+      if (a_next - b_next < lead) begin
+        fail($sformatf("bench: A stream only %0d beats ahead when the core took its reset", a_next - b_next));
+      end
+      $display("A stream %0d beats ahead of B when the core took its reset", a_next - b_next);
+      b_valid_pct = 100;
+    end
     wait_pclk(6);
     apb_read(ADDR_STATUS, data);
     if (!status_sync(data) || status_passes(data) != 0 || status_busy(data) || status_sat(data)) begin
@@ -786,23 +928,27 @@ module rodna_mxu_tb;
   endtask
 
   // STATUS once the unit is idle
-  task automatic final_checks();
+  task automatic check_idle_status(string what);
     logic [31:0] status;
-    res_mode = RES_ALWAYS;
     wait_clk(40);
     wait_pclk(6);
     apb_read(ADDR_STATUS, status);
     if (status_busy(status) || status_sync(status) || status[15:3] != 0) begin
-      fail($sformatf("STATUS 0x%08h when idle, expected BUSY 0 and SYNC 0", status));
+      fail($sformatf("STATUS 0x%08h %s, expected BUSY 0 and SYNC 0", status, what));
     end
     if (status_passes(status) != (passes_done % 65536)) begin
-      fail($sformatf("STATUS.PASSES %0d, expected %0d", status_passes(status), passes_done % 65536));
-    end
-    if (opa_ready !== 1'b1 || opb_ready !== 1'b1) begin
-      fail("operand ready low with the unit idle and res_ready high");
+      fail($sformatf("STATUS.PASSES %0d %s, expected %0d", status_passes(status), what, passes_done % 65536));
     end
     if (status_sat(status) != sat_sticky) begin
-      fail($sformatf("STATUS.SAT %b, expected %b", status_sat(status), sat_sticky));
+      fail($sformatf("STATUS.SAT %b %s, expected %b", status_sat(status), what, sat_sticky));
+    end
+  endtask
+
+  task automatic final_checks();
+    res_mode = RES_ALWAYS;
+    check_idle_status("when idle");
+    if (opa_ready !== 1'b1 || opb_ready !== 1'b1) begin
+      fail("operand ready low with the unit idle and res_ready high");
     end
     if (res_next != res_limit) begin
       fail($sformatf("rows delivered up to index %0d, expected up to %0d", res_next, res_limit));
@@ -924,6 +1070,57 @@ module rodna_mxu_tb;
     wait_rows(8 * pass_count);
   endtask
 
+  // Sources hold a beat with valid high while ready is low. First both skid buffers fill in the
+  // drain slots of a pass and res_ready then stays low, so both sources hold. Then the B source
+  // stops in mid-pass, so the A source holds behind its full buffer.
+  localparam int HOLD_CYCLES = 150;
+
+  task automatic test_holds(int first);
+    int drained;
+    int starved;
+    drained = -1;
+    for (int pass = first; pass + 1 < pass_count && drained < 0; pass++) begin
+      if (pass_len[pass] >= 8 && pass_len[pass + 1] == pass_len[pass]) begin
+        drained = pass;
+      end
+    end
+    starved = (drained < 0) ? -1 : find_pass(drained + 2, 16, 0);
+    if (drained < 0 || starved < 0) begin
+      fail("bench: case has no passes for the hold cases");
+      return;
+    end
+    a_valid_pct = 100;
+    b_valid_pct = 100;
+    res_mode = RES_ALWAYS;
+    run_passes(first, drained + 2);
+    while (a_next < pass_start[drained + 1] + 4 || b_next < pass_start[drained + 1] + 4 || opa_ready !== 1'b0
+           || opb_ready !== 1'b0) begin
+      control_step();
+    end
+    a_hold_worst = 0;
+    b_hold_worst = 0;
+    res_mode = RES_NEVER;
+    wait_clk(HOLD_CYCLES);
+    res_mode = RES_ALWAYS;
+    wait_rows(8 * (drained + 2));
+    $display("beats held for %0d/%0d cycles from the drain slots of pass %0d", a_hold_worst, b_hold_worst, drained);
+    if (a_hold_worst < HOLD_CYCLES - 10 || b_hold_worst < HOLD_CYCLES - 10) begin
+      fail("bench: the sources did not hold their beats through the stall");
+    end
+
+    run_passes(drained + 2, starved + 1);
+    wait_beats(pass_start[starved] + 6);
+    a_hold_worst = 0;
+    b_valid_pct = 0;
+    wait_clk(HOLD_CYCLES);
+    b_valid_pct = 100;
+    wait_rows(8 * (starved + 1));
+    $display("A beat held for %0d cycles with the B source stopped in pass %0d", a_hold_worst, starved);
+    if (a_hold_worst < HOLD_CYCLES - 10) begin
+      fail("bench: the A source did not hold its beat behind a full buffer");
+    end
+  endtask
+
   task automatic test_stalls();
     int modes [4];
     int group;
@@ -933,11 +1130,11 @@ module rodna_mxu_tb;
     a_valid_pct = 100;
     b_valid_pct = 100;
     res_pct = 60;
-    group = (pass_count + 3) / 4;
+    group = (hold_first + 3) / 4;
     start_core();
     for (int phase = 0; phase < 4; phase++) begin
       first = phase * group;
-      last = (first + group < pass_count) ? first + group : pass_count;
+      last = (first + group < hold_first) ? first + group : hold_first;
       if (first >= last) begin
         break;
       end
@@ -945,6 +1142,7 @@ module rodna_mxu_tb;
       run_passes(first, last);
       wait_rows(8 * last);
     end
+    test_holds(hold_first);
     $display("FIGURE stall_cycles %0d", stall_worst);
   endtask
 
@@ -986,6 +1184,8 @@ module rodna_mxu_tb;
     int restart;
     int drained;
     int again;
+    int skewed;
+    int resumed;
     res_mode = RES_RANDOM;
     res_pct = 90;
     during = find_pass(1, 12, 0);
@@ -1020,13 +1220,201 @@ module rodna_mxu_tb;
     wait_beats(beat_limit);
     again = drained + 1;
     core_reset(again, pass_start[(drained + 4 < pass_count) ? drained + 4 : pass_count], pass_start[drained + 1], 4);
-    run_passes(again, pass_count);
+
+    // Mid-pass with the B source stopped, so that the A skid buffer holds 3 or 4 beats more
+    // than the B one. The sources restart at a pass boundary all the same.
+    skewed = find_pass(again + 2, 16, 0);
+    resumed = (skewed < 0) ? -1 : find_clean_pass(skewed + 1, pass_len[skewed]);
+    if (skewed < 0 || resumed < 0 || resumed + 2 > pass_count) begin
+      fail("bench: case too short for the skewed core reset");
+      return;
+    end
+    run_passes(again, skewed + 1);
+    core_reset(resumed, pass_start[skewed + 1], pass_start[skewed] + 6, 0, 3);
+    run_passes(resumed, pass_count);
     wait_rows(8 * pass_count);
+  endtask
+
+  // Ready bound after a short core reset. The no-copy flag is raised at the third clk edge after
+  // rst_n falls, crosses a two-flop synchronizer and starts a transfer at the third pclk edge at
+  // most, and the request's synchronizer, the capture and ready then take four clk edges. One
+  // pclk period is added for margin.
+  localparam real PCLK_PERIOD = 2.0 * PCLK_HALF;
+
+  function automatic real ready_limit_ns();
+    return 4.0 * PCLK_PERIOD + 8.0 * clk_period;
+  endfunction
+
+  // A core reset pulse of `width` ns from now. The sources and the sink restart at pass
+  // `restart` once the core has taken the reset: a beat offered at the first two edges after
+  // the fall would be taken and then lost. With `steady` set, ready was high before the pulse
+  // and must stay high for two clk edges before it falls.
+  task automatic core_pulse(real width, int restart, bit steady, string what);
+    logic [31:0] status;
+    real back;
+    rst_n = 1'b0;
+    #(width);
+    rst_n = 1'b1;
+    $display("%s: rst_n low for %0.2f ns from %0.3f ns, beats %0d/%0d, next row %0d", what, width, core_fall_ns, a_next,
+             b_next, res_next);
+    fork
+      begin
+        while (core_fall_edges < 4) begin
+          control_step();
+        end
+        passes_done = 0;
+        sat_sticky = 1'b0;
+        restart_stream(restart);
+        beat_limit = pass_start[restart + 1];
+        res_limit = 8 * (restart + 1);
+      end
+      begin
+        wait (core_fall_pclk_edges >= 2);
+        apb_read(ADDR_STATUS, status);
+        if (!status_sync(status)) begin
+          fail($sformatf("%s: STATUS 0x%08h at pclk edge %0d after rst_n fell, expected SYNC 1", what, status,
+                         apb_access_core_edge));
+        end
+        if (apb_access_core_edge != 4) begin
+          fail($sformatf("bench: %s: STATUS read at pclk edge %0d after rst_n fell, not 4", what, apb_access_core_edge));
+        end
+      end
+    join
+    if (steady && (ready_after_fall[1] !== 2'b11 || ready_after_fall[2] !== 2'b11 || ready_after_fall[3] !== 2'b00)) begin
+      fail($sformatf("%s: operand ready %b, %b, %b at clk edges 1 to 3 after rst_n fell, expected 11, 11, 00", what,
+                     ready_after_fall[1], ready_after_fall[2], ready_after_fall[3]));
+    end
+    while (ready_return_ns < 0.0 && $realtime - core_fall_ns < ready_limit_ns() + 2.0 * clk_period) begin
+      control_step();
+    end
+    back = ready_return_ns - core_fall_ns;
+    if (ready_return_ns < 0.0 || back > ready_limit_ns()) begin
+      fail($sformatf("%s: operand ready not back within %0.1f ns after rst_n fell", what, ready_limit_ns()));
+    end else begin
+      $display("%s: operand ready back %0.1f ns after rst_n fell (limit %0.1f ns)", what, back, ready_limit_ns());
+    end
+  endtask
+
+  // While pass `during` runs, hold its beats at `opened`, write the length of pass `restart`
+  // and then offer the rest
+  task automatic prepare_restart(int during, int restart, int opened);
+    beat_limit = pass_start[during] + opened;
+    wait_beats(beat_limit);
+    wait_started(during);
+    if (pass_len[restart] != reg_pass_len) begin
+      apb_write(ADDR_PASS_LEN, pass_len[restart]);
+      wait_sync();
+    end
+    beat_limit = pass_start[during + 1];
+  endtask
+
+  // The delay to the first time, at least `least` ns from now, that lies 0.6 clk periods after a
+  // rising clk edge. A reset pin that moves there is far from both clk edges.
+  function automatic real clk_middle_delay(real least);
+    real phase;
+    phase = $realtime + least - clk_rise_ns;
+    while (phase >= clk_period) begin
+      phase -= clk_period;
+    end
+    if (phase <= 0.6 * clk_period) begin
+      return least + 0.6 * clk_period - phase;
+    end
+    return least + 1.6 * clk_period - phase;
+  endfunction
+
+  // a time in the clk period that keeps both ends of a pulse away from rising edges
+  function automatic real pulse_phase(real width);
+    real phase;
+    phase = 0.05 + real'(rng_range(RNG_CTRL, 0, 999)) / 1000.0 * (clk_period - 0.1);
+    if (phase + width > clk_period - 0.05 && phase + width < clk_period + 0.05) begin
+      phase -= 0.1;
+    end
+    return phase;
+  endfunction
+
+  task automatic test_reset_short();
+    int during;
+    int restart;
+    int next;
+    int cycles;
+    real phase;
+    a_valid_pct = 100;
+    b_valid_pct = 100;
+    res_mode = RES_ALWAYS;
+    start_core();
+    run_passes(0, 1);
+    wait_rows(8);
+    if (!sat_sticky) begin
+      fail("bench: the first pass saturated nothing");
+    end
+    expect_sat("after the first pass");
+
+    // 2 ns from just after a pclk edge, so that the pclk domain sees rst_n high at every edge,
+    // and in the middle of a clk cycle
+    during = find_pass(1, 40, 0);
+    restart = (during < 0) ? -1 : find_clean_pass(during + 1, pass_len[during]);
+    if (during < 0 || restart < 0 || restart + 2 > pass_count) begin
+      fail("bench: case too short for the first short core reset");
+      return;
+    end
+    run_passes(1, during + 1);
+    prepare_restart(during, restart, 16);
+    wait_beats(pass_start[during] + 18);
+    @(posedge pclk);
+    phase = clk_middle_delay(0.2);
+    #(phase);
+    core_pulse(2.0, restart, 1'b1, $sformatf("2 ns core reset %0.3f ns after a pclk edge", phase));
+    run_passes(restart, restart + 2);
+    wait_rows(8 * (restart + 2));
+    check_idle_status("after the first short core reset");
+
+    // 0.3 ns at a random phase of both clocks
+    next = restart + 2;
+    during = find_pass(next, 32, 0);
+    restart = (during < 0) ? -1 : find_clean_pass(during + 1, pass_len[during]);
+    if (during < 0 || restart < 0 || restart + 2 > pass_count) begin
+      fail("bench: case too short for the second short core reset");
+      return;
+    end
+    run_passes(next, during + 1);
+    prepare_restart(during, restart, 8);
+    wait_beats(pass_start[during] + 10);
+    cycles = rng_range(RNG_CTRL, 0, 7);
+    repeat (cycles) @(posedge clk);
+    @(posedge clk);
+    phase = pulse_phase(0.3);
+    #(phase);
+    core_pulse(0.3, restart, 1'b1, $sformatf("0.3 ns core reset %0.3f ns after a clk edge", phase));
+    run_passes(restart, restart + 2);
+    wait_rows(8 * (restart + 2));
+    check_idle_status("after the second short core reset");
+
+    // 0.3 ns just after the pclk edge that starts a configuration transfer, so that the core
+    // may take the request before, during or after its reset
+    next = restart + 2;
+    during = find_pass(next, 56, 0);
+    restart = (during < 0) ? -1 : find_clean_pass(during + 1, pass_len[during]);
+    if (during < 0 || restart < 0 || restart + 2 > pass_count) begin
+      fail("bench: case too short for the third short core reset");
+      return;
+    end
+    run_passes(next, during + 1);
+    wait_beats(pass_start[during] + 4);
+    wait_started(during);
+    apb_write(ADDR_PASS_LEN, pass_len[restart]);
+    @(posedge pclk);
+    phase = 0.1 + real'(rng_range(RNG_CTRL, 0, 290)) / 100.0;
+    #(phase);
+    core_pulse(0.3, restart, 1'b1, $sformatf("0.3 ns core reset %0.2f ns after a transfer starts", phase));
+    run_passes(restart, restart + 2);
+    wait_rows(8 * (restart + 2));
   endtask
 
   task automatic test_reset_apb();
     int during;
     int after;
+    int held;
+    real offset;
     logic [31:0] data;
     logic error;
     res_mode = RES_RANDOM;
@@ -1040,7 +1428,7 @@ module rodna_mxu_tb;
         after = pass;
       end
     end
-    if (during < 0 || after < 0) begin
+    if (during < 0 || after < 0 || after + 2 > pass_count) begin
       fail("bench: case has no pass for the APB reset run");
       return;
     end
@@ -1049,7 +1437,8 @@ module rodna_mxu_tb;
     beat_limit = pass_start[during + 1] - 1;
     wait_started(during);
 
-    // APB reset alone while the pass waits for its last beat
+    // APB reset alone while the pass waits for its last beat. The read starts in the first
+    // cycle after the reset ends and waits until apb_pready rises after the fourth edge.
     @(negedge pclk);
     #1.7;
     preset_n = 1'b0;
@@ -1063,9 +1452,10 @@ module rodna_mxu_tb;
     if (error !== 1'b0 || data !== 32'h0000_0040) begin
       fail($sformatf("first PASS_LEN read after APB reset returned 0x%08h, error %b", data, error));
     end
-    if (apb_waits > 1) begin
-      fail($sformatf("first access after APB reset waited %0d cycles", apb_waits));
+    if (apb_waits != 3) begin
+      fail($sformatf("first access after APB reset waited %0d cycles, expected 3", apb_waits));
     end
+    expect_access_edge(5, "first access after the APB reset");
     reg_pass_len = PASS_MAX;
     reg_enable = 1'b0;
     apb_expect(ADDR_ID, ID_VALUE, "ID after APB reset");
@@ -1101,6 +1491,46 @@ module rodna_mxu_tb;
     res_limit = 8 * (after + 1);
     start_core();
     wait_rows(8 * (after + 1));
+
+    // A preset_n pulse of 3 ns between two pclk edges. The registers return to their reset
+    // values and the core keeps its status. With ENABLE back at 0 in the core, the next
+    // pass's first beats wait in the skid buffers. The read starts after the second edge,
+    // because an access that ends at the first or second edge after the pulse is taken before
+    // the reset acts.
+    apb_write(ADDR_PASS_LEN, 32'd17);
+    wait_sync();
+    @(posedge pclk);
+    offset = 1.0 + real'(rng_range(RNG_CTRL, 0, 500)) / 100.0;
+    #(offset);
+    preset_n = 1'b0;
+    #3.0;
+    preset_n = 1'b1;
+    $display("APB reset pulse of 3 ns at %0.3f ns after a pclk edge", offset);
+    wait (apb_fall_edges >= 2);
+    apb_access(1'b0, ADDR_CTRL, 32'h0, data, error);
+    if (error !== 1'b0 || data !== 32'h0) begin
+      fail($sformatf("first CTRL read after a short APB reset returned 0x%08h, error %b", data, error));
+    end
+    expect_access_edge(5, "first access after a short APB reset");
+    reg_pass_len = PASS_MAX;
+    reg_enable = 1'b0;
+    apb_expect(ADDR_PASS_LEN, 32'h0000_0040, "PASS_LEN after a short APB reset");
+    apb_expect(ADDR_ID, ID_VALUE, "ID after a short APB reset");
+    wait_sync();
+    apb_read(ADDR_STATUS, data);
+    if (status_busy(data) || status_passes(data) != (passes_done % 65536) || status_sat(data) != sat_sticky) begin
+      fail($sformatf("STATUS 0x%08h after a short APB reset, expected BUSY 0, SAT %b and PASSES %0d", data, sat_sticky,
+                     passes_done));
+    end
+    run_passes(after + 1, after + 2);
+    wait_clk(300);
+    held = held_beats(after + 1);
+    if (a_next - pass_start[after + 1] != held || b_next - pass_start[after + 1] != held) begin
+      fail($sformatf("%0d/%0d beats accepted after a short APB reset, expected %0d", a_next - pass_start[after + 1],
+                     b_next - pass_start[after + 1], held));
+    end
+    start_core();
+    wait_rows(8 * (after + 2));
   endtask
 
   // a skid buffer takes four beats while no pass starts
@@ -1321,7 +1751,11 @@ module rodna_mxu_tb;
         load_case("zero");
         load_case("renorm");
       end
-      "stalls": load_case("workload");
+      "stalls": begin
+        load_case("workload");
+        hold_first = pass_count;
+        load_case("random");
+      end
       "reset_core": begin
         load_case("saturate");
         load_case("random");
@@ -1329,6 +1763,10 @@ module rodna_mxu_tb;
       "reset_apb": begin
         load_case("saturate");
         load_case("workload");
+      end
+      "reset_short": begin
+        load_case("saturate");
+        load_case("random");
       end
       "apb": load_case("random");
       "passes": begin
@@ -1343,6 +1781,7 @@ module rodna_mxu_tb;
       pass_count = 0;
       beat_count = 0;
       load_case(cases);
+      hold_first = pass_count / 2;
     end
 
     fork
@@ -1366,6 +1805,7 @@ module rodna_mxu_tb;
       "stalls": test_stalls();
       "reset_core": test_reset_core();
       "reset_apb": test_reset_apb();
+      "reset_short": test_reset_short();
       "apb": test_apb();
       "passes": test_passes();
       default: ;
