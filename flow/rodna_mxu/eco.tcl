@@ -10,6 +10,13 @@ set ::clock_tree_built 1
 read_constraints $sdc
 set_propagated_clock [all_clocks]
 
+# Sign-off read the operand inputs' hold into the skid buffers 11 ps worse
+# than this session (-1.0 ps against +9.8 ps on opa_data[9]), because its
+# extraction puts the skid buffers' clock branch later against the port
+# budgets' reference. The session takes 12 ps off the operand inputs' minimum
+# delay, which adds that margin on these paths alone.
+set_input_delay {*}$core -min -12.0 $operand_inputs
+
 # The hook repairs on the extracted layout and routes what it changed. Its
 # hold margin of 12 ps covers sign-off, which read two links 7 ps worse than
 # this session did.

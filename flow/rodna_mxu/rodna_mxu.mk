@@ -34,7 +34,7 @@ top_stamp = @mkdir -p $(@D); \
 top_stage = @mkdir -p $(@D); $(top_env) $(3) $(top_pin) $(call pnr_run,$(1),$(2))
 
 .PHONY: top-synth top-floorplan top-global top-place top-clock top-route top-eco top-final top-gds top-image \
-  top-check top-check-fail top-early top-signoff top-ci top-stamps-always
+  top-check top-check-fail top-early top-signoff top-ci top-views top-stamps-always
 
 top-stamps-always:
 
@@ -135,6 +135,43 @@ $(TOP_GDS): $(TOP_BUILD)/final/rodna_mxu.odb $(TOP_TILE_GDS)
 	mv $(@D)/rodna_mxu.new.gds $@
 
 top-gds: $(TOP_GDS)
+
+# Abstract and timing views of the routed top, one corner a session, from
+# constraints without the ports' driving cell
+TOP_VIEWS := $(TOP_BUILD)/views/rodna_mxu.lef $(foreach corner,ss ff tt,$(TOP_BUILD)/views/rodna_mxu_$(corner).lib)
+TOP_TILE_LIB_TT ?= $(TILE_BUILD)/views/mxu_tile_tt.lib
+
+$(TOP_BUILD)/views/view.sdc: $(TOP_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(TOP_BUILD)/views/rodna_mxu_%.lib: $(TOP_GDS) $(TOP_BUILD)/views/view.sdc flow/rodna_mxu/views.tcl
+	$(top_env) TILE_LIB_TT=$(TOP_TILE_LIB_TT) SDC=$(TOP_BUILD)/views/view.sdc CORNER=$(shell echo $* | tr a-z A-Z) \
+	  $(top_pin) $(call pnr_run,flow/rodna_mxu/views.tcl,$(@D)/views_$*.log)
+
+$(TOP_BUILD)/views/rodna_mxu.lef: $(TOP_BUILD)/views/rodna_mxu_ss.lib
+
+# Hand-off: GDS, abstract, timing views, final netlist, parasitics and the
+# constraints of each mode
+TOP_HANDOFF := $(BUILD)/views/rodna_mxu
+$(TOP_HANDOFF)/%: THREADS := 4
+TOP_HANDOFF_FILES := $(addprefix $(TOP_HANDOFF)/,rodna_mxu.gds rodna_mxu.lef rodna_mxu_ss.lib rodna_mxu_tt.lib \
+  rodna_mxu_ff.lib rodna_mxu.v rodna_mxu.spef rodna_mxu.func.sdc rodna_mxu.shift.sdc)
+
+$(TOP_HANDOFF)/%.lib $(TOP_HANDOFF)/%.lef: $(TOP_VIEWS)
+	@mkdir -p $(@D)
+	cp $(TOP_BUILD)/views/$(@F) $@
+
+$(TOP_HANDOFF)/rodna_mxu.gds $(TOP_HANDOFF)/rodna_mxu.v $(TOP_HANDOFF)/rodna_mxu.spef: $(TOP_GDS)
+	@mkdir -p $(@D)
+	cp $(TOP_BUILD)/final/$(@F) $@
+
+$(TOP_HANDOFF)/rodna_mxu.%.sdc: $(TOP_GDS) constraints/rodna_mxu.%.sdc flow/rodna_mxu/sdc.tcl
+	@mkdir -p $(@D)
+	$(top_env) SDC=constraints/rodna_mxu.$*.sdc SDC_OUT=$(abspath $@) \
+	  $(top_pin) $(call pnr_run,flow/rodna_mxu/sdc.tcl,$(TOP_BUILD)/final/sdc_$*.log)
+
+top-views: $(TOP_HANDOFF_FILES)
 
 # Picture of the routed top
 $(TOP_BUILD)/final/rodna_mxu.png: $(TOP_BUILD)/final/rodna_mxu.odb flow/rodna_mxu/image.tcl

@@ -1,0 +1,23 @@
+# rodna_mxu abstract and timing views at the corner that CORNER names
+# Each corner has a session of its own, because with several corners loaded
+# every view takes the slow corner's clock to output times. The constraints
+# come without the ports' driving cell, which the model would count into
+# every arc.
+
+set from_stage final/rodna_mxu
+set ::clock_tree_built 1
+source flow/rodna_mxu/setup.tcl
+set_propagated_clock [all_clocks]
+read_spef $build/final/rodna_mxu.spef
+
+# The model holds the unit's own clock network, not the source latency.
+set_clock_latency -source 0 [all_clocks]
+
+set name [string tolower $corner]
+set folder $build/views
+file mkdir $folder
+write_timing_model -library_name rodna_mxu_$name -cell_name rodna_mxu $folder/rodna_mxu_$name.lib
+
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $folder/rodna_mxu.lef
+}
