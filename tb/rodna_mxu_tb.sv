@@ -305,6 +305,13 @@ module rodna_mxu_tb;
   int apb_rise_edges = 1000;
   real core_fall_ns = 0.0;
 
+  // Power-up. No transfer is offered or taken and no output is judged until the domain's
+  // first reset has asserted, because every register starts from any value. res_ready waits
+  // one edge more, since res_valid falls only when the logic takes the reset.
+  bit core_reset_seen = 1'b0;
+  bit core_reset_taken = 1'b0;
+  bit apb_reset_seen = 1'b0;
+
   always @(negedge rst_n) begin
     core_sync[1:0] = 2'b00;
     core_fall_edges = 0;
@@ -328,28 +335,24 @@ module rodna_mxu_tb;
   localparam real EDGE_WINDOW = 0.3;
   real clk_rise_ns = 0.0;
   real pclk_rise_ns = 0.0;
-  bit clk_started = 1'b0;
-  bit pclk_started = 1'b0;
 
   always @(posedge clk) begin
     clk_rise_ns = $realtime;
-    clk_started = 1'b1;
   end
 
   always @(posedge pclk) begin
     pclk_rise_ns = $realtime;
-    pclk_started = 1'b1;
   end
 
   always @(opa_ready or opb_ready or res_valid) begin
-    if (clk_started && $realtime - clk_rise_ns > EDGE_WINDOW) begin
+    if (core_reset_seen && $realtime - clk_rise_ns > EDGE_WINDOW) begin
       fail($sformatf("opa_ready %b, opb_ready %b, res_valid %b changed %0.3f ns after the last rising clk edge",
                      opa_ready, opb_ready, res_valid, $realtime - clk_rise_ns));
     end
   end
 
   always @(apb_pready) begin
-    if (pclk_started && $realtime - pclk_rise_ns > EDGE_WINDOW) begin
+    if (apb_reset_seen && $realtime - pclk_rise_ns > EDGE_WINDOW) begin
       fail($sformatf("apb_pready %b changed %0.3f ns after the last rising pclk edge", apb_pready,
                      $realtime - pclk_rise_ns));
     end
@@ -391,6 +394,12 @@ module rodna_mxu_tb;
     core_held = !core_sync[3];
     if (core_fall_edges < 1000) begin
       core_fall_edges++;
+    end
+    if (core_fall_edges == 2) begin
+      core_reset_seen = 1'b1;
+    end
+    if (core_fall_edges == 3) begin
+      core_reset_taken = 1'b1;
     end
     if (core_fall_edges == 4) begin
       core_model_valid = 1'b1;
@@ -491,7 +500,7 @@ module rodna_mxu_tb;
     if (res_held && !core_held && res_valid === 1'b1 && res_data !== res_held_data) begin
       fail("res_data changed while res_valid was high and res_ready low");
     end
-    res_held = !core_held && (res_valid === 1'b1) && (res_ready === 1'b0);
+    res_held = core_reset_taken && !core_held && (res_valid === 1'b1) && (res_ready === 1'b0);
     res_held_data = res_data;
     if (res_valid === 1'b1 && res_ready === 1'b1) begin
       take_row(res_data);
@@ -543,21 +552,21 @@ module rodna_mxu_tb;
       a_held = 1'b0;
       b_held = 1'b0;
     end
-    if (a_next < beat_limit && rng_range(RNG_A, 0, 99) < a_valid_pct) begin
+    if (core_reset_seen && a_next < beat_limit && rng_range(RNG_A, 0, 99) < a_valid_pct) begin
       opa_valid = 1'b1;
       opa_data = a_mem[a_next];
     end else begin
       opa_valid = 1'b0;
       opa_data = ~a_mem[a_next];
     end
-    if (b_next < beat_limit && rng_range(RNG_B, 0, 99) < b_valid_pct) begin
+    if (core_reset_seen && b_next < beat_limit && rng_range(RNG_B, 0, 99) < b_valid_pct) begin
       opb_valid = 1'b1;
       opb_data = b_mem[b_next][B_BITS-1:0];
     end else begin
       opb_valid = 1'b0;
       opb_data = ~b_mem[b_next][B_BITS-1:0];
     end
-    res_ready = next_res_ready();
+    res_ready = next_res_ready() && core_reset_taken;
   end
 
   // APB monitor
@@ -575,6 +584,9 @@ module rodna_mxu_tb;
     end
     if (core_fall_pclk_edges < 1000) begin
       core_fall_pclk_edges++;
+    end
+    if (apb_fall_edges == 2) begin
+      apb_reset_seen = 1'b1;
     end
     if (apb_fall_edges == 3) begin
       apb_model_valid = 1'b1;
@@ -602,6 +614,7 @@ module rodna_mxu_tb;
     ticket = apb_ticket_next;
     apb_ticket_next++;
     wait (apb_ticket_served == ticket);
+    wait (apb_reset_seen);
     @(negedge pclk);
     apb_psel = 1'b1;
     apb_penable = 1'b0;
