@@ -214,6 +214,14 @@ accept: a pulse shorter than a clock period still resets the domain for at
 least two edges. Ready outputs change only just after a rising edge of their
 clock, never at the moment a reset pin changes.
 
+At power-up every register, the synchronizers' included, starts in an unknown
+state, and a domain's outputs stay unknown until its reset has asserted at the
+second edge after the pin falls. ``opa_ready``, ``opb_ready`` and
+``apb_pready`` can be high up to that edge and ``res_valid`` up to the third,
+since it falls one edge after the reset asserts. A neighbour must take no
+transfer from the unit before then, and one on the same reset does so by
+itself.
+
 After a reset of the core alone, the operand sources and the result sink
 restart at a pass boundary: the first A and B beats offered are beat 0 of a
 new pass, and the first row delivered is row 0 of that pass. Beats offered

@@ -47,8 +47,16 @@ module mxu_out_fifo
   assign delivered_last = head[RES_BITS+1];
 
   // the stall leaves at most three rows in use
+  // The check waits for the first reset, because before it every register
+  // holds whatever it powered up with.
+  logic check_armed;
+  initial check_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      check_armed <= 1'b1;
+    end
+    if (reset_n && check_armed) begin
       assert (!(push && full));
     end
   end

@@ -303,6 +303,17 @@ module rodna_mxu
     .any_valid(track_valid)
   );
 
+  // The row checks wait for the first reset, because before it every
+  // register holds whatever it powered up with.
+  logic check_armed;
+  initial check_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!core_reset_n) begin
+      check_armed <= 1'b1;
+    end
+  end
+
   // R2
   for (genvar column = 0; column < TILE_COLS; column++) begin : gen_lane
     mxu_drain_select u_drain_select (
@@ -321,7 +332,7 @@ module rodna_mxu
 
     // the tile must present the row that the track expects
     always @(posedge array_clk) begin
-      if (core_reset_n && select_valid) begin
+      if (core_reset_n && check_armed && select_valid) begin
         assert (tile_out_valid[column][select_tile_row]);
       end
     end
