@@ -52,6 +52,7 @@
       "+test=stalls +seed=4",
       "+test=reset_core +seed=5",
       "+test=reset_apb +seed=6",
+      "+test=reset_short +seed=8",
       "+test=apb +seed=7",
       "+test=passes"
     ],
