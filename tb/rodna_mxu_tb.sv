@@ -1636,6 +1636,25 @@ module rodna_mxu_tb;
       fail("STATUS.BUSY 1 while beats wait with CTRL.ENABLE 0");
     end
 
+    // transfers that keep ENABLE at 0 start no pass
+    // Both skid buffers hold beats and res_ready is high, so a copy of the enable that is
+    // wrong for a single cycle of the handshake would start a pass here.
+    apb_write(ADDR_PASS_LEN, pass_len[0]);
+    wait_sync();
+    apb_write(ADDR_STATUS, 32'h0000_0002);
+    wait_sync();
+    apb_write(ADDR_CTRL, 32'h0);
+    wait_sync();
+    wait_clk(100);
+    if (a_next != held_beats(0) || b_next != held_beats(0) || res_next != 0) begin
+      fail($sformatf("%0d/%0d beats accepted and %0d rows after transfers with CTRL.ENABLE 0, expected %0d beats", a_next,
+                     b_next, res_next, held_beats(0)));
+    end
+    apb_read(ADDR_STATUS, status);
+    if (status_busy(status) || status_sat(status)) begin
+      fail($sformatf("STATUS 0x%08h after transfers with CTRL.ENABLE 0, expected BUSY 0 and SAT 0", status));
+    end
+
     // BUSY while passes run, up to a long one
     long_pass = find_pass(1, 30, 0);
     pass = (long_pass < 0) ? -1 : find_pass(long_pass + 1, 8, 0);
