@@ -79,7 +79,9 @@ Result stream
 A row is transferred at a rising edge of ``clk`` where ``res_valid`` and
 ``res_ready`` are both high. Rows leave in order 0 to 7 for every pass, and
 passes leave in the order of their operand beats. ``res_data`` is stable while
-``res_valid`` is high and ``res_ready`` low.
+``res_valid`` is high and ``res_ready`` low. While ``res_valid`` is low,
+``res_data`` has no meaning and can change on any edge, during and after a
+reset too.
 
 ``res_ready`` means that the result buffer has room. It must not wait for
 ``res_valid``: the unit stalls on a low ``res_ready`` whether or not rows are
