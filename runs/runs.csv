@@ -12,3 +12,12 @@ tile_signoff_2,2026-12-20,6a652a4,mxu_tile,sign-off,54.4,0.0,11.8,0,0,2649.9,179
 top_signoff_3,2026-12-20,4ce937f,rodna_mxu,sign-off (--only),57.7,0.0,-2.1,0,0,81234.5,48880,layout; timing; structure and equiv checks; hold at FF -2.1 ps on 2 scan links; levels waits for a tile run on its new GDS; drc not run (top_signoff_1.rst)
 top_signoff_4,2026-12-20,4ce937f,rodna_mxu,sign-off (--only slack),58.2,0.0,8.0,0,0,81276.7,49436,parasitics; slack and corners on the rebuilt layout with the 12 ps hold margin at FF; every slack item passes (top_signoff_1.rst)
 top_final_check,2026-12-20,6156ea2,rodna_mxu,sign-off (--only all but drc),58.2,0.0,8.0,0,0,81276.7,49436,21 checks pass on the final layout incl. gatesim power ir lvs routing levels; drc and record not run (top_signoff_1.rst)
+top_route_2,2026-12-20,ff7dafb,rodna_mxu,final (extracted),34.6,0.0,27.6,,,81308.8,58038,reset synchronizers with two plain flops; ECO hold margin 12 ps; sign-off read opa_data hold -1.0 ps at FF (top_reset_sync.rst)
+top_signoff_5,2026-12-20,ff7dafb,rodna_mxu,sign-off (--only all but function),34.6,0.0,-1.0,0,,81308.8,58038,layout of top_route_2; slack failed on 2 opa_data to skid links at FF; drc stopped at 74 of 288 windows when the layout changed (top_reset_sync.rst)
+top_route_3,2026-12-20,ff7dafb,rodna_mxu,final (extracted),-1.8,-2.0,34.4,,,82073.4,68067,ECO hold margin 22 ps (not committed): 11578 hold buffers and opa_ready 1.8 ps short at SS; dropped (top_reset_sync.rst)
+top_route_4,2026-12-20,35035d8,rodna_mxu,final (extracted),35.5,0.0,28.2,,,81330.1,58309,ECO takes 12 ps off the operand inputs' minimum delay at FF; 1827 hold buffers (top_reset_sync.rst)
+top_signoff_6,2026-12-20,35035d8,rodna_mxu,sign-off,33.3,0.0,4.9,0,0,81330.1,58293,whole run on top_route_4: 26 checks pass incl. drc (0 beyond stock in 288 windows); gatesim failed on the bench's power-up; levels stale tile run (top_reset_sync.rst)
+tile_signoff_3,2026-12-20,2e556e4,mxu_tile,sign-off,54.4,0.0,11.8,0,0,2649.9,17908,make signoff-tile on the unchanged tile with the new top-level bench around it: 26 checks pass; record failed on bench_load_start_ns 168.4 against 149 recorded (top_reset_sync.rst)
+top_signoff_7,2026-12-20,2e556e4,rodna_mxu,sign-off,33.3,0.0,4.9,0,0,81330.1,58293,whole run with --record: 28 checks pass incl. gatesim and drc; levels failed while the tile's run was in progress and power counted no tile (top_reset_sync.rst)
+tile_signoff_4,2026-12-20,2e556e4,mxu_tile,sign-off,54.4,0.0,11.8,0,0,2649.9,17908,whole run with --record: SIGNOFF PASS; bench figures and power re-recorded (top_reset_sync.rst)
+top_signoff_8,2026-12-20,4d1ed0c,rodna_mxu,sign-off,33.3,0.0,4.9,0,0,81330.1,58293,whole run with --record after tile_signoff_4: SIGNOFF PASS (29 checks) incl. drc (0 beyond stock in 288 windows) gatesim mutants 30/30 16/20 levels; IR 1.08%; 156.5 mW (top_reset_sync.rst)
