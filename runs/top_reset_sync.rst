@@ -62,7 +62,7 @@ Sign-off of top_route_4
 -----------------------
 
 The whole run with ``--record`` (``top_signoff_6``,
-``signoff run signoff/rodna_mxu.toml --record -j 12``, 64 minutes) passed 26
+``signoff run signoff/rodna_mxu.toml --record -j 12``, about 50 minutes) passed 26
 checks and failed four::
 
    FAIL  gatesim      0 of 22 items passed, 549 s

@@ -82,10 +82,9 @@ The test command is `make ci` (CI calls it through `.ci/run`). It runs the
 model test and its fault test, the vector check, lock, design, bench, mutants
 and coverage on both levels, the tile flow through global placement with its
 stage checks, equivalence and the floorplan check, and early sign-off on both
-levels, then prints `N passed, M failed`. In a clean clone of commit 4d1ed0c
-with an empty HOME it printed 18 passed, 0 failed, in 39 min 13 s while a
-whole sign-off run shared the machine (19 min 48 s unloaded at commit
-7985454, with a shorter bench).
+levels, then prints `N passed, M failed`. In a clean clone of commit 0b97b90
+with an empty HOME it printed 18 passed, 0 failed, in 21 min 52 s on an
+otherwise idle machine.
 
 | target | what it does |
 |---|---|
