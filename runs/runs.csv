@@ -21,3 +21,4 @@ tile_signoff_3,2026-12-20,2e556e4,mxu_tile,sign-off,54.4,0.0,11.8,0,0,2649.9,179
 top_signoff_7,2026-12-20,2e556e4,rodna_mxu,sign-off,33.3,0.0,4.9,0,0,81330.1,58293,whole run with --record: 28 checks pass incl. gatesim and drc; levels failed while the tile's run was in progress and power counted no tile (top_reset_sync.rst)
 tile_signoff_4,2026-12-20,2e556e4,mxu_tile,sign-off,54.4,0.0,11.8,0,0,2649.9,17908,whole run with --record: SIGNOFF PASS; bench figures and power re-recorded (top_reset_sync.rst)
 top_signoff_8,2026-12-20,4d1ed0c,rodna_mxu,sign-off,33.3,0.0,4.9,0,0,81330.1,58293,whole run with --record after tile_signoff_4: SIGNOFF PASS (29 checks) incl. drc (0 beyond stock in 288 windows) gatesim mutants 30/30 16/20 levels; IR 1.08%; 156.5 mW (top_reset_sync.rst)
+top_route_old,2026-12-20,f9ef5e4,rodna_mxu,routing,8.4,0.0,19.1,,,,48775,RTL before the reset change with today's flow and tile views: reproduces 35761 placed and 48775 routed cells (9252 buffers at routing against 16406 on the new RTL); comparison only (top_reset_sync.rst)

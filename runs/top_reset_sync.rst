@@ -54,9 +54,27 @@ sign-off hold at FF        -1.0 ps          not run          +4.9 ps
 The top's own cells rose from 49,420 (``top_final_check``) to 58,309 at the
 same cell area (81,330 against 81,277 um2 with the tiles). The routing
 stage's repair found 2,665 long wires and inserted 16,406 buffers, most of
-them BUFx2, where the earlier layout's routing stage added about 10,000
-cells. The cause was not established; synthesis and placement gave the same
-counts as before.
+them BUFx2. A rebuild of the RTL before the change (commit f9ef5e4) through
+the routing stage, with today's flow and the same tile views
+(``top_route_old``, in a build folder of its own), reproduced the old
+counts exactly, so the growth follows the changed netlist and not the flow:
+
+==========================  ===============  ===============
+figure                      RTL of f9ef5e4   RTL of ff7dafb
+==========================  ===============  ===============
+synthesized cells           19,838           19,844
+placed cells, setup at SS   35,761, +59.4    35,439, +58.2
+after the clock stage       38,805, +35.1    39,314, +6.5
+long wires at routing       2,232            2,665
+buffers inserted there      9,252            16,406
+reset tree buffers          54               57
+==========================  ===============  ===============
+
+The extra repeaters are spread over every class of net (operand ports to
+the skid buffers, the lanes, the normalize and issue stages), not gathered
+on one net, and the reset tree kept its size. By these counts the six cells of the change
+moved the global placement enough to leave more long wires, which the
+repair then split; nothing in the flow was changed for it.
 
 Sign-off of top_route_4
 -----------------------
@@ -152,5 +170,5 @@ What was not checked
 --------------------
 
 The DRC windows of ``top_signoff_5`` were stopped after 74 of 288, when the
-layout changed. The cell growth at the routing stage was not traced to its
-nets.
+layout changed. ``top_route_old`` was run to compare cell counts only and
+went no further than routing.

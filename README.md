@@ -64,8 +64,11 @@ four-state reset check. The second
 review's cases R1 to R4 each have a bench run (`doc/design_review.rst`).
 
 **Open or weak.** The top's own cells rose from 49,420 to 58,293 at the same
-cell area after the reset change, from buffers that the routing stage's
-repair added; the cause was not traced (`runs/top_reset_sync.rst`). Four
+cell area after the reset change, from repeaters that the routing stage's
+repair added on long wires of every kind. A rebuild of the old RTL with the
+same flow gave the old counts, so the six-cell netlist change moved the
+placement; it was left as it is, within the size target
+(`runs/top_reset_sync.rst`). Four
 control mutants in the tile's clock-gate enables survive on the top's bench
 (16 of 20, bar 14), and five on the tile's (15 of 20): their only effect is
 whether registers without a reset see a clock edge during reset, which
