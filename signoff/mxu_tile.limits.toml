@@ -21,3 +21,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0                  # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.027]
+
+# Outline frozen at RTL freeze: a square tile of 68.040 um a side (4,629.44 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 4630

@@ -72,3 +72,8 @@ max = 72
 [[goal]]
 figure = "bench_max_stall_cycles"
 max = 4
+
+# Outline frozen at RTL freeze: 390.960 x 355.590 um (139,021.47 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 139022
