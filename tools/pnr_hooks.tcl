@@ -18,8 +18,9 @@ proc hook::clock_tree_options {skew} {
 }
 
 # Repair on extracted parasitics, then the router's own clean-up of markers
-proc hook::after_detailed_route {rules hold_margin} {
-  repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]
+proc hook::after_detailed_route {rules hold_margin {setup_margin 0}} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules]
   set left [finish_route]
   puts "route: $left markers left after finish_route"
   set faults [check_wiring]
