@@ -87,13 +87,18 @@ ci-top-early: $(TILE_EARLY_VIEWS)
 	$(tile_pin) signoff run $(TOP_SIGNOFF) --early $(BUILD)/rodna_mxu/synth/rodna_mxu.v --out $(CI_BUILD)/top_early \
 	  -D tile_views=$(CI_TILE_VIEWS) -j $(THREADS)
 
-# Sign-off of every level from its GDS, then the project's own checks
-signoff: signoff-tile signoff-top checks
+# Sign-off of every level from its GDS, then the project's own checks.
+# With -j2 the top's layout runs beside the tile's sign-off, on other cores.
+# SIGNOFF_FLAGS=--record writes the figures of both runs to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
+signoff: signoff-top
+	$(MAKE) checks
 
 signoff-tile: $(TILE_BUILD)/final/mxu_tile.gds
-	$(tile_pin) signoff run $(TILE_SIGNOFF) --out $(BUILD)/signoff/mxu_tile -j $(THREADS)
+	$(tile_pin) signoff run $(TILE_SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mxu_tile -j $(THREADS)
 
-signoff-top: signoff-tile
+signoff-top: signoff-tile top-gds
 	$(MAKE) top-signoff
 
 # Hand-off views of every level, under build/views

@@ -46,7 +46,7 @@ tile-floorplan: $(TILE_BUILD)/floorplan/mxu_tile.odb
 
 # Global placement and scan chains
 $(TILE_BUILD)/stamps/global: tile-stamps-always $(TILE_BUILD)/floorplan/mxu_tile.odb
-	$(call tile_stamp,$(TILE_BUILD)/floorplan/mxu_tile.odb $(TILE_SESSION) flow/mxu_tile/place.tcl flow/scan.tcl,$(pnr_version))
+	$(call tile_stamp,$(TILE_BUILD)/floorplan/mxu_tile.odb $(TILE_SESSION) flow/mxu_tile/place.tcl flow/scan.tcl flow/spares.tcl,$(pnr_version))
 
 $(TILE_BUILD)/place/global.odb: $(TILE_BUILD)/stamps/global
 	@mkdir -p $(@D)

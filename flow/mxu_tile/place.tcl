@@ -9,6 +9,11 @@ if {$::env(PLACE_STEP) eq "global"} {
   # The target density leaves room for the scan enable tree and repair.
   global_placement -timing_driven -density 0.70
 
+  # Spares: 16 groups of 12 cells, about 1% of the tile's cells
+  source flow/spares.tcl
+  set block [ord::get_db_block]
+  insert_spares 16 LVT [[$block findBTerm clk] getNet] [[$block findBTerm scan_en] getNet]
+
   scan_stitch [llength [get_ports scan_in*]] scan_in scan_out
 
   check_stage

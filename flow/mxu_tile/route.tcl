@@ -24,11 +24,13 @@ check_placement -verbose
 global_connect
 
 # Detailed route
-# The hook repairs what extraction shows on the routed tile, with a hold
-# margin of 5 ps, and routes again.
+# The hook repairs what extraction shows on the routed tile and routes
+# again. It aims for 60 ps of setup slack, since the product paths of T1a
+# came out 2 ps short of the last sign-off's margin once the spares sat
+# among them, and for 5 ps of hold.
 detailed_route -bottom_routing_layer M1 -top_routing_layer M6 \
   -output_drc $build/route/drc.rpt -verbose 0
-run_hook after_detailed_route $kit_dir/rcx_patterns.rules 5
+run_hook after_detailed_route $kit_dir/rcx_patterns.rules 5 60
 
 check_stage
 write_stage $build/route/mxu_tile

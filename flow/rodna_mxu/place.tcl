@@ -42,7 +42,13 @@ if {$::env(PLACE_STEP) eq "global"} {
   # regions, which hold most of the top's cells.
   global_placement -timing_driven -density 0.60
 
+  # Spares in the strips and channels: 48 groups of 12 cells, about 1% of
+  # the top's cells
   source flow/scan.tcl
+  source flow/spares.tcl
+  set block [ord::get_db_block]
+  insert_spares 48 LVT [[$block findBTerm clk] getNet] [[$block findBTerm scan_en] getNet]
+
   source flow/rodna_mxu/scan.tcl
   top_scan_stitch [tile_chain_length $::env(TILE_NETLIST) 4] {*.first_stage*}
 

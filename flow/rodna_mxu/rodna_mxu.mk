@@ -60,7 +60,7 @@ top-floorplan: $(TOP_BUILD)/floorplan/rodna_mxu.odb
 
 # Global placement and scan chains
 $(TOP_BUILD)/stamps/global: top-stamps-always $(TOP_BUILD)/floorplan/rodna_mxu.odb
-	$(call top_stamp,$(TOP_BUILD)/floorplan/rodna_mxu.odb $(TOP_SESSION) $(top_tile_files) flow/rodna_mxu/place.tcl flow/rodna_mxu/scan.tcl flow/scan.tcl,$(pnr_version))
+	$(call top_stamp,$(TOP_BUILD)/floorplan/rodna_mxu.odb $(TOP_SESSION) $(top_tile_files) flow/rodna_mxu/place.tcl flow/rodna_mxu/scan.tcl flow/scan.tcl flow/spares.tcl,$(pnr_version))
 
 $(TOP_BUILD)/place/global.odb: $(TOP_BUILD)/stamps/global
 	$(call top_stage,flow/rodna_mxu/place.tcl,$(@D)/global.log,PLACE_STEP=global)
@@ -197,9 +197,11 @@ top-check-fail: $(TOP_BUILD)/place/global.odb
 top-early: $(TOP_BUILD)/place/global.odb
 	signoff run $(TOP_SIGNOFF) --early $(TOP_BUILD)/place/global.def --out $(BUILD)/signoff/rodna_mxu.early
 
-# The whole sign-off run on the routed top
+# The whole sign-off run on the routed top, with the machine to itself
+TOP_SIGNOFF_THREADS ?= 12
+
 top-signoff: $(TOP_GDS)
-	signoff run $(TOP_SIGNOFF) --out $(BUILD)/signoff/rodna_mxu -j 4
+	signoff run $(TOP_SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rodna_mxu -j $(TOP_SIGNOFF_THREADS)
 
 # What CI runs: the flow through global placement, then the checks
 top-ci:
