@@ -217,6 +217,34 @@ A stretched copy of the core's synchronized reset opens the root gate and every
 local gate for the depth of the tile reset's registers plus one cycle, so every
 gated register sees its reset edges. The pclk domain has no clock gates.
 
+Clock gate enables
+~~~~~~~~~~~~~~~~~~
+
+Every clock gate of the clk tree opens in a cycle exactly when its stage has
+work, or while the reset that its registers see is asserted, and is closed in
+every other cycle. The idle-power target rests on the first half of the rule
+and the reset rule of the design review (case S1) on the second. In shift mode
+``scan_en`` opens every gate, so the rule holds with ``scan_en`` at 0.
+
+========================  ==============================================  =====================
+gate                      work that opens it                              reset that opens it
+========================  ==============================================  =====================
+tile, operand (each MAC)  ``upd_valid`` at the tile's input               tile ``rst_n`` low
+tile, product (each MAC)  an update slot in T0                            tile ``rst_n`` low
+tile, sum (each MAC)      an update slot in T1a                           tile ``rst_n`` low
+tile, accumulate (each)   an update slot in T1b                           tile ``rst_n`` low
+tile, read                a drain slot of either row in T1b               tile ``rst_n`` low
+tile, output              a drained row in R1a                            tile ``rst_n`` low
+top, root (array)         the array enable with the stall flop clear      stretched core reset
+========================  ==============================================  =====================
+
+The tile's slot flags in T0, T1a, T1b and R1a are the tile's ``upd_valid``,
+``drain_valid`` and ``drain_row`` delayed by one, two, three and four array
+edges, cleared while the tile's ``rst_n`` is low. The root gate's work is the
+array enable of the section above without its reset term: a pass not yet fully
+issued, a valid slot from I to R3b, or CTRL.ENABLE with both skid buffers
+holding a beat, all with the stall flop clear.
+
 Both clocks must run while their reset is asserted and after it. A reset may
 be asserted for any length of time: the synchronizers hold the synchronous
 reset for at least two edges, and the stretch covers the tiles' registered
@@ -253,6 +281,18 @@ around the kit's integrated clock gate with its test enable on ``scan_en``.
 The tree's mean insertion delay at the slow corner is 595 ps (the tile's own
 tree about 180 ps, the top's the rest), and every register of the top and all
 16 tiles lies within a 100 ps window.
+
+The requirement gives the 595 ps without a tolerance, so we derive one. The
+cluster balances its tree to 595 ps at the macro's ``clk`` pin, and the port
+budgets count from the mean register arrival inside the macro. If that mean
+lies d away from 595 ps, every port path of the macro gains d on one check
+and loses it on the other, exactly as if one register at a port sat d away
+from the mean. Sign-off's clock check holds a register at a port to 30 ps
+of the mean on ASAP7, so we allow the mean the same 30 ps either way, and the flat timing check holds it to 565 to 625 ps at SS. An
+integrator does not need the target itself. The Liberty view of the macro
+gives the latency from ``clk`` to the registers at each corner, and the
+chip's tree is balanced against those figures. The views and their latencies
+are listed in :doc:`integration`.
 
 Resets
 ~~~~~~
@@ -324,6 +364,7 @@ Scan
 
 Every register is a scan flop, except the four flops of each reset
 synchronizer, and every clock gate passes the clock while ``scan_en`` is 1.
+The spare flops are in the chains too (see Spare cells).
 The tile has four chains. At the top, chains 0 to 14 hold the clk registers
 and chain 15 holds the pclk registers, so the two domains never share a chain.
 The 64 tile chains (tile ``t`` = row ``t / 4``, column ``t % 4``, chain ``j``
@@ -358,6 +399,38 @@ M6. Repeaters and pipeline registers sit only in channels and strips. The
 floorplan script places taps in every channel row, because the rows there are
 too short for the stock tap insertion. The top's grid is a mesh on M8 and M9
 with via stacks through M7 to the tiles' M6 pins.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells, so that a small logic fix can be made by
+changing metal alone. The layout flow adds them after global placement, in
+groups of twelve cells side by side in one row: a tie-low cell and one each of
+INVx1 (two), BUFx2, NAND2x1, NOR2x1, AOI21x1, OAI21x1, AOI22x1, OAI22x1,
+XOR2x2 and the scan flop SDFHx1, all LVT. The kit has no 2:1 multiplexer, so
+the two inverters and the AOI22 of a group make one. Each kind is found in the
+library as the smallest whole-drive cell of its function (the kit's XOR2x2
+is smaller than its XOR2x1). Every logic input of
+a group sits on its tie cell's output, and the outputs are left open.
+
+The groups are spread over the level by a square grid over the core. Each
+square that has a free stretch of row long enough for a group gets one group,
+at the free spot nearest its centre, and the grid pitch is the smallest that
+gives no more groups than planned. The gates and tie cells are fixed and
+dont_touch, so no repair sizes, buffers or removes them. The spare flop takes
+the ungated clk, ``scan_en`` and a place in a scan chain like any register,
+with its D input tied low. It is not dont_touch, because the tree builder
+cannot take a dont_touch sink.
+
+=========  ======  =====  ===========  ===============================
+level      groups  cells  spare flops  where
+=========  ======  =====  ===========  ===============================
+mxu_tile   16      192    16           a 4 by 4 grid over the core
+rodna_mxu  48      576    48           strips and channels
+=========  ======  =====  ===========  ===============================
+
+Each level's spares are about 1% of its placed cells. The 16 tiles hold 3,072
+spare cells between them, and the whole unit 3,648.
 
 Budgets
 -------

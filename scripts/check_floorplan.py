@@ -37,8 +37,14 @@ TARGETS = {
             "out": "scan_out",
             "end_avoid": [],
         },
+        "spares": {"groups": (16, 16), "grid": 2, "per_block": 4},
     },
 }
+
+# Spare groups: a tie cell and one of each kind, about 1% of the level's cells
+SPARE_KINDS = ["AOI21", "AOI22", "BUF", "INV", "INV", "NAND2", "NOR2", "OAI21", "OAI22", "SDFH", "XOR2"]
+SPARE_SHARE_PCT = (0.8, 1.3)
+PHYSICAL = ["TAPCELL*", "FILLER*", "DECAP*"]
 
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 BUFFERS = ["BUF*", "INV*", "HB*"]
@@ -307,6 +313,71 @@ def check_scan(design, target, report):
         report.check(max(lengths) - min(lengths) <= 1, f"chains balanced within one flop ({min(lengths)} to {max(lengths)})")
 
 
+def check_spares(design, target, report):
+    """Spare groups: their count, kinds, tied inputs and spread over a grid of the core."""
+    components = design["components"]
+    groups = {}
+    for name, component in components.items():
+        match = re.match(r"spare_(\d+)_", name)
+        if match:
+            groups.setdefault(int(match.group(1)), []).append(name)
+    low, high = target["groups"]
+    report.check(low <= len(groups) <= high, f"{len(groups)} spare groups (target {low} to {high})")
+
+    incomplete = []
+    for group, names in sorted(groups.items()):
+        kinds = sorted(re.match(r"([A-Z]+[0-9]*)x", components[name]["master"]).group(1)
+                       for name in names if not name.endswith("_tie"))
+        if kinds != SPARE_KINDS or f"spare_{group}_tie" not in names:
+            incomplete.append(str(group))
+    report.check(not incomplete, f"every group holds a tie cell and {', '.join(SPARE_KINDS)}"
+                 + (f": groups {' '.join(incomplete[:8])} differ" if incomplete else ""))
+
+    logic = [name for name, component in components.items()
+             if not matches(component["master"], PHYSICAL) and "_ASAP7_" in component["master"]]
+    spares = sum(len(names) for names in groups.values())
+    share = 100.0 * spares / max(len(logic), 1)
+    report.check(SPARE_SHARE_PCT[0] <= share <= SPARE_SHARE_PCT[1],
+                 f"{spares} spare cells, {share:.2f}% of {len(logic)} cells (target {SPARE_SHARE_PCT[0]} to {SPARE_SHARE_PCT[1]}%)")
+
+    # Each gate's pins on its tie net alone, outputs open; the flop's D on it
+    pin_nets = {}
+    for net, joined in design["nets"].items():
+        for component, pin in joined:
+            pin_nets.setdefault(component, {})[pin] = net
+    untied = []
+    for group, names in groups.items():
+        tie = f"spare_{group}_low"
+        for name in names:
+            pins = pin_nets.get(name, {})
+            if name.endswith("_tie"):
+                wrong = not pins or set(pins.values()) != {tie}
+            elif components[name]["master"].startswith("SDFH"):
+                wrong = pins.get("D") != tie
+            else:
+                wrong = not pins or set(pins.values()) != {tie}
+            if wrong:
+                untied.append(name)
+    report.check(not untied, "every spare input on its group's tie net, gate outputs open"
+                 + (f": {' '.join(sorted(untied)[:5])}" if untied else ""))
+
+    rows = design["rows"]
+    core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[0] + r[2] for r in rows), max(r[1] for r in rows))
+    grid = target["grid"]
+    counts = [[0] * grid for _ in range(grid)]
+    for names in groups.values():
+        place = components[names[0]]["place"]
+        if place is None:
+            continue
+        column = min(grid - 1, max(0, int((place[0] - core[0]) / (core[2] - core[0]) * grid)))
+        row = min(grid - 1, max(0, int((place[1] - core[1]) / (core[3] - core[1]) * grid)))
+        counts[grid - 1 - row][column] += 1
+    lowest = min(min(row) for row in counts)
+    report.check(lowest >= target["per_block"],
+                 f"spare groups in a {grid} by {grid} grid of the core, north row first: "
+                 f"{' / '.join(' '.join(str(n) for n in row) for row in counts)} (target at least {target['per_block']} a block)")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("level", choices=sorted(TARGETS))
@@ -323,6 +394,7 @@ def main():
     check_pins(design, target, report)
     check_layers(design, target, report)
     check_scan(design, target, report)
+    check_spares(design, target["spares"], report)
     print(f"{args.level}: {report.failed} of the floorplan and scan targets missed" if report.failed
           else f"{args.level}: floorplan and scan targets met")
     return 1 if report.failed else 0

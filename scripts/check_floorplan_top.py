@@ -14,7 +14,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import LAYERS, Report, edge_of, matches, read_def, read_lef  # noqa: E402
+from check_floorplan import LAYERS, Report, check_spares, edge_of, matches, read_def, read_lef  # noqa: E402
 
 TILE = "mxu_tile"
 ASPECT = 1.1
@@ -29,6 +29,7 @@ EDGES = [
 CLOCK_TOLERANCE_UM = 1.0
 TOP_SIGNAL_LAYER = "M7"
 SUPPLY_LAYERS = ["M8", "M9"]
+SPARES = {"groups": (40, 48), "grid": 4, "per_block": 1}
 
 
 def orientations(path):
@@ -129,6 +130,7 @@ def main():
     check_tiles(design, cells, orientations(args.def_file), report)
     check_pins(design, report)
     check_layers(design, report)
+    check_spares(design, SPARES, report)
     print(f"rodna_mxu: {report.failed} of the floorplan targets missed" if report.failed
           else "rodna_mxu: floorplan targets met")
     return 1 if report.failed else 0

@@ -52,7 +52,7 @@ check_log = set -o pipefail; mkdir -p $(CHECKS); $(1) 2>&1 | tee $(CHECKS)/$(2).
 check_inputs = for file in $(1); do \
   test -s $$file || { echo "CHECK $(2) FAIL missing input $$file"; exit 1; }; done
 
-.PHONY: checks checks-fail check-flat check-timing check-timing-fail check-clock check-clock-fail \
+.PHONY: sizes checks checks-fail check-flat check-timing check-timing-fail check-clock check-clock-fail \
   check-floorplan check-floorplan-fail check-vt check-vt-fail check-power check-power-fail \
   check-scan check-scan-tile check-scan-top check-scan-fail check-reset check-reset-fail \
   check-estimates
@@ -245,3 +245,10 @@ check-reset-fail: $(CHECK_CELLS)
 	python3 scripts/check_reset.py unreset $(CHECK_TOP_SYNTH) rodna_mxu res_valid $(CHECKS)/fail/unreset.v
 	! { $(call check_reset_run,unreset,$(CHECKS)/fail/unreset.v $(CHECK_TILE_SYNTH)); } > $(CHECKS)/fail/reset.txt
 	grep "CHECK reset_unreset FAIL unknown after reset: res_valid" $(CHECKS)/fail/reset.txt
+
+# Placed cells of the top by kind, and its repeaters and hold buffers by the
+# units that their nets join (the specification's Sizes section)
+sizes:
+	@$(call check_inputs,$(CHECK_TOP_NETLIST),sizes)
+	@$(call check_log,python3 scripts/size_breakdown.py $(CHECK_TOP_NETLIST) \
+	  --block mxu_tile:out_valid,out_mant,out_lsc,out_sat,scan_out,sizes)

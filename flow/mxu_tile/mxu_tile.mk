@@ -189,7 +189,8 @@ tile-equiv-fail: $(TILE_BUILD)/equiv/passed
 tile-check: $(TILE_BUILD)/place/global.odb
 	python3 scripts/check_floorplan.py mxu_tile $(TILE_BUILD)/place/global.def
 
-# The same check on a copy whose clock pin is moved to the south edge must fail.
+# The same check must fail on a copy whose clock pin is moved to the south
+# edge, and on one that has lost a spare group.
 tile-check-fail: $(TILE_BUILD)/place/global.odb
 	sed '/^ *- clk + NET clk/,/;/ s/\(PLACED\|FIXED\) ( \([0-9-]*\) [0-9-]* ) [A-Z]*/\1 ( \2 0 ) N/' \
 	  $(TILE_BUILD)/place/global.def > $(TILE_BUILD)/place/moved_clock.def
@@ -197,6 +198,11 @@ tile-check-fail: $(TILE_BUILD)/place/global.odb
 	python3 scripts/check_floorplan.py mxu_tile $(TILE_BUILD)/place/moved_clock.def > $(TILE_BUILD)/place/moved_clock.txt; \
 	  test $$? -eq 1
 	grep "FAIL clock pin clk on S edge" $(TILE_BUILD)/place/moved_clock.txt
+	sed '/^ *- spare_3_/d' $(TILE_BUILD)/place/global.def > $(TILE_BUILD)/place/lost_spares.def
+	! cmp -s $(TILE_BUILD)/place/global.def $(TILE_BUILD)/place/lost_spares.def
+	python3 scripts/check_floorplan.py mxu_tile $(TILE_BUILD)/place/lost_spares.def > $(TILE_BUILD)/place/lost_spares.txt; \
+	  test $$? -eq 1
+	grep "FAIL 15 spare groups" $(TILE_BUILD)/place/lost_spares.txt
 
 # The stage checks must fail on constraints that name a missing port and leave
 # the ports without a delay, and on a cell whose supply pin is open.
