@@ -101,6 +101,58 @@ signoff-tile: $(TILE_BUILD)/final/mxu_tile.gds
 signoff-top: signoff-tile top-gds
 	$(MAKE) top-signoff
 
-# Hand-off views of every level, under build/views
-views: tile-handoff
-	$(MAKE) top-views
+# Hand-off views of every level, under build/views. The LEF, Liberty and SDC
+# are copied into views/ for the repository, and the rest is listed in a
+# manifest by size and checksum, which is copied there too.
+VIEW_LEVELS := mxu_tile rodna_mxu
+VIEWS_KEPT := $(foreach level,$(VIEW_LEVELS),$(addprefix $(level)/,$(level).lef \
+  $(foreach corner,ss tt ff,$(level)_$(corner).lib) $(level).func.sdc $(level).shift.sdc))
+VIEWS_LISTED := $(foreach level,$(VIEW_LEVELS),$(addprefix $(level)/,$(level).gds $(level).v $(level)_pg.v $(level).spef))
+
+views: tile-handoff top-views
+	for file in $(VIEWS_KEPT); do mkdir -p views/$$(dirname $$file); cp $(HANDOFF)/$$file views/$$file; done
+	{ echo "# file, bytes and sha256 of the views that stay out of the repository"; \
+	  cd $(HANDOFF) && for file in $(VIEWS_LISTED); do \
+	    echo "$$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d ' ' -f 1)"; done | LC_ALL=C sort; \
+	} > $(HANDOFF)/manifest.txt
+	cp $(HANDOFF)/manifest.txt views/manifest.txt
+	@cat views/manifest.txt
+
+# The views read back as integration reads them, at every corner, the LEF and
+# Liberty in OpenROAD and the Liberty alone in OpenSTA
+CHECK_VIEWS_DIR ?= views
+check_views = LEVEL=$(1) CORNER=$(2) VIEWS_DIR=$(3)/$(1) $(tile_pin) $(4) -no_init -no_splash -exit scripts/check_views.tcl
+
+.PHONY: check-views check-views-fail
+
+check-views:
+	@runs=0; failed=0; \
+	for level in $(VIEW_LEVELS); do for corner in SS TT FF; do for tool in openroad sta; do \
+	  runs=$$((runs + 1)); \
+	  $(call check_views,$$level,$$corner,$(CHECK_VIEWS_DIR),$$tool) || failed=$$((failed + 1)); \
+	done; done; done; \
+	echo "check-views: $$failed of $$runs sessions failed"; test $$failed -eq 0
+
+# The check must fail on a Liberty without the APB ports, on a LEF that has
+# lost one pin, and on a folder without the FF model.
+VIEWS_DAMAGED := $(BUILD)/views_damaged
+
+check-views-fail:
+	rm -rf $(VIEWS_DAMAGED)
+	mkdir -p $(addprefix $(VIEWS_DAMAGED)/,liberty/rodna_mxu lef/rodna_mxu missing/rodna_mxu)
+	for kind in liberty lef missing; do cp $(CHECK_VIEWS_DIR)/rodna_mxu/* $(VIEWS_DAMAGED)/$$kind/rodna_mxu/; done
+	awk '!skip && /^ *(pin|bus) *\("apb_/ { skip = 1; depth = 0 } \
+	  skip { depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (depth == 0) skip = 0; next } { print }' \
+	  $(CHECK_VIEWS_DIR)/rodna_mxu/rodna_mxu_ss.lib > $(VIEWS_DAMAGED)/liberty/rodna_mxu/rodna_mxu_ss.lib
+	! cmp -s $(CHECK_VIEWS_DIR)/rodna_mxu/rodna_mxu_ss.lib $(VIEWS_DAMAGED)/liberty/rodna_mxu/rodna_mxu_ss.lib
+	sed '/^  PIN res_data\[7\]$$/,/^  END res_data\[7\]$$/d' $(CHECK_VIEWS_DIR)/rodna_mxu/rodna_mxu.lef \
+	  > $(VIEWS_DAMAGED)/lef/rodna_mxu/rodna_mxu.lef
+	! cmp -s $(CHECK_VIEWS_DIR)/rodna_mxu/rodna_mxu.lef $(VIEWS_DAMAGED)/lef/rodna_mxu/rodna_mxu.lef
+	rm $(VIEWS_DAMAGED)/missing/rodna_mxu/rodna_mxu_ff.lib
+	$(call check_views,rodna_mxu,SS,$(VIEWS_DAMAGED)/liberty,sta) > $(VIEWS_DAMAGED)/liberty.txt; test $$? -eq 1
+	grep "FAIL rodna_mxu SS sta: port apb_psel missing from the Liberty" $(VIEWS_DAMAGED)/liberty.txt
+	grep "FAIL rodna_mxu SS sta: no path through apb_" $(VIEWS_DAMAGED)/liberty.txt
+	$(call check_views,rodna_mxu,SS,$(VIEWS_DAMAGED)/lef,openroad) > $(VIEWS_DAMAGED)/lef.txt; test $$? -eq 1
+	grep "FAIL rodna_mxu SS openroad: pin res_data\[7\] missing from the LEF" $(VIEWS_DAMAGED)/lef.txt
+	$(call check_views,rodna_mxu,FF,$(VIEWS_DAMAGED)/missing,sta) > $(VIEWS_DAMAGED)/missing.txt; test $$? -eq 1
+	grep "FAIL rodna_mxu FF sta: .*rodna_mxu_ff.lib is missing" $(VIEWS_DAMAGED)/missing.txt

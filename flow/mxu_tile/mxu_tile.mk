@@ -142,24 +142,47 @@ $(TILE_BUILD)/views/mxu_tile.lef $(TILE_BUILD)/views/mxu_tile.gds: $(TILE_BUILD)
 
 tile-views: $(TILE_VIEWS)
 
-# Hand-off: views, final netlist, parasitics and the constraints of each mode,
-# with scan held as sign-off holds it
-TILE_HANDOFF := $(BUILD)/views/mxu_tile
+# Hand-off: views written afresh from the signed-off tile, its netlists with
+# and without supply pins, GDS and parasitics as signed off, and the
+# constraints of each mode, with scan held as sign-off holds it. The stamp
+# reads the final files and never remakes them, so hand-off can't start a
+# layout run, and a missing file stops it. HANDOFF moves the whole set.
+HANDOFF ?= $(BUILD)/views
+TILE_HANDOFF := $(HANDOFF)/mxu_tile
+TILE_SIGNED := $(addprefix $(TILE_BUILD)/final/mxu_tile.,odb spef gds v)
 TILE_HANDOFF_FILES := $(addprefix $(TILE_HANDOFF)/,mxu_tile.gds mxu_tile.lef mxu_tile_ss.lib mxu_tile_tt.lib \
-  mxu_tile_ff.lib mxu_tile.v mxu_tile.spef mxu_tile.func.sdc mxu_tile.shift.sdc)
+  mxu_tile_ff.lib mxu_tile.v mxu_tile_pg.v mxu_tile.spef mxu_tile.func.sdc mxu_tile.shift.sdc)
 
-$(TILE_HANDOFF)/%.lib $(TILE_HANDOFF)/%.lef $(TILE_HANDOFF)/%.gds: $(TILE_VIEWS)
-	@mkdir -p $(@D)
-	cp $(TILE_BUILD)/views/$(@F) $@
+handoff_inputs = for file in $(1); do \
+  test -f $$file || { echo "views: $$file is missing, the signed-off layout comes first"; exit 1; }; done
 
-$(TILE_HANDOFF)/mxu_tile.v $(TILE_HANDOFF)/mxu_tile.spef: $(TILE_BUILD)/final/mxu_tile.gds
+# The writers put their name and version on the first line. It is dropped,
+# so that the views name no tool and compare equal across tool builds.
+handoff_clean = sed -i -e '1{/^\#/d;\|^/\*.*\*/$$|d}' $(1)
+
+$(TILE_BUILD)/stamps/handoff: tile-stamps-always
+	@$(call handoff_inputs,$(TILE_SIGNED))
+	$(call tile_stamp,$(TILE_SIGNED) $(TILE_SESSION) constraints/mxu_tile.shift.sdc flow/mxu_tile/views.tcl \
+	  flow/mxu_tile/sdc.tcl,$(pnr_version))
+
+$(TILE_HANDOFF)/mxu_tile_%.lib: $(TILE_BUILD)/stamps/handoff
+	@mkdir -p $(@D)/logs
+	$(tile_pin) BUILD=$(BUILD) VIEW_STAGE=final CORNER=$(shell echo $* | tr a-z A-Z) MXU_VIEW=1 VIEW_FOLDER=$(@D) \
+	  $(call pnr_run,flow/mxu_tile/views.tcl,$(@D)/logs/views_$*.log)
+	$(call handoff_clean,$@ $(if $(filter ss,$*),$(@D)/mxu_tile.lef $(@D)/mxu_tile.v $(@D)/mxu_tile_pg.v))
+	$(if $(filter ss,$*),cmp $(TILE_BUILD)/final/mxu_tile.v $(@D)/mxu_tile.v)
+
+$(TILE_HANDOFF)/mxu_tile.lef $(TILE_HANDOFF)/mxu_tile.v $(TILE_HANDOFF)/mxu_tile_pg.v: $(TILE_HANDOFF)/mxu_tile_ss.lib
+
+$(TILE_HANDOFF)/mxu_tile.gds $(TILE_HANDOFF)/mxu_tile.spef: $(TILE_BUILD)/stamps/handoff
 	@mkdir -p $(@D)
 	cp $(TILE_BUILD)/final/$(@F) $@
 
-$(TILE_HANDOFF)/mxu_tile.%.sdc: $(TILE_BUILD)/final/mxu_tile.gds constraints/mxu_tile.%.sdc flow/mxu_tile/sdc.tcl
-	@mkdir -p $(@D)
+$(TILE_HANDOFF)/mxu_tile.%.sdc: $(TILE_BUILD)/stamps/handoff
+	@mkdir -p $(@D)/logs
 	$(tile_pin) BUILD=$(BUILD) SIGNOFF_MODE=$* SDC=constraints/mxu_tile.$*.sdc SDC_OUT=$@ \
-	  $(call pnr_run,flow/mxu_tile/sdc.tcl,$(TILE_BUILD)/final/sdc_$*.log)
+	  $(call pnr_run,flow/mxu_tile/sdc.tcl,$(@D)/logs/sdc_$*.log)
+	$(call handoff_clean,$@)
 
 tile-handoff: $(TILE_HANDOFF_FILES)
 

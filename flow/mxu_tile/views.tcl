@@ -3,7 +3,8 @@
 # Each corner has a session of its own, because with several corners loaded
 # every view takes the slow corner's clock to output times. The constraints
 # are read without drivers (MXU_VIEW), since the model would count the
-# driver's delay into every arc.
+# driver's delay into every arc. With VIEW_FOLDER set, the views go to that
+# folder for hand-off, and the SS session adds the netlists.
 
 set stage $::env(VIEW_STAGE)
 set from_stage $stage/mxu_tile
@@ -20,6 +21,10 @@ if {$stage eq "final"} {
   estimate_parasitics -placement
   set folder $build/place/views
 }
+set handoff [expr {[info exists ::env(VIEW_FOLDER)] ? $::env(VIEW_FOLDER) : ""}]
+if {$handoff ne ""} {
+  set folder $handoff
+}
 
 # The model holds the tile's own clock network, not the top's source latency.
 set_clock_latency -source 0 [all_clocks]
@@ -30,7 +35,21 @@ write_timing_model -library_name mxu_tile_$name -cell_name mxu_tile $folder/mxu_
 
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $folder/mxu_tile.lef
-  if {$stage eq "final"} {
+  if {$handoff eq "" && $stage eq "final"} {
     file copy -force $build/final/mxu_tile.gds $folder/mxu_tile.gds
   }
+}
+
+# Netlists without fill, decap and taps, as the final stage writes its own
+if {$handoff ne "" && $corner eq "SS"} {
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $folder/mxu_tile.v
+  write_verilog -include_pwr_gnd -remove_cells $physical $folder/mxu_tile_pg.v
 }

@@ -136,40 +136,47 @@ $(TOP_GDS): $(TOP_BUILD)/final/rodna_mxu.odb $(TOP_TILE_GDS)
 
 top-gds: $(TOP_GDS)
 
-# Abstract and timing views of the routed top, one corner a session, from
-# constraints without the ports' driving cell
-TOP_VIEWS := $(TOP_BUILD)/views/rodna_mxu.lef $(foreach corner,ss ff tt,$(TOP_BUILD)/views/rodna_mxu_$(corner).lib)
-TOP_TILE_LIB_TT ?= $(TILE_BUILD)/views/mxu_tile_tt.lib
-
-$(TOP_BUILD)/views/view.sdc: $(TOP_SDC)
-	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
-
-$(TOP_BUILD)/views/rodna_mxu_%.lib: $(TOP_GDS) $(TOP_BUILD)/views/view.sdc flow/rodna_mxu/views.tcl
-	$(top_env) TILE_LIB_TT=$(TOP_TILE_LIB_TT) SDC=$(TOP_BUILD)/views/view.sdc CORNER=$(shell echo $* | tr a-z A-Z) \
-	  $(top_pin) $(call pnr_run,flow/rodna_mxu/views.tcl,$(@D)/views_$*.log)
-
-$(TOP_BUILD)/views/rodna_mxu.lef: $(TOP_BUILD)/views/rodna_mxu_ss.lib
-
-# Hand-off: GDS, abstract, timing views, final netlist, parasitics and the
-# constraints of each mode
-TOP_HANDOFF := $(BUILD)/views/rodna_mxu
+# Hand-off: views written afresh from the signed-off top, one corner a
+# session, timed against the tile's hand-off model of the same corner, its
+# netlists with and without supply pins, GDS and parasitics as signed off,
+# and the constraints of each mode. The models are written from constraints
+# without the ports' driving cell, which they would count into every arc,
+# and with scan_en free, so that they hold the arcs of both modes. The stamp
+# reads the final files and never remakes them, so hand-off can't start a
+# layout run.
+TOP_HANDOFF := $(HANDOFF)/rodna_mxu
 $(TOP_HANDOFF)/%: THREADS := 4
+TOP_SIGNED := $(addprefix $(TOP_BUILD)/final/rodna_mxu.,odb spef gds v)
 TOP_HANDOFF_FILES := $(addprefix $(TOP_HANDOFF)/,rodna_mxu.gds rodna_mxu.lef rodna_mxu_ss.lib rodna_mxu_tt.lib \
-  rodna_mxu_ff.lib rodna_mxu.v rodna_mxu.spef rodna_mxu.func.sdc rodna_mxu.shift.sdc)
+  rodna_mxu_ff.lib rodna_mxu.v rodna_mxu_pg.v rodna_mxu.spef rodna_mxu.func.sdc rodna_mxu.shift.sdc)
+top_handoff_env = $(top_env) TILE_LIB_SS=$(TILE_HANDOFF)/mxu_tile_ss.lib TILE_LIB_TT=$(TILE_HANDOFF)/mxu_tile_tt.lib \
+  TILE_LIB_FF=$(TILE_HANDOFF)/mxu_tile_ff.lib
 
-$(TOP_HANDOFF)/%.lib $(TOP_HANDOFF)/%.lef: $(TOP_VIEWS)
+$(TOP_BUILD)/stamps/handoff: top-stamps-always
+	@$(call handoff_inputs,$(TOP_SIGNED))
+	$(call top_stamp,$(TOP_SIGNED) $(TOP_SESSION) $(TOP_SHIFT_SDC) flow/rodna_mxu/views.tcl flow/rodna_mxu/sdc.tcl,$(pnr_version))
+
+$(TOP_HANDOFF)/logs/view.sdc: $(TOP_SDC)
 	@mkdir -p $(@D)
-	cp $(TOP_BUILD)/views/$(@F) $@
+	grep -v -e '^set_driving_cell' -e '^set_case_analysis .*scan_en' $< > $@
 
-$(TOP_HANDOFF)/rodna_mxu.gds $(TOP_HANDOFF)/rodna_mxu.v $(TOP_HANDOFF)/rodna_mxu.spef: $(TOP_GDS)
+$(TOP_HANDOFF)/rodna_mxu_%.lib: $(TOP_BUILD)/stamps/handoff $(TOP_HANDOFF)/logs/view.sdc $(TILE_HANDOFF)/mxu_tile_%.lib
+	$(top_handoff_env) SDC=$(TOP_HANDOFF)/logs/view.sdc CORNER=$(shell echo $* | tr a-z A-Z) VIEW_FOLDER=$(@D) \
+	  $(top_pin) $(call pnr_run,flow/rodna_mxu/views.tcl,$(@D)/logs/views_$*.log)
+	$(call handoff_clean,$@ $(if $(filter ss,$*),$(@D)/rodna_mxu.lef $(@D)/rodna_mxu.v $(@D)/rodna_mxu_pg.v))
+	$(if $(filter ss,$*),cmp $(TOP_BUILD)/final/rodna_mxu.v $(@D)/rodna_mxu.v)
+
+$(TOP_HANDOFF)/rodna_mxu.lef $(TOP_HANDOFF)/rodna_mxu.v $(TOP_HANDOFF)/rodna_mxu_pg.v: $(TOP_HANDOFF)/rodna_mxu_ss.lib
+
+$(TOP_HANDOFF)/rodna_mxu.gds $(TOP_HANDOFF)/rodna_mxu.spef: $(TOP_BUILD)/stamps/handoff
 	@mkdir -p $(@D)
 	cp $(TOP_BUILD)/final/$(@F) $@
 
-$(TOP_HANDOFF)/rodna_mxu.%.sdc: $(TOP_GDS) constraints/rodna_mxu.%.sdc flow/rodna_mxu/sdc.tcl
-	@mkdir -p $(@D)
+$(TOP_HANDOFF)/rodna_mxu.%.sdc: $(TOP_BUILD)/stamps/handoff
+	@mkdir -p $(@D)/logs
 	$(top_env) SDC=constraints/rodna_mxu.$*.sdc SDC_OUT=$(abspath $@) \
-	  $(top_pin) $(call pnr_run,flow/rodna_mxu/sdc.tcl,$(TOP_BUILD)/final/sdc_$*.log)
+	  $(top_pin) $(call pnr_run,flow/rodna_mxu/sdc.tcl,$(@D)/logs/sdc_$*.log)
+	$(call handoff_clean,$@)
 
 top-views: $(TOP_HANDOFF_FILES)
 
