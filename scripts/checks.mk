@@ -57,9 +57,9 @@ check_inputs = for file in $(1); do \
   check-scan check-scan-tile check-scan-top check-scan-fail check-reset check-reset-fail \
   check-estimates
 
-checks: check-timing check-clock check-floorplan check-vt check-power check-scan check-reset
+checks: check-timing check-clock check-floorplan check-vt check-power check-scan check-reset check-gates
 
-checks-fail: check-timing-fail check-clock-fail check-floorplan-fail check-vt-fail check-power-fail \
+checks-fail: check-gates-fail check-timing-fail check-clock-fail check-floorplan-fail check-vt-fail check-power-fail \
   check-scan-fail check-reset-fail
 
 # Cell models for the simulator, every flavour, from the kit's RVT models
@@ -252,3 +252,36 @@ sizes:
 	@$(call check_inputs,$(CHECK_TOP_NETLIST),sizes)
 	@$(call check_log,python3 scripts/size_breakdown.py $(CHECK_TOP_NETLIST) \
 	  --block mxu_tile:out_valid,out_mant,out_lsc,out_sat,scan_out,sizes)
+
+# Clock gate enables, by the bench's own checks, which read the enables
+# inside the design and so run on RTL alone (MXU_GATE_CHECKS). Every run of
+# the bench's list must pass and report the cycles it checked.
+GATE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/rodna_mxu.json"))["files"]))')
+GATE_RUNS := $(shell python3 -c 'import json; print(" ".join(r.replace(" ", ",") for r in json.load(open("designs/rodna_mxu.json"))["bench"]["plusargs"]))')
+
+# $(call gate_bench,RTL_FOLDER,FOLDER,RUNS)
+gate_bench = mkdir -p $(2); \
+  { echo +define+MXU_GATE_CHECKS; echo $(CHECK_PACKAGE:rtl/%=$(1)/%); echo $(CHECK_CELLS); \
+    for file in $(filter-out $(CHECK_PACKAGE),$(GATE_RTL)); do echo $(1)/$${file\#rtl/}; done; \
+    echo tb/rodna_mxu_tb.sv; } > $(2)/files.f; \
+  for run in $(3); do \
+    $(check_pin) $(SIM) sim -f $(2)/files.f --top rodna_mxu_tb --seed 1 --threads 1 --cache $(2)/cache \
+      $$(echo $$run | tr , ' ') +period_ns=1.01725 > $(2)/$$run.log 2>&1; \
+    echo "$$run $$? $$(grep -h '^gate enable checks' $(2)/$$run.log | tail -1) $$(tail -1 $(2)/$$run.log)"; \
+  done
+
+.PHONY: check-gates check-gates-fail
+check-gates: $(CHECK_CELLS)
+	@$(call check_log,{ $(call gate_bench,rtl,$(CHECKS)/gates,$(GATE_RUNS)); } | tee $(CHECKS)/gates/runs.txt; \
+	  passed=$$(grep -c " 0 gate enable checks: root gate in [1-9][0-9]* cycles, tiles in [1-9][0-9]* tile cycles BENCH PASS$$" $(CHECKS)/gates/runs.txt); \
+	  if [ $$passed -eq $(words $(GATE_RUNS)) ]; then echo "CHECK gate_enables PASS $$passed of $(words $(GATE_RUNS)) runs"; \
+	  else echo "CHECK gate_enables FAIL $$passed of $(words $(GATE_RUNS)) runs pass with their gates checked"; exit 1; fi,gates)
+
+# A tile whose product gate no longer opens in reset must fail.
+check-gates-fail: $(CHECK_CELLS)
+	rm -rf $(CHECKS)/fail/gates_rtl; mkdir -p $(CHECKS)/fail; cp -r rtl $(CHECKS)/fail/gates_rtl
+	sed -i 's/assign product_enable = t0_update || !rst_n;/assign product_enable = t0_update;/' $(CHECKS)/fail/gates_rtl/mxu_tile.sv
+	! cmp -s rtl/mxu_tile.sv $(CHECKS)/fail/gates_rtl/mxu_tile.sv
+	$(call gate_bench,$(CHECKS)/fail/gates_rtl,$(CHECKS)/fail/gates,+test=workload)
+	! grep -q "BENCH PASS" $(CHECKS)/fail/gates/+test=workload.log
+	grep -m1 "product gate enable 0, expected 1" $(CHECKS)/fail/gates/+test=workload.log

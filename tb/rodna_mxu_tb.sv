@@ -602,6 +602,211 @@ module rodna_mxu_tb;
     apb_sync = {apb_sync[2:0], preset_n === 1'b1};
   end
 
+  // Clock gate enables
+  // The checks read every gate's enable inside the design, so they are built
+  // only on request (MXU_GATE_CHECKS) and only on RTL. Sign-off keeps the bench
+  // out of the design, and its netlist and mutant builds flatten the names.
+`ifdef MXU_GATE_CHECKS
+  localparam int TILE_MACS = 2 * MAC_COLS;
+  localparam int TILES = TILE_ROWS * TILE_COLS;
+
+  // tile reset registers (issue and distribution), plus one cycle
+  localparam int RESET_STRETCH = 3;
+
+  longint root_checks = 0;
+  longint tile_checks = 0;
+
+  // synchronized core reset and stall flop, from the ports
+  bit gate_reset_n = 1'b0;
+  bit gate_ready_q = 1'b0;
+  bit gate_stall = 1'b1;
+
+  always @(posedge clk) begin
+    if (!gate_reset_n) begin
+      gate_ready_q <= 1'b0;
+      gate_stall <= 1'b1;
+    end else begin
+      gate_ready_q <= res_ready === 1'b1;
+      gate_stall <= !gate_ready_q;
+    end
+  end
+
+  // slots of every tile, from its own ports
+  wire [TILES-1:0] tile_armed;
+  wire [TILE_ROWS-1:0] row_slots;
+
+  for (genvar row = 0; row < TILE_ROWS; row++) begin : gen_gate_row
+    for (genvar column = 0; column < TILE_COLS; column++) begin : gen_gate_col
+      wire tile_clk = dut.gen_row[row].gen_col[column].u_tile.clk;
+      wire tile_rst_n = dut.gen_row[row].gen_col[column].u_tile.rst_n;
+      wire upd_valid = dut.gen_row[row].gen_col[column].u_tile.upd_valid;
+      wire drain_valid = dut.gen_row[row].gen_col[column].u_tile.drain_valid;
+      wire drain_row = dut.gen_row[row].gen_col[column].u_tile.drain_row;
+      wire out_valid = dut.gen_row[row].gen_col[column].u_tile.out_valid;
+
+      bit armed = 1'b0;
+      bit t0_update = 1'b0;
+      bit t1a_update = 1'b0;
+      bit t1b_update = 1'b0;
+      bit [1:0] t0_drain = '0;
+      bit [1:0] t1a_drain = '0;
+      bit [1:0] t1b_drain = '0;
+      bit r1a_valid = 1'b0;
+      bit r1b_valid = 1'b0;
+
+      always @(posedge tile_clk) begin
+        if (tile_rst_n === 1'b0) begin
+          armed <= 1'b1;
+          t0_update <= 1'b0;
+          t1a_update <= 1'b0;
+          t1b_update <= 1'b0;
+          t0_drain <= '0;
+          t1a_drain <= '0;
+          t1b_drain <= '0;
+          r1a_valid <= 1'b0;
+          r1b_valid <= 1'b0;
+        end else begin
+          t0_update <= upd_valid === 1'b1;
+          t1a_update <= t0_update;
+          t1b_update <= t1a_update;
+          t0_drain <= {drain_valid === 1'b1 && drain_row === 1'b1, drain_valid === 1'b1 && drain_row === 1'b0};
+          t1a_drain <= t0_drain;
+          t1b_drain <= t1a_drain;
+          r1a_valid <= |t1b_drain;
+          r1b_valid <= r1a_valid;
+        end
+      end
+
+      assign tile_armed[TILE_COLS*row+column] = armed;
+
+      // the row's slots, with its drained slots in R2, R3a and R3b behind the core reset
+      if (column == 0) begin : gen_row_slots
+        bit [2:0] lane = '0;
+
+        always @(posedge tile_clk) begin
+          if (!gate_reset_n) begin
+            lane <= '0;
+          end else begin
+            lane <= {lane[1:0], r1b_valid};
+          end
+        end
+
+        assign row_slots[row] = upd_valid === 1'b1 || t0_update || t1a_update || t1b_update || drain_valid === 1'b1
+                                || t0_drain != '0 || t1a_drain != '0 || t1b_drain != '0 || r1a_valid || r1b_valid || lane != '0;
+      end
+
+      // enables as the gates see them
+      logic [TILE_MACS-1:0] operand_seen;
+      logic [TILE_MACS-1:0] product_seen;
+      logic [TILE_MACS-1:0] sum_seen;
+      logic [TILE_MACS-1:0] accumulate_seen;
+      wire read_seen = dut.gen_row[row].gen_col[column].u_tile.u_read_gate.enable;
+      wire output_seen = dut.gen_row[row].gen_col[column].u_tile.u_output_gate.enable;
+
+      for (genvar local_row = 0; local_row < 2; local_row++) begin : gen_local_row
+        for (genvar mac = 0; mac < MAC_COLS; mac++) begin : gen_mac
+          localparam int CELL = MAC_COLS * local_row + mac;
+
+          assign operand_seen[CELL] = dut.gen_row[row].gen_col[column].u_tile.g_row[local_row].g_col[mac].u_cmac.u_operand_gate.enable;
+          assign product_seen[CELL] = dut.gen_row[row].gen_col[column].u_tile.g_row[local_row].g_col[mac].u_cmac.u_product_gate.enable;
+          assign sum_seen[CELL] = dut.gen_row[row].gen_col[column].u_tile.g_row[local_row].g_col[mac].u_cmac.u_sum_gate.enable;
+          assign accumulate_seen[CELL] = dut.gen_row[row].gen_col[column].u_tile.g_row[local_row].g_col[mac].u_cmac.u_accumulate_gate.enable;
+        end
+      end
+
+      function automatic void check_cells(string gate, logic [TILE_MACS-1:0] seen, bit in_reset, bit work);
+        for (int index = 0; index < TILE_MACS; index++) begin
+          if (seen[index] !== (in_reset || work)) begin
+            fail($sformatf("tile %0d,%0d MAC %0d,%0d %s gate enable %b, expected %b (rst_n %b, work %b)", row, column,
+                           index / MAC_COLS, index % MAC_COLS, gate, seen[index], in_reset || work, !in_reset, work));
+            return;
+          end
+        end
+      endfunction
+
+      function automatic void check_gate(string gate, logic seen, bit in_reset, bit work);
+        if (seen !== (in_reset || work)) begin
+          fail($sformatf("tile %0d,%0d %s gate enable %b, expected %b (rst_n %b, work %b)", row, column, gate, seen,
+                         in_reset || work, !in_reset, work));
+        end
+      endfunction
+
+      always @(negedge clk) begin
+        bit in_reset;
+        in_reset = tile_rst_n === 1'b0;
+        if (scan_en === 1'b0 && (armed || in_reset)) begin
+          tile_checks++;
+          check_cells("operand", operand_seen, in_reset, upd_valid === 1'b1);
+          check_cells("product", product_seen, in_reset, t0_update);
+          check_cells("sum", sum_seen, in_reset, t1a_update);
+          check_cells("accumulate", accumulate_seen, in_reset, t1b_update);
+          check_gate("read", read_seen, in_reset, t1b_drain != '0);
+          check_gate("output", output_seen, in_reset, r1a_valid);
+          if (armed && out_valid !== r1b_valid) begin
+            fail($sformatf("tile %0d,%0d out_valid %b, expected %b", row, column, out_valid, r1b_valid));
+          end
+        end
+      end
+    end
+  end
+
+  // Root gate. A pass still being issued, the issue stage's slots, the core's
+  // copy of CTRL.ENABLE and the skid buffers' fill reach no port, so we read
+  // pass_active, the issue registers' upd_valid and drain_valid, copy_enable
+  // and each skid buffer's nonempty. Later slots come from the tile models.
+  wire root_seen = dut.u_array_ctrl.u_root_gate.enable;
+  wire issue_pass = dut.u_issue.pass_active;
+  wire issue_update = dut.u_issue.upd_valid;
+  wire issue_drain = dut.u_issue.drain_valid;
+  wire core_enable = dut.u_cfg_copy.copy_enable;
+  wire skid_a_beat = dut.u_skid_a.nonempty;
+  wire skid_b_beat = dut.u_skid_b.nonempty;
+
+  int release_cycles = 0;
+
+  always @(negedge clk) begin
+    bit reset_active;
+    bit in_flight;
+    bit wake;
+    bit want;
+    gate_reset_n = core_sync[3];
+    if (!gate_reset_n) begin
+      release_cycles = 0;
+    end else if (release_cycles <= RESET_STRETCH) begin
+      release_cycles++;
+    end
+    reset_active = !gate_reset_n || release_cycles <= RESET_STRETCH;
+    if (scan_en === 1'b0 && core_model_valid && (reset_active || &tile_armed)) begin
+      root_checks++;
+      in_flight = issue_pass === 1'b1 || issue_update === 1'b1 || issue_drain === 1'b1 || row_slots != '0;
+      wake = core_enable === 1'b1 && skid_a_beat === 1'b1 && skid_b_beat === 1'b1;
+      want = reset_active || (!gate_stall && (in_flight || wake));
+      if (root_seen !== want) begin
+        fail($sformatf("root gate enable %b, expected %b (reset %b, stall %b, in flight %b, wake %b)", root_seen, want,
+                       reset_active, gate_stall, in_flight, wake));
+      end
+    end
+  end
+
+  function automatic void announce_gate_checks();
+    $display("gate enable checks on: every gate and out_valid of the 16 tiles, and the root gate");
+  endfunction
+
+  function automatic void report_gate_checks();
+    $display("gate enable checks: root gate in %0d cycles, tiles in %0d tile cycles", root_checks, tile_checks);
+    if (root_checks == 0 || tile_checks == 0) begin
+      fail("gate enable checks built, but no cycle was checked");
+    end
+  endfunction
+`else
+  function automatic void announce_gate_checks();
+    $display("gate enable checks not run: they read enables inside the design, which only an RTL build with MXU_GATE_CHECKS reaches");
+  endfunction
+
+  function automatic void report_gate_checks();
+  endfunction
+`endif
+
   // APB master
   int apb_ticket_next = 0;
   int apb_ticket_served = 0;
@@ -967,6 +1172,7 @@ module rodna_mxu_tb;
       fail($sformatf("rows delivered up to index %0d, expected up to %0d", res_next, res_limit));
     end
     $display("rows checked up to index %0d, passes counted %0d, worst stall %0d cycles", res_next, passes_done, stall_worst);
+    report_gate_checks();
   endtask
 
   // tests
@@ -1246,6 +1452,27 @@ module rodna_mxu_tb;
     core_reset(resumed, pass_start[skewed + 1], pass_start[skewed] + 6, 0, 3);
     run_passes(resumed, pass_count);
     wait_rows(8 * pass_count);
+    idle_core_reset();
+  endtask
+
+  // With the unit idle, no flag changes during the reset, so the status register is cleared
+  // by the reset alone. PASSES and SAT must read 0 afterwards.
+  task automatic idle_core_reset();
+    check_idle_status("before the idle core reset");
+    if (passes_done == 0) begin
+      fail("bench: no pass counted before the idle core reset");
+    end
+    @(negedge clk);
+    #0.2;
+    rst_n = 1'b0;
+    $display("idle core reset at %0.3f ns, passes counted %0d, SAT %b", $realtime, passes_done, sat_sticky);
+    wait_clk(8);
+    @(negedge clk);
+    #0.2;
+    rst_n = 1'b1;
+    passes_done = 0;
+    sat_sticky = 1'b0;
+    wait_sync();
   endtask
 
   // Ready bound after a short core reset. The no-copy flag is raised at the third clk edge after
@@ -1770,6 +1997,7 @@ module rodna_mxu_tb;
     end
     rng_seed(seed);
     $display("test %s, seed %0d, clk period %0.5f ns", test_name, seed, clk_period);
+    announce_gate_checks();
 
     case (test_name)
       "workload": load_case("workload");
