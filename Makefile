@@ -93,28 +93,34 @@ ci-top-early: $(TILE_EARLY_VIEWS)
 SIGNOFF_FLAGS ?=
 
 signoff: signoff-top
-	$(MAKE) checks
+	$(MAKE) checks check-views CHECK_VIEWS_DIR=$(HANDOFF)
 
-signoff-tile: $(TILE_BUILD)/final/mxu_tile.gds
+signoff-tile: $(TILE_BUILD)/final/mxu_tile.gds tile-handoff
 	$(tile_pin) signoff run $(TILE_SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mxu_tile -j $(THREADS)
 
 signoff-top: signoff-tile top-gds
+	$(MAKE) handoff
 	$(MAKE) top-signoff
 
-# Hand-off views of every level, under build/views. The LEF, Liberty and SDC
-# are copied into views/ for the repository, and the rest is listed in a
-# manifest by size and checksum, which is copied there too.
+# Hand-off views of every level, under build/views, with a manifest of the
+# GDS, netlists and parasitics by size and checksum. make views also copies
+# the LEF, Liberty, SDC and the manifest into views/ for the repository.
+# Sign-off builds the hand-off set alone and compares views/ with it, so it
+# never copies.
 VIEW_LEVELS := mxu_tile rodna_mxu
 VIEWS_KEPT := $(foreach level,$(VIEW_LEVELS),$(addprefix $(level)/,$(level).lef \
   $(foreach corner,ss tt ff,$(level)_$(corner).lib) $(level).func.sdc $(level).shift.sdc))
 VIEWS_LISTED := $(foreach level,$(VIEW_LEVELS),$(addprefix $(level)/,$(level).gds $(level).v $(level)_pg.v $(level).spef))
 
-views: tile-handoff top-views
-	for file in $(VIEWS_KEPT); do mkdir -p views/$$(dirname $$file); cp $(HANDOFF)/$$file views/$$file; done
+.PHONY: handoff
+handoff: tile-handoff top-views
 	{ echo "# file, bytes and sha256 of the views that stay out of the repository"; \
 	  cd $(HANDOFF) && for file in $(VIEWS_LISTED); do \
 	    echo "$$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d ' ' -f 1)"; done | LC_ALL=C sort; \
 	} > $(HANDOFF)/manifest.txt
+
+views: handoff
+	for file in $(VIEWS_KEPT); do mkdir -p views/$$(dirname $$file); cp $(HANDOFF)/$$file views/$$file; done
 	cp $(HANDOFF)/manifest.txt views/manifest.txt
 	@cat views/manifest.txt
 

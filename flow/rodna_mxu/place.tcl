@@ -62,6 +62,24 @@ if {$::env(PLACE_STEP) eq "global"} {
 
   estimate_parasitics -placement
   buffer_ports
+
+  # Operand inputs
+  # Each operand data input gets a second buffer behind its port buffer.
+  # Sign-off reads the hold of these inputs into the skid buffers about 6 ps
+  # worse than the ECO stage does, and the ECO's repair leaves port paths
+  # short of its margin, so two layouts with spares missed hold at FF there
+  # by up to 3.8 ps. The skid buffers sit at the west edge, where setup on
+  # these paths has hundreds of ps to spare.
+  set block [ord::get_db_block]
+  foreach bterm [$block getBTerms] {
+    if {![string match {op[ab]_data*} [$bterm getName]]} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+      set net [[[$iterm getInst] findITerm Y] getNet]
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] \
+        -buffer_name operand_hold -net_name operand_hold
+    }
+  }
+
   repair_design
   detailed_placement
   improve_placement

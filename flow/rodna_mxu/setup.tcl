@@ -11,16 +11,31 @@ set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/$design.func.sdc"}]
 set tile_master mxu_tile
 
-foreach lib [kit_liberty $corner $flavours] {
-  read_liberty $lib
+# One corner, or several where a stage sets corners before it sources this
+# file (SS first, for setup). Each takes the tile's timing view of its
+# corner, where the tile flow has written one.
+proc tile_liberty {corner} {
+  set file [expr {[info exists ::env(TILE_LIB_$corner)] ? $::env(TILE_LIB_$corner) : ""}]
+  if {![file exists $file]} {
+    puts "setup: no timing view of the tile at $corner, paths to and from the tiles are not timed"
+    return ""
+  }
+  return $file
 }
 
-# The tile's timing view of this corner, where the tile flow has written one
-set tile_lib [expr {[info exists ::env(TILE_LIB_$corner)] ? $::env(TILE_LIB_$corner) : ""}]
-if {[file exists $tile_lib]} {
-  read_liberty $tile_lib
+if {[info exists corners]} {
+  define_corners {*}$corners
+  foreach name $corners {
+    foreach lib [concat [kit_liberty $name $flavours] [tile_liberty $name]] {
+      read_liberty -corner $name $lib
+    }
+  }
+  set tile_lib [tile_liberty [lindex $corners 0]]
 } else {
-  puts "setup: no timing view of the tile at $corner, paths to and from the tiles are not timed"
+  foreach lib [concat [kit_liberty $corner $flavours] [tile_liberty $corner]] {
+    read_liberty $lib
+  }
+  set tile_lib [tile_liberty $corner]
 }
 
 if {[info exists from_stage]} {
