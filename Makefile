@@ -95,7 +95,8 @@ SIGNOFF_FLAGS ?=
 signoff: signoff-top
 	$(MAKE) checks check-views CHECK_VIEWS_DIR=$(HANDOFF)
 
-signoff-tile: $(TILE_BUILD)/final/mxu_tile.gds tile-handoff
+signoff-tile: $(TILE_BUILD)/final/mxu_tile.gds
+	$(MAKE) tile-handoff
 	$(tile_pin) signoff run $(TILE_SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mxu_tile -j $(THREADS)
 
 signoff-top: signoff-tile top-gds
