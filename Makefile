@@ -81,7 +81,8 @@ ci-tile-early:
 CI_TILE_VIEWS := $(TILE_BUILD)/place/views
 
 ci-top-synth:
-	$(MAKE) top-synth TOP_TILE_LEF=$(CI_TILE_VIEWS)/mxu_tile.lef TOP_TILE_LIB=$(CI_TILE_VIEWS)/mxu_tile_ss.lib
+	$(MAKE) top-synth TOP_TILE_LEF=$(CI_TILE_VIEWS)/mxu_tile.lef TOP_TILE_LIB=$(CI_TILE_VIEWS)/mxu_tile_ss.lib \
+	  TOP_TILE_LIB_FF=$(CI_TILE_VIEWS)/mxu_tile_ff.lib
 
 ci-top-early: $(TILE_EARLY_VIEWS)
 	$(tile_pin) signoff run $(TOP_SIGNOFF) --early $(BUILD)/rodna_mxu/synth/rodna_mxu.v --out $(CI_BUILD)/top_early \
@@ -100,7 +101,7 @@ signoff-tile: $(TILE_BUILD)/final/mxu_tile.gds
 	$(tile_pin) signoff run $(TILE_SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mxu_tile -j $(THREADS)
 
 signoff-top: signoff-tile top-gds
-	$(MAKE) handoff
+	$(MAKE) tile-views handoff
 	$(MAKE) top-signoff
 
 # Hand-off views of every level, under build/views, with a manifest of the

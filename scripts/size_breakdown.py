@@ -14,7 +14,7 @@ import netlist  # noqa: E402
 KINDS = [
     ("spare", r"spare_"),
     ("clock tree", r"(clkbuf_|clk_)"),
-    ("hold buffers", r"hold\d"),
+    ("hold buffers", r"(operand_)?hold\d"),
     ("port buffers", r"(input|output)\d"),
     ("repeaters", r"(load_slew|rebuffer|max_length|wire|split|max_cap)\d"),
     ("tap", r"TAP_"),

@@ -8,13 +8,14 @@ TOP_SESSION := flow/lib.tcl flow/rodna_mxu/setup.tcl $(TOP_SDC) $(PNR_HOOKS)
 TOP_SIGNOFF := signoff/rodna_mxu.toml
 
 # The tile's abstract, timing views, netlist and layout, from the tile flow.
-# TOP_TILE_VIEWS are the prerequisites that make the tile flow run first.
+# TOP_TILE_VIEWS are the prerequisites that make the tile flow run first,
+# the fast corner's view too, which the ECO stage times.
 TOP_TILE_LEF ?= $(TILE_BUILD)/views/mxu_tile.lef
 TOP_TILE_LIB ?= $(TILE_BUILD)/views/mxu_tile_ss.lib
 TOP_TILE_LIB_FF ?= $(TILE_BUILD)/views/mxu_tile_ff.lib
 TOP_TILE_GDS ?= $(TILE_BUILD)/views/mxu_tile.gds
 TOP_TILE_NETLIST ?= $(TILE_BUILD)/place/mxu_tile.v
-TOP_TILE_VIEWS ?= $(TOP_TILE_LEF) $(TOP_TILE_LIB)
+TOP_TILE_VIEWS ?= $(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_TILE_LIB_FF)
 top_tile_files = $(TOP_TILE_LEF) $(wildcard $(TOP_TILE_LIB) $(TOP_TILE_LIB_FF) $(TOP_TILE_NETLIST))
 top_env = BUILD=$(BUILD) TILE_LEF=$(TOP_TILE_LEF) TILE_LIB_SS=$(TOP_TILE_LIB) TILE_LIB_FF=$(TOP_TILE_LIB_FF) \
   TILE_NETLIST=$(TOP_TILE_NETLIST)
