@@ -23,7 +23,7 @@ CI_BUILD := $(BUILD)/ci
 CI_STEPS := model model-fault cases-check \
   tile-function top-function tile-mutants top-mutants tile-coverage top-coverage \
   tile-global tile-stage-check tile-equiv tile-equiv-fail tile-check tile-check-fail tile-early \
-  top-synth top-early
+  top-synth top-early gates views
 
 ci:
 	@mkdir -p $(CI_BUILD)/logs; passed=0; failed=0; \
@@ -43,6 +43,8 @@ ci:
 .PHONY: $(addprefix ci-,$(CI_STEPS))
 
 ci-model: model
+ci-gates: check-gates check-gates-fail
+ci-views: check-views check-views-fail
 ci-model-fault: model-fault
 ci-cases-check: cases-check
 

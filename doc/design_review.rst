@@ -33,7 +33,9 @@ Bench covers are runs of the top-level testbench, selected by the plusarg
      - ``+test=reset_core`` (core reset in mid-drain, then a full pass).
        Four-state reset simulation of the RTL and the netlist
        (``make check-reset``). Gate-level runs from random and all-ones
-       starts (sign-off gatesim, both levels).
+       starts (sign-off gatesim, both levels). The bench's gate enable
+       checks, which hold every tile gate and the root gate open while the
+       reset is asserted, in every run on RTL (``make check-gates``).
    * - S2
      - After CTRL.ENABLE = 1 and PASS_LEN = 16 have reached the core, a core
        reset alone returns the core's copy to its reset values while APB still
