@@ -89,7 +89,7 @@ tile-route: $(TILE_BUILD)/route/mxu_tile.odb
 
 # Fill, final database, netlist and parasitics
 $(TILE_BUILD)/stamps/final: tile-stamps-always $(TILE_BUILD)/route/mxu_tile.odb
-	$(call tile_stamp,$(TILE_BUILD)/route/mxu_tile.odb $(TILE_SESSION) flow/mxu_tile/final.tcl,$(pnr_version))
+	$(call tile_stamp,$(TILE_BUILD)/route/mxu_tile.odb $(TILE_SESSION) flow/mxu_tile/final.tcl flow/mxu_tile/reroute.txt,$(pnr_version))
 
 $(TILE_BUILD)/final/mxu_tile.odb: $(TILE_BUILD)/stamps/final
 	@mkdir -p $(@D)
