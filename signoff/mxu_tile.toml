@@ -43,3 +43,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched after global placement"
 
+
+# Hand-off views kept in the repository, against those that make signoff
+# builds. The GDS carries its streaming date, so views/manifest.txt, which
+# lists its checksum, is not compared.
+[[rebuilt]]
+committed = "views/mxu_tile/*.lef"
+built = "build/views/mxu_tile/*.lef"
+
+[[rebuilt]]
+committed = "views/mxu_tile/*.lib"
+built = "build/views/mxu_tile/*.lib"
+
+[[rebuilt]]
+committed = "views/mxu_tile/*.sdc"
+built = "build/views/mxu_tile/*.sdc"

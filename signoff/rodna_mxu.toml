@@ -91,3 +91,18 @@ what = "constant_output"
 names = ["apb_prdata[7]", "apb_prdata[9]", "apb_prdata[10]", "apb_prdata[11]", "apb_prdata[12]", "apb_prdata[13]", "apb_prdata[14]", "apb_prdata[15]"]
 reason = "ID, CTRL, PASS_LEN and STATUS leave bits 7 and 9 to 15 undefined, and undefined bits read 0"
 
+
+# Hand-off views kept in the repository, against those that make signoff
+# builds. The GDS carries its streaming date, so views/manifest.txt, which
+# lists its checksum, is not compared.
+[[rebuilt]]
+committed = "views/rodna_mxu/*.lef"
+built = "build/views/rodna_mxu/*.lef"
+
+[[rebuilt]]
+committed = "views/rodna_mxu/*.lib"
+built = "build/views/rodna_mxu/*.lib"
+
+[[rebuilt]]
+committed = "views/rodna_mxu/*.sdc"
+built = "build/views/rodna_mxu/*.sdc"
