@@ -236,3 +236,29 @@ proc report_tree {folder} {
   }
   close $stream
 }
+
+# Routes the nets listed in a file again from M2 up, after their wires are
+# taken out, so that no router piece on M1 is left on them. Each line of the
+# file names a net and says which run found what on it.
+proc route_again {list top_layer report} {
+  set names {}
+  set stream [open $list]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    lappend names [lindex $line 0]
+  }
+  close $stream
+  if {![llength $names]} return
+  set block [ord::get_db_block]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "route_again: no net $name"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer -output_drc $report -verbose 0
+  puts "route_again: [llength $names] nets routed again"
+}

@@ -7,31 +7,9 @@ source flow/mxu_tile/setup.tcl
 set_propagated_clock [all_clocks]
 
 # Nets routed again
-# The router's short M1 pieces on a pin can leave a cell's V0 on metal of
-# another width (rule V0.M1.AUX.3), which the router's own check does not
-# know. Each net that the kit's deck found so is listed in reroute.txt with
-# its run, and is routed again from M2 up.
-set listed {}
-set stream [open flow/mxu_tile/reroute.txt]
-foreach line [split [read $stream] \n] {
-  if {[regexp {^\s*(#|$)} $line]} continue
-  lappend listed [lindex $line 0]
-}
-close $stream
-if {[llength $listed]} {
-  set block [ord::get_db_block]
-  foreach name $listed {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "final: no net $name to route again"
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -output_drc $build/final/drc.rpt -verbose 0
-  puts "final: [llength $listed] nets routed again"
-}
+# The router's short M1 pieces can break rules that its own check misses.
+# Each net that sign-off or the kit's deck found so is listed with its run.
+route_again flow/mxu_tile/reroute.txt M6 $build/final/drc.rpt
 
 # Fill
 # Every row is filled, with decap where it fits, as the kit's DRC deck asks.

@@ -104,6 +104,12 @@ if {$count > 0} {
   global_connect
 }
 
+# Nets routed again
+# The router's short M1 pieces can break rules that its own check misses.
+# Each net that sign-off or the kit's deck found so is listed with its run.
+route_again flow/rodna_mxu/reroute.txt M7 $build/final/drc_again.rpt
+global_connect
+
 # Fill
 # Every row is filled, with decap where it fits, as the kit's DRC deck asks.
 set fillers {}
