@@ -1,55 +1,57 @@
 Integration notes
 =================
 
-Rodna-MXU is the complex block-floating-point matrix unit of a DSP cluster. It
-accumulates up to 64 rank-1 updates of an 8-element A column and a 20-element
-B row into an 8 by 20 complex array and drains the result one renormalized row
-per cycle. It is delivered as an ASAP7 hard macro (``rodna_mxu``) that
-contains 16 placements of the hardened tile ``mxu_tile`` in four rows of four,
-about 432,000 placed cells and no SRAM. It runs at 983.04 MHz and has its
-control registers on APB. The arithmetic is given in :doc:`the
-specification <spec>`, and the ports and registers in :doc:`the interface
-<interface>`.
+Rodna-MXU is delivered as an ASAP7 hard macro, ``rodna_mxu``, that holds 16
+placements of the hardened tile ``mxu_tile`` in four rows of four, the top's
+own logic in strips and channels around them, and no SRAM. It runs ``clk`` at
+983.04 MHz and has its control registers on APB. This page gives what the
+chip needs to place, connect, time and test the macro. The ports, streams,
+registers and reset behaviour at the ports are in :doc:`the interface
+<interface>`, and the arithmetic in :doc:`the specification <spec>`.
 
-Views
+Figures below name the run that made them. The runs are recorded in
+``runs/``, and the views come from the layout of the same runs.
+
+Outline and pins
+----------------
+
+========  ===========================  ==================================
+level     die                          core
+========  ===========================  ==================================
+macro     390.960 x 355.590 um         388.368 x 353.430 um
+tile      68.040 x 68.040 um           65.880 x 65.880 um
+========  ===========================  ==================================
+
+Pins are grouped by edge to follow the data flow, with the operand sources
+to the west and the result sink to the east.
+
+=====  =============================================================  =========
+edge   ports                                                          layers
+=====  =============================================================  =========
+north  ``clk`` (at the middle), ``rst_n``, ``pclk``, ``preset_n``,    M5, M7
+       ``apb_*``
+west   ``opa_*``, ``opb_*``                                           M4, M6
+east   ``res_*``                                                      M4, M6
+south  ``scan_en``, ``scan_in``, ``scan_out``                         M5, M7
+=====  =============================================================  =========
+
+The tiles route on M1 to M6 and the top on M2 to M7. The LEF blocks M1 to M9
+over the whole die, so the chip routes no signal over the macro. M8 and M9
+carry the macro's power mesh.
+
+Power
 -----
 
-``make views`` builds the hand-off views of both levels from a clean checkout
-into ``build/views/``. None of them is kept in the repository. The run records
-behind them are in ``runs/``, and any sign-off miss still open is listed in
-``signoff/pending`` with its figure.
+``VDD`` and ``VSS`` are pins on M9, as vertical straps 0.64 um wide at a
+pitch of 21.6 um over the whole die, and the chip's grid connects to them
+from above. Inside, M8 straps at 10.8 um and via stacks through M7 reach
+the tiles' M6 straps and the top's M5 straps and M1 and M2 rails.
 
-========  ==========================================================
-view      contents
-========  ==========================================================
-GDS       the layout, with the 16 tiles merged into the top
-LEF       the abstract, with pins, outline and routing blockages
-Liberty   timing models at SS (0.63 V, 100 C), TT and FF
-netlist   the routed netlist, with the scan chains stitched
-SPEF      parasitics extracted from the routed design
-SDC       constraints for the modes func and shift
-========  ==========================================================
-
-The TT and FF models use the conditions of the kit's libraries.
-
-Outline, pins and layers
-------------------------
-
-The macro is a rectangle 1.1 times as wide as it is tall. The exact size is in
-the LEF. Pins are grouped by edge to follow the data flow.
-
-=====  ==================================================================
-edge   ports
-=====  ==================================================================
-north  ``clk`` (at the middle), ``rst_n``, ``pclk``, ``preset_n``, ``apb_*``
-west   ``opa_*``, ``opb_*``
-east   ``res_*``
-south  ``scan_en``, ``scan_in``, ``scan_out``
-=====  ==================================================================
-
-The tiles route on M1 to M6 and the top on M2 to M7. Over the tiles the top
-uses only M7, which runs north to south. M8 and M9 carry the power mesh, so
-the chip must not route signals over the macro.
+The requirement allows 2.5% of static IR drop on each rail from the macro's
+pins to any cell. The drops of the two levels add, so the tile is given
+1.0% and the top 1.5%. On the sustained workload sign-off measured
+0.26% in the tile (``tile_signoff_6``) and 1.09% in the top
+(``top_signoff_9``).
 
 Clocks
 ------
@@ -57,69 +59,40 @@ Clocks
 =======  ===========================  =======  ==============================
 clock    func                         shift    note
 =======  ===========================  =======  ==============================
-clk      983.04 MHz (1,017.25 ps)     100 MHz  insertion delay 595 ps at SS
+clk      983.04 MHz (1,017.25 ps)     100 MHz  insertion 595 ps at SS, planned
 pclk     100 MHz                      100 MHz  asynchronous to ``clk``
 =======  ===========================  =======  ==============================
 
-Inside the macro the mean insertion delay of ``clk`` at SS is 595 ps, and
-every register of the top and the tiles lies within a 100 ps window. This
-matches the cluster's other blocks. The port budgets below assume that the
-neighbouring registers see ``clk`` with the same delay, so the cluster's tree
-must be balanced to 595 ps at the macro's ``clk`` pin. The constraints use
-27 ps of setup and 8 ps of hold uncertainty on every clock.
+The port budgets below count from the mean clock arrival at the macro's
+registers, so the chip's tree should reach the registers next to the macro
+at the same time. The Liberty view of each corner gives the latency from
+the ``clk`` and ``pclk`` pins to the registers as ``min_clock_tree_path``
+and ``max_clock_tree_path``, and the chip's tree is balanced against those
+figures. At zero input slew they are (``make check-views`` on the views of
+commit ff0038f):
 
-In scan shift ``scan_en`` is 1 and both clocks run at 100 MHz.
+======  =======================  =======================
+corner  clk, min to max          pclk, min to max
+======  =======================  =======================
+SS      519.3 to 655.0 ps             40.5 to 44.9 ps
+TT      386.5 to 500.4 ps             30.8 to 34.2 ps
+FF      309.7 to 410.5 ps             25.3 to 28.2 ps
+======  =======================  =======================
 
-Resets
-------
+Measured flat over the 16 tiles and the top (``make checks`` on
+``tile_signoff_6`` and ``top_signoff_9``), the mean ``clk`` arrival at SS is
+589.9 ps over 48,469 registers, against 595 ps within 30 ps (derived in the
+specification). The registers lie within 110.5 ps at SS, which misses the
+100 ps target: the registers behind the R3b shift gate arrive late, up to
+673.5 ps. At FF the mean is 356.8 ps and the spread 87.6 ps. The
+constraints use 27 ps of setup and 8 ps of hold uncertainty on every clock.
 
-``rst_n`` resets the core domain and ``preset_n`` the APB domain. Both are
-active low and asynchronous. Each enters a reset synchronizer (two flops that
-it clears, then two plain flops), so it can be asserted and released without
-regard to the clocks, and a pulse of any width resets the domain for at least
-two edges. Every other register takes a synchronous reset from that
-synchronizer, so the domain's clock must run while its reset is asserted.
+Port budgets
+------------
 
-``opa_ready``, ``opb_ready`` and ``apb_pready`` are synchronous outputs at all
-times: under reset they fall just after the second edge of their clock, and the
-logic behind them is reset from the next edge, so a neighbour that is not
-reset samples them like any other output and no port accepts a transfer while
-the logic behind it is in reset. After a reset of the core alone, the operand
-sources and the result sink restart at a pass boundary, since the accepted
-beats of both streams and the undelivered rows are discarded (see the
-interface's reset table). Transfers taken at the first two edges after a
-reset pin falls are discarded with the rest, and a pulse shorter than two
-clock periods can end before ready falls. So a source restarts only after it
-has seen ready low, and an APB write in those two edges may be undone by the
-reset. A beat or an access offered after that waits until ready is high.
-
-A reset of one domain alone leaves the other domain running.
-
-==============  ==============================================================
-reset           effect
-==============  ==============================================================
-``rst_n``       The skid buffers, pipeline and output FIFO are emptied, and
-                beats and rows in flight are lost. ``res_valid`` falls just
-                after the third ``clk`` edge. The row exponents, STATUS.SAT,
-                STATUS.PASSES and the core's copy of the configuration are
-                cleared. The APB registers keep their values and are resent
-                to the core when it leaves reset. ``opa_ready`` and
-                ``opb_ready`` stay low until they have arrived.
-``preset_n``    The APB registers return to their reset values, which are
-                sent to the core and applied at its next pass boundary. The
-                pass in progress finishes with the old configuration.
-==============  ==============================================================
-
-Because CTRL.ENABLE resets to 0, an APB reset alone stops the unit after the
-pass in progress, and software has to configure it again.
-
-Port timing
------------
-
-The budgets below are the external delays that the constraints apply. The
-last column is the clock period less the external delay and the 27 ps setup
-uncertainty, which is what is left for the path inside the macro before the
-5% derate.
+The macro was closed with these external delays. The last column is the
+clock period less the external delay and the 27 ps setup uncertainty, which
+is what is left inside the macro before the 5% derate.
 
 =====================  =====  =======  ========  ==========  ===============
 ports                  clock  input    output    load        inside
@@ -130,63 +103,93 @@ ports                  clock  input    output    load        inside
 all, in shift mode     both   4 ns     4 ns      5 fF        about 5.97 ns
 =====================  =====  =======  ========  ==========  ===============
 
-Every input is driven by a ``BUFx4_ASAP7_75t_L`` in the constraints. The
-operand budget assumes an adjacent operand buffer, and the result budget a
-cluster result buffer across a channel.
+Every input is driven by a ``BUFx4_ASAP7_75t_L`` in the constraints, and the
+minimum external delay is 0 on every port. With these budgets sign-off found
++44.5 ps of setup at SS and +5.9 ps of hold at FF in the macro
+(``top_signoff_9``), and flat timing over the whole unit +45.7 ps and
++5.8 ps (``make checks``).
 
-Streams
--------
+Resets and power-up
+-------------------
 
-The operand and result ports are valid/ready streams, and a beat moves on a
-``clk`` edge where both are high. The two operand streams are independent,
-and the unit pairs the n-th A beat with the n-th B beat.
-
-The result sink must drive ``res_ready`` from its own free space and must not
-wait for ``res_valid``. The unit stalls on a low ``res_ready`` whether or not
-rows are pending, so a sink that waits for ``res_valid`` deadlocks it. After
-``res_ready`` falls, the unit accepts operand beats for at most 3 more edges.
-
-Software
---------
-
-The register map is in :doc:`the interface <interface>`. After reset,
-software configures the unit as follows:
-
-#. Write the number of updates per pass (1 to 64) to PASS_LEN.
-#. Write 1 to CTRL.ENABLE.
-#. Poll STATUS until SYNC reads 0. The core then holds both values.
-#. Stream ``PASS_LEN`` A beats and ``PASS_LEN`` B beats for each pass. Each
-   pass returns 8 rows on the result port.
-
-For passes of 16 updates, for example, software writes 0x10 to offset 0x008
-and 1 to offset 0x004, and then reads offset 0x00C until bit 2 is 0.
-
-STATUS.PASSES counts the passes whose row 7 has been accepted, modulo 65536,
-and can lag by three ``pclk`` cycles. STATUS.SAT is sticky and is cleared by
-writing 1. A write to PASS_LEN or CTRL during a pass applies from the next
-pass, and writing 0 to CTRL.ENABLE stops the unit once the pass in progress
-has all its beats. After a core reset alone the APB side resends the
-registers by itself, so no software action is needed.
+``rst_n`` and ``preset_n`` are asynchronous and active low, and each domain
+must see its clock running while its reset is asserted. At power-up every
+register starts unknown, so the chip asserts both resets before it offers a
+beat or an access. A reset of any length resets its domain for at least two
+clock edges. The ready outputs are synchronous at all times, and the
+interface's reset section gives what each reset clears and when a source
+may restart.
 
 Scan
 ----
 
 The macro has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``,
-with one ``scan_en`` for both domains. In shift mode every clock gate passes
-its clock. Chain ``k`` runs through the four chains of tile ``k`` (row
-``k / 4``, column ``k % 4``) and then through the top registers assigned to
-it. ``clk`` and ``pclk`` registers never share a chain. The chains are
-stitched after placement by location, so the routed netlist in the views is
-the one to use for test patterns.
+with one ``scan_en`` for both domains. Chains 0 to 14 hold the ``clk``
+registers and chain 15 the ``pclk`` registers. Each of chains 0 to 14 runs
+through four or five of the 64 tile chains in series and then through the
+top's own ``clk`` registers assigned to it, which even out the lengths:
 
-Power
------
+==========  ====================================================
+chains      flops
+==========  ====================================================
+0 to 14     3,229 to 3,231, of which four or five tile chains of 635 or 636
+15          60, all in the top
+==========  ====================================================
 
-The top's grid is a mesh on M8 and M9, with via stacks through M7 to the
-tiles' M6 straps, and the chip grid connects to that mesh. Static IR drop
-inside the macro is held to 2.5% of the supply on each rail. The drops of the
-two levels add, so the tile is given 1.0% and the top 1.5%.
+In shift mode ``scan_en`` is 1, every clock gate passes its clock, and both
+clocks run at 100 MHz. The constraints of that mode are in the view
+``rodna_mxu.shift.sdc``. The chains are stitched after placement by
+location, so test patterns come from the routed netlist of the views. The
+scan shift check of the project (``make checks``) shifts a pattern through
+every chain of the routed netlists, 3,263 cycles at 100 MHz.
 
-With ``clk`` running and no pass queued, standard-cell power is at most 15%
-of full-load power on the sustained workload, because the array clock is
-stopped at its root gate.
+Spare cells
+-----------
+
+The macro carries spare cells for metal-only fixes: 45 groups in the top's
+strips and channels and 16 in each tile, 3,612 cells in all. A group is a
+tie-low cell and twelve cells side by side in one row (two INVx1, BUFx2,
+NAND2x1, NOR2x1, AOI21x1, OAI21x1, AOI22x1, OAI22x1, XOR2x2 and the scan flop
+SDFHx1, all LVT), with every input on the tie cell and the outputs open. The
+spare flop takes the ungated ``clk`` and sits in a scan chain. Groups are
+named ``spare_G_*`` and ``spare_G_tie``, and their places are in the routed
+DEF and netlist. The specification's section on spare cells gives how they
+are chosen and placed.
+
+Views and corners
+-----------------
+
+``make views`` writes the hand-off views of both levels from the signed-off
+layouts. The LEF, Liberty and SDC views are kept in ``views/`` in the
+repository, and ``views/manifest.txt`` gives the size and SHA-256 of the GDS,
+the netlists and the SPEF, which stay out of it.
+
+========  ===========================================================
+view      contents
+========  ===========================================================
+GDS       the layout, with the 16 tiles merged into the top
+LEF       outline, signal and supply pins, and obstructions
+Liberty   timing models at SS (0.63 V, 100 C), TT and FF, one corner a
+          session, with the clock tree latency at each clock pin
+netlist   the routed netlist, with and without supply pins, and without
+          fill, decap and taps
+SPEF      parasitics extracted from the routed layout
+SDC       constraints of the modes func and shift
+========  ===========================================================
+
+The kit has one set of extraction rules, so the one SPEF serves every
+corner. The models are written from the functional constraints without the
+ports' driving cell, which they would otherwise count into every arc, and
+with ``scan_en`` free, so that they also hold its arcs. Their delays carry
+the 5% on-chip variation derate of the constraints, so a chip-level derate
+should leave the macro's arcs out. ``make check-views`` reads the LEF and
+Liberty of both levels into an empty design at every corner and times a path
+through each port group.
+
+Rebuilding
+----------
+
+Every view is rebuilt from a clean checkout with ``make signoff``, which runs
+both levels from RTL to GDS, the sign-off command on each level, and the
+project's own checks, followed by ``make views``. The tools the project needs
+are listed in the README.

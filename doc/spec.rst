@@ -426,11 +426,12 @@ cannot take a dont_touch sink.
 level      groups  cells  spare flops  where
 =========  ======  =====  ===========  ===============================
 mxu_tile   16      192    16           a 4 by 4 grid over the core
-rodna_mxu  48      576    48           strips and channels
+rodna_mxu  45      540    45           strips and channels
 =========  ======  =====  ===========  ===============================
 
-Each level's spares are about 1% of its placed cells. The 16 tiles hold 3,072
-spare cells between them, and the whole unit 3,648.
+The top plans 48 groups, and a grid of 55.6 um squares gives 45 with room
+for one. Each level's spares are about 1% of its placed cells. The 16 tiles
+hold 3,072 spare cells between them, and the whole unit 3,612.
 
 Budgets
 -------
@@ -470,9 +471,48 @@ elements, so ``opb_data`` is ``64 * MAC_COLS + 5`` bits and ``res_data`` is
 
 The plan counted about 26,000 cells for the tile at ``MAC_COLS`` = 4 and
 16,000 to 17,000 for the top's own logic, about 432,000 placed cells in all.
-At the first synthesis and placement the tile came out at 12,866 and 13,363
-cells, so the unit at ``MAC_COLS`` = 4 would be about 230,000 cells. Each MAC
-column adds about 2,800 cells to a tile, so ``MAC_COLS`` = 5 gives about
-16,000 a tile and 270,000 for the unit, the value nearest 432,000 within the
-range. ``MAC_COLS`` is therefore 5, and the unit is an 8 by 20 array. We add no
-logic to reach the planned size. The counts are in ``runs/``.
+The first synthesis of the tile at ``MAC_COLS`` = 4 gave 12,866 cells, so
+``MAC_COLS`` is 5, the largest value of the range, and the unit is an 8 by 20
+array. We add no logic to reach the planned size.
+
+The layout of both levels with spare cells (runs ``tile_signoff_6`` and
+``top_signoff_9``, in ``runs/spares_closure.rst``) measured:
+
+==============================  ===========  ========
+count                           synthesized  placed
+==============================  ===========  ========
+mxu_tile                        16,490       18,211
+rodna_mxu, own cells            19,845       59,545
+unit (16 tiles and the top)     283,685      350,921
+==============================  ===========  ========
+
+The unit is therefore about 19% below the requirement's estimate of 432,000
+cells, with ``MAC_COLS`` at its maximum. The planned size of the unit is now
+about 350,000 placed cells: 16 tiles of about 18,200 and a top of about
+60,000.
+
+In the tile, placement adds little to synthesis: 731 hold buffers, 333
+repeaters, 302 port buffers, a clock tree of 183 buffers and the 192 spares.
+At the top the layout triples the synthesized cells, because the top's
+nets run across the whole die between the tiles and the strips:
+
+==============================================  ========
+top cells by kind                               placed
+==============================================  ========
+synthesized logic (scan flops included)         19,830
+repeaters, tile outputs to the drain lanes      11,473
+repeaters, drain lanes to the drain normalize   4,135
+repeaters, B column registers to the tiles      3,292
+repeaters, issue to the B column registers      2,148
+repeaters, normalize to the output FIFO         1,915
+repeaters, A row registers to the tiles         1,795
+repeaters, other nets                           6,379
+hold buffers (operand inputs 2,927)             6,106
+port buffers                                    1,238
+clock tree                                      694
+spare cells                                     540
+==============================================  ========
+
+Scan adds no cells of its own, since each flop is swapped for its scan twin
+of the same drive, but its links between neighbouring flops take part of
+the hold buffers. The counts come from ``make sizes`` on the routed netlist.

@@ -22,3 +22,18 @@ top_signoff_7,2026-12-20,2e556e4,rodna_mxu,sign-off,33.3,0.0,4.9,0,0,81330.1,582
 tile_signoff_4,2026-12-20,2e556e4,mxu_tile,sign-off,54.4,0.0,11.8,0,0,2649.9,17908,whole run with --record: SIGNOFF PASS; bench figures and power re-recorded (top_reset_sync.rst)
 top_signoff_8,2026-12-20,4d1ed0c,rodna_mxu,sign-off,33.3,0.0,4.9,0,0,81330.1,58293,whole run with --record after tile_signoff_4: SIGNOFF PASS (29 checks) incl. drc (0 beyond stock in 288 windows) gatesim mutants 30/30 16/20 levels; IR 1.08%; 156.5 mW (top_reset_sync.rst)
 top_route_old,2026-12-20,f9ef5e4,rodna_mxu,routing,8.4,0.0,19.1,,,,48775,RTL before the reset change with today's flow and tile views: reproduces 35761 placed and 48775 routed cells (9252 buffers at routing against 16406 on the new RTL); comparison only (top_reset_sync.rst)
+tile_sp_1,2026-12-20,e3c536a (modified),mxu_tile,sign-off (--only slack),52.3,0.0,13.8,,,2682.3,18208,spares added; product paths of T1a 2.1 ps short of the last margin; flow final +41.9 (spares_closure.rst)
+tile_sp_2,2026-12-20,e3c536a (modified),mxu_tile,final (extracted),20.9,0.0,13.5,,,,18201,setup margin 12 in the repair on the global route: 2815 cells resized; rejected (spares_closure.rst)
+tile_sp_3,2026-12-20,e3c536a (modified),mxu_tile,final (extracted),106.4,0.0,6.6,,,,18256,routed repair in levelling mode: hold fell and SLVT rose to 10.4%; rejected (spares_closure.rst)
+tile_sp_4,2026-12-20,3978002,mxu_tile,sign-off (--only),69.1,0.0,13.3,0,,2683.1,18211,routed repair aims for 60 ps of setup; slack routing structure equiv placement size pass (spares_closure.rst)
+top_sp_1,2026-12-20,e3c536a (modified),rodna_mxu,final (extracted),2.8,0.0,25.8,,,81437.7,59220,spares with the old flow; issue to drain track hop at +2.8 ps (spares_closure.rst)
+top_sp_2,2026-12-20,3978002 (modified),rodna_mxu,final (extracted),-7.6,-20.4,25.2,,,81445.3,59004,route stage setup margin 45: FF-only ECO put 200 ps of hold buffers on opa_ready (spares_closure.rst)
+top_sp_3,2026-12-20,89aca9e (modified),rodna_mxu,final (extracted),-1.7,-1.7,25.2,,,,58568,ECO at SS and FF with 38 ps setup margin; res_data outputs (spares_closure.rst)
+top_sp_4,2026-12-20,89aca9e (modified),rodna_mxu,sign-off (--only slack),54.0,0.0,-15.0,,,,59638,final stage SS repair with 38 ps margin after the FF ECO broke FF hold on 18 scan links; 59 min flow (spares_closure.rst)
+top_sp_5,2026-12-20,7489b17 (modified),rodna_mxu,sign-off (--only slack),37.3,0.0,-3.8,,,,58680,ECO at SS and FF with 20 ps more on output ports; hold missed on 31 operand inputs (spares_closure.rst)
+top_sp_6,2026-12-20,7489b17 (modified),rodna_mxu,sign-off (--only slack),28.3,0.0,-2.6,,,,59423,FF-only ECO on the new tile views; hold missed on 14 operand inputs (spares_closure.rst)
+top_sp_7,2026-12-20,67c4b3a,rodna_mxu,sign-off (--only slack),44.5,0.0,5.9,,,,59561,top_sp_5 with a second buffer on each operand data input (top_slack_10); the flow signed off in top_signoff_9 (spares_closure.rst)
+tile_signoff_5,2026-12-20,baca210,mxu_tile,sign-off,69.1,0.0,13.3,0,1,2683.1,18211,clean make signoff: 26 checks pass; DRC V0.M1.AUX.3 on one router M1 piece of net _13751_; the top stopped with it (spares_closure.rst)
+tile_signoff_6,2026-12-20,8fc0385,mxu_tile,sign-off,69.1,0.0,13.3,0,0,2683.1,18211,clean make signoff with --record: SIGNOFF PASS (27 checks) with the net routed again from M2 up; IR 0.26%; 8.80 mW (spares_closure.rst)
+top_signoff_9,2026-12-20,8fc0385,rodna_mxu,sign-off (stopped in drc),44.5,0.0,5.9,0,,,59561,clean make signoff: slack and 18 other checks pass; routing: one M1 spacing fault on net9691 (routed again since); stopped in DRC (57 of 288 windows) and mutants (spares_closure.rst)
+top_routing_fix,2026-12-20,3357ab5,rodna_mxu,sign-off (--only routing),,,,,,,,final stage rebuilt with net9691 routed again from M2 up: routing 6 of 6 items pass (spares_closure.rst)

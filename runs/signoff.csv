@@ -3,18 +3,18 @@ mxu_tile,bench_load_end_ns,1937.4
 mxu_tile,bench_load_start_ns,168.4
 mxu_tile,bench_pass_cycles,72
 mxu_tile,bench_stall_cycles,1
-mxu_tile,cell_area_um2,2649.94
+mxu_tile,cell_area_um2,2683.14
 mxu_tile,core_area_um2,4340.17
 mxu_tile,die_area_um2,4629.44
 mxu_tile,excepted_endpoints,0
 mxu_tile,exceptions,2
-mxu_tile,hold_slack_ns,0.01184
+mxu_tile,hold_slack_ns,0.013274
 mxu_tile,period_ns,1.01725
-mxu_tile,power_mw,8.72349
-mxu_tile,setup_slack_ns,0.05441
+mxu_tile,power_mw,8.80435
+mxu_tile,setup_slack_ns,0.069072
 mxu_tile,synth_cells,16490
-mxu_tile,timed_endpoints,10526
-mxu_tile,wire_length_um,73970.1
+mxu_tile,timed_endpoints,10558
+mxu_tile,wire_length_um,74382.4
 rodna_mxu,bench_load_end_ns,1937.4
 rodna_mxu,bench_load_start_ns,168.4
 rodna_mxu,bench_pass_cycles,72
