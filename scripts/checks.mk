@@ -272,6 +272,7 @@ gate_bench = mkdir -p $(2); \
 
 .PHONY: check-gates check-gates-fail
 check-gates: $(CHECK_CELLS)
+	@mkdir -p $(CHECKS)/gates
 	@$(call check_log,{ $(call gate_bench,rtl,$(CHECKS)/gates,$(GATE_RUNS)); } | tee $(CHECKS)/gates/runs.txt; \
 	  passed=$$(grep -c " 0 gate enable checks: root gate in [1-9][0-9]* cycles, tiles in [1-9][0-9]* tile cycles BENCH PASS$$" $(CHECKS)/gates/runs.txt); \
 	  if [ $$passed -eq $(words $(GATE_RUNS)) ]; then echo "CHECK gate_enables PASS $$passed of $(words $(GATE_RUNS)) runs"; \
