@@ -2,14 +2,14 @@ Design review
 =============
 
 The plan, which is now :doc:`the specification <spec>`, went through a
-review before any design work. It worked concrete cases through the plan step
-by step, recomputed its budgets and reported only faults that a failing case
-could show. The plan was then fixed as the first table shows. A second review
-of the plan, also by reading alone, gave the cases of the second table, which
-were taken after RTL freeze.
+review before any design work. The review worked concrete cases through the
+plan step by step, recomputed its budgets and reported only faults that a
+failing case could show. The plan was then fixed as the first table shows. A
+second review of the plan, also by reading alone, gave the cases of the second
+table, which were taken after RTL freeze.
 
 Bench covers are runs of the top-level testbench, selected by the plusarg
-``+test``. Every cover in the table has run.
+``+test``. All covers in the table have run.
 
 .. list-table::
    :header-rows: 1
@@ -33,9 +33,10 @@ Bench covers are runs of the top-level testbench, selected by the plusarg
      - ``+test=reset_core`` (core reset in mid-drain, then a full pass).
        Four-state reset simulation of the RTL and the netlist
        (``make check-reset``). Gate-level runs from random and all-ones
-       starts (sign-off gatesim, both levels). The bench's gate enable
-       checks, which hold every tile gate and the root gate open while the
-       reset is asserted, in every run on RTL (``make check-gates``).
+       starts (sign-off gatesim, both levels). The gate enable checks of
+       the testbench, which require each tile gate and the root gate to be
+       open while the reset is asserted, in all runs on RTL
+       (``make check-gates``).
    * - S2
      - After CTRL.ENABLE = 1 and PASS_LEN = 16 have reached the core, a core
        reset alone returns the core's copy to its reset values while APB still
@@ -95,7 +96,7 @@ Bench covers are runs of the top-level testbench, selected by the plusarg
        forever.
      - moderate
      - "Both skid buffers hold a beat" is part of the array enable.
-     - Every bench run, since each starts from idle (``+test=workload`` and
+     - All bench runs, since each starts from idle (``+test=workload`` and
        the others).
    * - M4
      - A registered ready falls only at the first edge after reset asserts. A
@@ -158,7 +159,7 @@ Second review
 -------------
 
 Each case was turned into a bench run or check and run on the design as it
-stood. Case R2 failed there and was fixed at its cause; R1 held, and R3 and R4
+stood. Case R2 failed there and was fixed at its cause. R1 held, and R3 and R4
 held in the RTL but not in the plan's text, which the specification now
 settles.
 
@@ -176,12 +177,13 @@ settles.
        never seen by the APB side if the status bit follows the reset, so the
        configuration is not resent and the operand ready outputs stay low.
      - already handled
-     - The status bit is the core's no-copy flag: a core reset clears the copy
-       and only the capture of a complete copy sets it again, so the APB side
-       sees it however short the reset. The specification now says so.
-     - ``+test=reset_short`` (core pulses of 2 ns after a pclk edge, of
-       0.3 ns at a random phase and during a configuration transfer; SYNC
-       read, ready back within 48.1 ns, exact passes after). On the RTL
+     - The status bit is the core's no-copy flag. A core reset clears the
+       copy, and only the capture of a complete copy restores it, so the APB
+       side sees the flag however short the reset. The specification now
+       says so.
+     - ``+test=reset_short`` (core pulses of 2 ns after a pclk edge, and of
+       0.3 ns at a random phase and during a configuration transfer, with
+       SYNC read, ready back within 48.1 ns and exact passes after). On the RTL
        before the fix of R2 this run failed only on R2's checks.
    * - R2
      - The ready outputs were ANDed with the asynchronously asserted reset,
@@ -193,7 +195,7 @@ settles.
        The ready outputs take it as a register output, fall at the edge where
        it asserts, and the logic behind them is reset from the next edge.
        The maximum-delay exception on the reset-to-ready paths is gone.
-     - A check in every run that ``opa_ready``, ``opb_ready``,
+     - A check in all runs that ``opa_ready``, ``opb_ready``,
        ``res_valid`` and ``apb_pready`` change only within 0.3 ns of a rising
        edge of their clock, and a model of each synchronizer that the ready
        outputs are held to; ``+test=reset_short``, ``+test=reset_core``,
@@ -207,8 +209,8 @@ settles.
        specification now states that a beat transfers only at an edge where
        both are high, and that a skid buffer never writes while its ready is
        low.
-     - A check in every run that a source moves only with a transfer
-       or a restart and holds its beat unchanged. ``+test=stalls`` fills both
+     - A check in all runs that a source moves only with a transfer or a
+       restart and holds its beat unchanged. ``+test=stalls`` fills both
        skid buffers in the drain slots and holds ``res_ready`` low for 150
        cycles, then stops B for 150 cycles in mid-pass. A skid buffer that
        writes while ready is low fails 8 of the 11 runs.

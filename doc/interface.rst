@@ -1,9 +1,11 @@
 Rodna-MXU interface
 ===================
 
-This page gives what is seen at the ports and registers of both levels. The
-arithmetic behind the results is in :doc:`spec`. Widths are given at
-``MAC_COLS`` = 5 (20 B elements).
+Rodna-MXU takes two operand streams and delivers one result stream on
+``clk``, and it is configured through APB registers on ``pclk``. Widths are
+given at ``MAC_COLS`` = 5 (20 B elements) at both levels, and the ports of
+the tile are listed under Tile ports. The arithmetic behind the results is in
+:doc:`spec`.
 
 Top ports
 ---------
@@ -60,12 +62,12 @@ Operand streams
 ~~~~~~~~~~~~~~~
 
 A beat is transferred at a rising edge of ``clk`` where both valid and ready
-are high, and at no other edge. A skid buffer never takes a beat while its
-ready is low: a source holds its beat until an edge with ready high, and the
-beat is then taken exactly once. The two streams are independent: the unit pairs the n-th A beat with
-the n-th B beat, whatever their arrival times. Ready may fall while valid is
-high. Valid may rise and fall at any time, and data need only be stable at the
-edge where the beat is transferred.
+are high, and at no other edge. A skid buffer does not take a beat while its
+ready is low, so a source that holds its beat until an edge with ready high has
+it taken exactly once. The two streams are independent, and the unit pairs the
+n-th A beat with the n-th B beat, whatever their arrival times. Ready may fall
+while valid is high. Valid may rise and fall at any time, and data need only be
+stable at the edge where the beat is transferred.
 
 ``opa_ready`` is high when the core is out of reset, the core holds a copy of
 the configuration, the stall flop is clear and the opa skid buffer has a free
@@ -84,11 +86,11 @@ passes leave in the order of their operand beats. ``res_data`` is stable while
 reset too.
 
 ``res_ready`` means that the result buffer has room. It must not wait for
-``res_valid``: the unit stalls on a low ``res_ready`` whether or not rows are
-pending, and a sink that waits for ``res_valid`` before raising ``res_ready``
-can deadlock the unit. Counted from the first clk edge that samples
-``res_ready`` low, while it stays low, the last operand beat is accepted at
-most 3 edges later (the requirement is 4).
+``res_valid``, because the unit stalls on a low ``res_ready`` whether or not
+rows are pending, and a sink that waits for ``res_valid`` before raising
+``res_ready`` can deadlock the unit. Counted from the first clk edge that
+samples ``res_ready`` low, while it stays low, the last operand beat is
+accepted at most 3 edges later (the requirement is 4).
 
 Timing of a pass
 ~~~~~~~~~~~~~~~~
@@ -110,8 +112,8 @@ The port is APB3 with 32-bit data, on ``pclk``. Every access ends in its first
 access cycle (``apb_pready`` high), except while the APB domain's synchronized
 reset is asserted, when ``apb_pready`` is low. ``apb_paddr`` is a byte address,
 and bits 1 and 0 are ignored. Read data is valid in the access cycle. An access
-to an address outside the map ends with ``apb_pslverr`` high; a read then
-returns 0 and a write changes nothing.
+to an address outside the map ends with ``apb_pslverr`` high. A read then
+returns 0, and a write changes nothing.
 
 Registers
 ~~~~~~~~~
@@ -134,14 +136,15 @@ ID
 
 CTRL.ENABLE
   1 lets the core start passes. A write takes effect in the core at its next
-  pass boundary: the pass in progress finishes as it began. Setting it to 0
+  pass boundary, and the pass in progress finishes as it began. Setting it to 0
   stops the unit after the pass in progress, once that pass has all its beats.
 
 PASS_LEN
   The number of updates in a pass. A write whose whole 32-bit value lies in 1
   to 64 is stored. Any other value (0, 65, or 0x101, for example) ends with
-  ``apb_pslverr`` high and leaves the register unchanged. A pass uses the value held in the core's copy when the pass
-  starts, so a write during a pass changes the next pass, not the current one.
+  ``apb_pslverr`` high and leaves the register unchanged. A pass uses the
+  value held in the core's copy when the pass starts, so a write during a pass
+  changes the next pass, not the current one.
 
 STATUS.BUSY
   1 while the core has a pass started, any slot in its pipeline or any row in
@@ -150,9 +153,9 @@ STATUS.BUSY
 STATUS.SAT
   Sticky. Set when a row is delivered on the res port whose pass saturated any
   of that row's accumulators. A write with bit 1 at 0 changes nothing and
-  starts no transfer. Writing 1 clears it: the clear travels to the
-  core with the next configuration transfer, so SAT reads 1 until SYNC returns
-  to 0, and 0 after that unless a later delivered row saturated. A core reset
+  starts no transfer. Writing 1 clears it. The clear travels to the core with
+  the next configuration transfer, so SAT reads 1 until SYNC returns to 0, and
+  0 after that unless a later delivered row saturated. A core reset
   clears it too.
 
 STATUS.SYNC
@@ -161,8 +164,8 @@ STATUS.SYNC
   and until the resend after it). The core's no-copy flag is raised by any
   core reset, however short, and lowered only when a complete copy has been
   captured, so a reset that begins and ends between two pclk edges still
-  leads to a resend. Software that changes CTRL or PASS_LEN waits
-  for SYNC = 0 before it relies on the new value.
+  leads to a resend. Software that changes CTRL or PASS_LEN waits for
+  SYNC = 0 before it relies on the new value.
 
 STATUS.PASSES
   The count of passes whose row 7 has been accepted on the res port, modulo
@@ -175,8 +178,9 @@ Requests that meet
 ============================================  ===================================
 case                                          outcome
 ============================================  ===================================
-two writes to one register                    in APB order; the core gets the
-                                              last value, possibly not the first
+two writes to one register                    in APB order, and the core gets
+                                              the last value, possibly not the
+                                              first
 write to CTRL or PASS_LEN during a pass       applied at the next pass boundary
 write while a transfer is in flight           sent in the next transfer
 W1C of SAT as a saturated row is delivered    order is free: SAT may read 1 or 0
@@ -197,35 +201,36 @@ Resets
 =====================  =====================================================
 event                  what is seen
 =====================  =====================================================
-``rst_n`` asserted     ``opa_ready``, ``opb_ready`` fall just after the
-                       second clk edge (a synchronous output); ``res_valid``
-                       falls one edge later; every accepted beat and every
-                       undelivered row is discarded
-``rst_n`` released     ready stays low until the configuration has been
-                       resent (a few pclk cycles); ``res_valid`` stays low
-                       until the first row of a new pass
-``preset_n`` asserted  ``apb_pready`` falls just after the second pclk edge;
-                       registers return to their reset values one edge later
-``preset_n`` released  ``apb_pready`` rises just after the fourth pclk edge;
-                       the reset values reach the core and apply at its next
-                       pass boundary
+``rst_n`` asserted     ``opa_ready`` and ``opb_ready`` fall just after the
+                       second clk edge (a synchronous output), and
+                       ``res_valid`` falls one edge later. All accepted beats
+                       and undelivered rows are discarded.
+``rst_n`` released     Ready stays low until the configuration has been
+                       resent (a few pclk cycles). ``res_valid`` stays low
+                       until the first row of a new pass.
+``preset_n`` asserted  ``apb_pready`` falls just after the second pclk edge,
+                       and the registers return to their reset values one
+                       edge later.
+``preset_n`` released  ``apb_pready`` rises just after the fourth pclk edge.
+                       The reset values reach the core and apply at its next
+                       pass boundary.
 =====================  =====================================================
 
 Both resets may be asserted at any time and for any length that the cells
-accept: a pulse shorter than a clock period still resets the domain for at
-least two edges. Ready outputs change only just after a rising edge of their
-clock, never at the moment a reset pin changes.
+accept, and a pulse shorter than a clock period still resets the domain for
+at least two edges. Ready outputs change only just after a rising edge of
+their clock, not at the moment a reset pin changes.
 
 At power-up every register, the synchronizers' included, starts in an unknown
 state, and a domain's outputs stay unknown until its reset has asserted at the
 second edge after the pin falls. ``opa_ready``, ``opb_ready`` and
 ``apb_pready`` can be high up to that edge and ``res_valid`` up to the third,
 since it falls one edge after the reset asserts. A neighbour must take no
-transfer from the unit before then, and one on the same reset does so by
-itself.
+transfer from the unit before then. A neighbour on the same reset meets this
+without further measures.
 
 After a reset of the core alone, the operand sources and the result sink
-restart at a pass boundary: the first A and B beats offered are beat 0 of a
+restart at a pass boundary. The first A and B beats offered are beat 0 of a
 new pass, and the first row delivered is row 0 of that pass. Beats offered
 before the reset and not yet paired are lost, and the skid buffers may have
 held unequal numbers of A and B beats, so a source that simply continues its

@@ -24,13 +24,13 @@ the plan and their fixes are in :doc:`design_review`.
 Number format
 -------------
 
-We follow the scheme of the reference documents: an element is normalized when
-it is stored and shifted right to the shared exponent when it is used
-("A Software/Hardware Codesigned Hands Free System on a 'Resizable'
-Block-Floating-Point DSP", section 2.1). Mantissas are two's complement,
-exponents are unsigned, and rounding is by truncation with saturation on
-overflow ("A 24-bit Floating-Point Audio DSP Controller Supporting Fast
-Exponentiation", section 3).
+As in the reference documents, an element is normalized when it is stored and
+shifted right to the shared exponent when it is used ("A Software/Hardware
+Codesigned Hands Free System on a 'Resizable' Block-Floating-Point DSP",
+section 2.1). Mantissas are two's complement, exponents are unsigned, and
+rounding is by truncation with saturation on overflow ("A 24-bit
+Floating-Point Audio DSP Controller Supporting Fast Exponentiation",
+section 3).
 
 An A element ``i`` (0 to 7) has mantissas ``aI``, ``aQ`` (8 bits each) and an
 exponent ``ea_i`` (5 bits). A B element ``j`` (0 to 19) has mantissas ``bI``,
@@ -62,16 +62,16 @@ The top keeps a 6-bit row exponent ``R_i`` for each row. An accumulator value
 accumulator shifted left by ``G = 3`` guard bits, as ``x = p << 3`` (20 bits,
 sign-extended to 24).
 
-For every update the top compares ``p_i`` with ``R_i`` and sends the row a
-5-bit shift code ``{target, flush, amount[2:0]}``:
+On each update the top compares ``p_i`` with ``R_i`` and sends the row a 5-bit
+shift code ``{target, flush, amount[2:0]}``.
 
-============================  ======  =====  ===========  ==============
-case                          target  flush  amount       new ``R_i``
-============================  ======  =====  ===========  ==============
-first update of a pass        1       1      0            ``p_i``
-``p_i > R_i``, ``d = p_i - R_i``  1   d >= 8  d < 8 ? d : 0  ``p_i``
-``p_i <= R_i``, ``d = R_i - p_i`` 0   d >= 8  d < 8 ? d : 0  ``R_i``
-============================  ======  =====  ===========  ==============
+=====================================  ======  ======  ===============  ============
+case                                   target  flush   amount           new ``R_i``
+=====================================  ======  ======  ===============  ============
+first update of a pass                 1       1       0                ``p_i``
+``p_i > R_i``, ``d = p_i - R_i``       1       d >= 8  d < 8 ? d : 0    ``p_i``
+``p_i <= R_i``, ``d = R_i - p_i``      0       d >= 8  d < 8 ? d : 0    ``R_i``
+=====================================  ======  ======  ===============  ============
 
 Each of the row's 40 accumulators (20 elements, I and Q) then takes
 
@@ -82,21 +82,21 @@ Each of the row's 40 accumulators (20 elements, I and Q) then takes
    acc' = saturate24(a + b)
 
 where ``>>>`` is an arithmetic right shift that truncates toward minus infinity,
-and ``saturate24`` clamps to -8388608 .. 8388607. The first update of a pass
-flushes the accumulator, so there is no separate clear. Shifts up to 3 lose
+and ``saturate24`` clamps to -8388608 .. 8388607. Because the first update of a
+pass flushes the accumulator, there is no separate clear. Shifts up to 3 lose
 nothing from a product. A shift of 8 or more flushes the shifted operand to
-zero, so a negative accumulator shifted by 8 gives 0, not -1.
+zero, which means that a negative accumulator shifted by 8 gives 0, not -1.
 
 With ``G = 3``, 32 or more coherent full-scale products at one exponent
-saturate. For example 64 updates with every A and B mantissa at -128 and all
-exponents 0 drive every ``pQ`` accumulator to +8388607.
+saturate. For example, 64 updates with all A and B mantissas at -128 and all
+exponents 0 drive each ``pQ`` accumulator to +8388607.
 
 Renormalization
 ~~~~~~~~~~~~~~~
 
 At the end of a pass each row is renormalized. For a 24-bit value ``v`` let
 ``rsb(v)`` be its count of redundant sign bits, the number of bits below bit 23
-that equal bit 23 before the first that differs (0 to 23; ``rsb(0) =
+that equal bit 23 before the first that differs (0 to 23, with ``rsb(0) =
 rsb(-1) = 23``). For row ``i``:
 
 .. code-block:: text
@@ -109,36 +109,36 @@ rsb(-1) = 23``). For row ``i``:
 A result mantissa ``out`` stands for ``out * 2^(E + 4)`` in the units of the
 input exponents.
 
-Example: a row whose largest value is ``v = 0x001234`` (``rsb = 10``) with
-``R_i = 20`` gives ``m_eff = 10``, ``out = 0x48D0``, and ``E = 11``. With
-``R_i = 4`` the shift is limited to ``m_eff = 5``, ``out = 0x0246`` and ``E =
-0``.
+For example, a row whose largest value is ``v = 0x001234`` (``rsb = 10``) with
+``R_i = 20`` gives ``m_eff = 10``, ``out = 0x48D0`` and ``E = 11``. With
+``R_i = 4`` the shift is limited to ``m_eff = 5``, which gives ``out = 0x0246``
+and ``E = 0``.
 
 Two-level renormalization
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The hardware takes the row minimum in two levels. Each tile finds ``m_t`` over
-its own ``2 * MAC_COLS`` values of the row and sends ``u = bits 23..8 of (v <<
+its ``2 * MAC_COLS`` values of the row and sends ``u = bits 23..8 of (v <<
 m_t)`` with ``m_t``. The top takes ``m = min(m_t)`` over the four tiles,
 computes ``m_eff`` as above and outputs ``u >>> (m_t - m_eff)``, a shift of 0
-to 23. This equals
-the one-level result because ``v << m_t`` fits in 24 bits and floor divisions
-compose. The C model computes the one-level form, and its test compares the two
-on random and edge-case rows.
+to 23. This equals the one-level result because ``v << m_t`` fits in 24 bits
+and floor divisions compose. The C model computes the one-level form, and its
+test compares the two on random and edge-case rows.
 
 Saturation flag
 ~~~~~~~~~~~~~~~
 
 Each row keeps a flag that is set when any of its accumulators saturates
 during a pass, that is, when a sum lies outside the 24-bit range and is
-clamped. A sum that lands exactly on a limit does not set it. The flag travels with the drained row and sets STATUS.SAT when
-the row is delivered (see :doc:`interface`).
+clamped. A sum that lands exactly on a limit does not set it. The flag travels
+with the drained row and sets STATUS.SAT when the row is delivered (see
+:doc:`interface`).
 
 Reference model
 ~~~~~~~~~~~~~~~
 
 ``model/`` holds the C reference model of this section. It is bit-exact with
-the RTL, and it writes the bench's vectors into ``tests/cases/``.
+the RTL, and it writes the testbench vectors into ``tests/cases/``.
 
 Pipeline
 --------
@@ -167,22 +167,22 @@ R4     top, east               output FIFO (four rows) and the res port
 Slots
 ~~~~~
 
-The issue stage sends one slot per array cycle: an update, a drain slot or a
-bubble. A pass is ``PASS_LEN`` update slots followed by 8 drain slots for rows
-0 to 7. An update slot is sent when both skid buffers hold a beat, and pops one
-beat from each. Drain slots need no operands and are sent on the 8 array cycles
-after the pass's last update. A drain slot goes down the same pipeline as the
-updates, so it reads a tile's accumulators after the pass's last update and
-before the next pass's first update. The drain never waits and the
-accumulators are never copied.
+The issue stage sends one slot per array cycle, which is an update, a drain
+slot or a bubble. A pass is ``PASS_LEN`` update slots followed by 8 drain slots
+for rows 0 to 7. An update slot is sent when both skid buffers hold a beat, and
+pops one beat from each. Drain slots need no operands and are sent on the 8
+array cycles after the pass's last update. A drain slot goes down the same
+pipeline as the updates, so it reads a tile's accumulators after the pass's
+last update and before the next pass's first update. The drain does not wait,
+and the accumulators are not copied.
 
-Every tile sees the same slot in the same cycle, because every distribution
-path has the same number of registers (I, D, T0). The tiles see only
-``drain_valid`` and a one-bit local ``drain_row``. The top raises
+All tiles see the same slot in the same cycle, because all distribution paths
+have the same number of registers (I, D, T0). The tiles see only
+``drain_valid`` and a one-bit local ``drain_row``, and the top raises
 ``drain_valid`` only for the tile row that holds the drained row. The row
 number and that row's ``R_i`` travel beside the slots in a shift register in
-the top, so R2 and R3a get them in the cycle they need them, after the next
-pass has already overwritten ``R_i``.
+the top. R2 and R3a get them from it in the cycle they need them, after the
+next pass has already overwritten ``R_i``.
 
 With both operand streams valid and ``res_ready`` high the unit starts a pass
 every ``PASS_LEN + 8`` cycles, so a 64-update pass takes 72 cycles. A pass of
@@ -195,13 +195,15 @@ One stall freezes stages I through R3b together. ``res_ready`` is registered at
 the port, the stall flop follows one cycle later, and the root clock gate stops
 the array clock from the next edge. ``opa_ready`` and ``opb_ready`` fall with
 the stall flop, so the last operand beat is accepted at most 3 cycles after
-``res_ready`` falls. A beat is transferred only at a clk edge where its
-port's valid and ready are both high, and a skid buffer writes only at such an
-edge: it never takes a beat while its port's ready is low, so a source that
-holds its beat until ready rises sends it exactly once. The required bound is 4, measured in the bench. The output
-FIFO absorbs the rows that leave R3b before the freeze, at most 3 of its 4
-entries under any ``res_ready`` pattern. Because the stall is a clock enable at
-the root, its fanout is a few clock gates, not every pipeline register.
+``res_ready`` falls. The output FIFO absorbs the rows that leave R3b before the
+freeze, which take at most 3 of its 4 entries under any ``res_ready`` pattern.
+Because the stall is a clock enable at the root, its fanout is a few clock
+gates rather than all pipeline registers.
+
+A beat is transferred only at a clk edge where its port's valid and ready are
+both high, and a skid buffer writes only at such an edge. It does not take a
+beat while its port's ready is low, and a source that holds its beat until
+ready rises sends it exactly once.
 
 Array enable
 ~~~~~~~~~~~~
@@ -211,20 +213,20 @@ clear and either work is in flight (a pass not yet fully issued, or any valid
 slot from I to R3b), or CTRL.ENABLE is set in the core's copy and both skid
 buffers hold a beat, which wakes the array from idle. The same signal drives
 the root gate, the skid buffers' pop and the output FIFO's push, so a frozen
-edge never pops a beat or pushes a row twice.
+edge cannot pop a beat or push a row twice.
 
-A stretched copy of the core's synchronized reset opens the root gate and every
-local gate for the depth of the tile reset's registers plus one cycle, so every
-gated register sees its reset edges. The pclk domain has no clock gates.
+A stretched copy of the core's synchronized reset opens the root gate and all
+local gates for the depth of the tile reset's registers plus one cycle, so that
+gated registers see their reset edges. The pclk domain has no clock gates.
 
 Clock gate enables
 ~~~~~~~~~~~~~~~~~~
 
-Every clock gate of the clk tree opens in a cycle exactly when its stage has
-work, or while the reset that its registers see is asserted, and is closed in
-every other cycle. The idle-power target rests on the first half of the rule
-and the reset rule of the design review (case S1) on the second. In shift mode
-``scan_en`` opens every gate, so the rule holds with ``scan_en`` at 0.
+A clock gate of the clk tree is open in a cycle if and only if its stage has
+work or the reset that its registers see is asserted. The idle-power target
+depends on the work term, and the reset term is the fix for case S1 in
+:doc:`design_review`. The rule applies with ``scan_en`` at 0, because in shift
+mode ``scan_en`` opens all gates.
 
 ========================  ==============================================  =====================
 gate                      work that opens it                              reset that opens it
@@ -238,17 +240,12 @@ tile, output              a drained row in R1a                            tile `
 top, root (array)         the array enable with the stall flop clear      stretched core reset
 ========================  ==============================================  =====================
 
-The tile's slot flags in T0, T1a, T1b and R1a are the tile's ``upd_valid``,
+The tile's slot flags in T0, T1a, T1b and R1a are its ``upd_valid``,
 ``drain_valid`` and ``drain_row`` delayed by one, two, three and four array
-edges, cleared while the tile's ``rst_n`` is low. The root gate's work is the
-array enable of the section above without its reset term: a pass not yet fully
-issued, a valid slot from I to R3b, or CTRL.ENABLE with both skid buffers
-holding a beat, all with the stall flop clear.
-
-Both clocks must run while their reset is asserted and after it. A reset may
-be asserted for any length of time: the synchronizers hold the synchronous
-reset for at least two edges, and the stretch covers the tiles' registered
-copy.
+edges, and they are cleared while the tile's ``rst_n`` is low. The root gate's
+work is the array enable above without its reset term, which is a pass not yet
+fully issued, a valid slot from I to R3b, or CTRL.ENABLE with both skid
+buffers holding a beat, all with the stall flop clear.
 
 Clocks and resets
 -----------------
@@ -266,72 +263,78 @@ pclk     100 MHz      APB registers, asynchronous to clk
 In shift mode ``scan_en`` is 1 and both clocks run at 100 MHz.
 
 ``clk`` enters at the middle of the north edge and runs to a root at the centre
-channel crossing. There two clock gates split the tree. The array gate feeds
+channel crossing, where two clock gates split the tree. The array gate feeds
 the tiles and the top's pipeline registers and takes the array enable. The
 other branch feeds the skid buffers, the output FIFO, the stall flop and the
-configuration copy, each group with its own local gate, and the
-synchronizers, which sample every edge and so are never gated. Behind the
-array gate, the drain registers of R2, R3a and R3b have gates of their own,
-enabled by their stage's valid flag.
-An H-tree in the channels reaches the 16 tile clock pins at the middle of each
-tile's north edge. Inside the tile, gates by stage valid stop the product,
-accumulator and drain registers between slots. Every clock gate is a wrapper
-around the kit's integrated clock gate with its test enable on ``scan_en``.
+configuration copy, each group behind its own local gate, and the
+synchronizers, which sample each edge and are not gated. Behind the array
+gate, the drain registers of R2, R3a and R3b have separate gates, enabled by
+their stage's valid flag.
 
-The tree's mean insertion delay at the slow corner is 595 ps (the tile's own
-tree about 180 ps, the top's the rest), and every register of the top and all
+An H-tree in the channels reaches the 16 tile clock pins at the middle of each
+tile's north edge. Inside the tile, gates enabled by stage valid stop the
+product, accumulator and drain registers between slots. Each clock gate is a
+wrapper around the PDK's integrated clock gate with its test enable on
+``scan_en``.
+
+The tree's mean insertion delay at the slow corner is 595 ps (the tile's tree
+about 180 ps, the top's the rest), and every register of the top and all
 16 tiles lies within a 100 ps window.
 
 The requirement gives the 595 ps without a tolerance, so we derive one. The
 cluster balances its tree to 595 ps at the macro's ``clk`` pin, and the port
 budgets count from the mean register arrival inside the macro. If that mean
-lies d away from 595 ps, every port path of the macro gains d on one check
-and loses it on the other, exactly as if one register at a port sat d away
-from the mean. Sign-off's clock check holds a register at a port to 30 ps
-of the mean on ASAP7, so we allow the mean the same 30 ps either way, and the flat timing check holds it to 565 to 625 ps at SS. An
-integrator does not need the target itself. The Liberty view of the macro
-gives the latency from ``clk`` to the registers at each corner, and the
-chip's tree is balanced against those figures. The views and their latencies
-are listed in :doc:`integration`.
+lies d away from 595 ps, each port path of the macro gains d on one check and
+loses it on the other, just as if one register at a port sat d away from the
+mean. Sign-off's clock check holds a register at a port to within 30 ps of the
+mean on ASAP7. We allow the mean the same 30 ps either way, and the flat
+timing check holds it to 565 to 625 ps at SS.
+
+An integrator does not need the target itself. The Liberty view of the macro
+gives the latency from ``clk`` to the registers at each corner, and the chip's
+tree is balanced against those figures. The views and their latencies are
+listed in :doc:`integration`.
 
 Resets
 ~~~~~~
 
-The kit's scan flops have no asynchronous reset. So ``rst_n`` and
-``preset_n`` reach only a reset synchronizer for each domain, and every other
-register takes a synchronous reset from it. The synchronizer has four flops
-in a line. The raw reset clears only the first two, as in a common reset
-synchronizer, so a pulse of any width that the cells accept is caught and
-released through two edges. Two plain flops without a clear follow them, so
-the domain's reset both asserts and releases only at clock edges: it asserts
-at the second edge after the raw reset falls and releases at the fourth edge
-after it rises, and however short the pulse, the logic sees it at two edges
-at least. The tiles get ``rst_n`` registered from the top's synchronized core
-reset. Datapath registers (operands, products, accumulators, drained values)
-have no reset, since the first update of a pass flushes the accumulators and
-every valid flag is reset.
+The PDK's scan flops have no asynchronous reset. ``rst_n`` and ``preset_n``
+therefore reach only the reset synchronizer of their domain, and all other
+registers take a synchronous reset from it. The synchronizer has four flops in
+a line. Because the raw reset clears only the first two, as in a common reset
+synchronizer, a pulse of any width that the cells accept is caught and released
+through two edges. The two plain flops that follow have no clear, so the
+domain's reset both asserts and releases only at clock edges. It asserts at the
+second edge after the raw reset falls and releases at the fourth edge after it
+rises, and however short the pulse, the logic sees it at two edges at least.
+Both clocks must run while their reset is asserted and after it.
+
+The tiles get ``rst_n`` registered from the top's synchronized core reset.
+Datapath registers (operands, products, accumulators, drained values) have no
+reset, since the first update of a pass flushes the accumulators and all valid
+flags are reset.
 
 ``opa_ready``, ``opb_ready`` and ``apb_pready`` are ANDed with their domain's
-synchronized reset, a register output, so they change only as normal
-synchronous outputs, just after a clock edge. They fall at the edge where the
+synchronized reset, which is a register output, so they change only as normal
+synchronous outputs just after a clock edge. They fall at the edge where the
 synchronized reset asserts, and the logic behind them takes the reset at the
-next edge, so no port accepts a transfer while the logic behind it is in reset,
-and a neighbour that keeps running samples ready like any other synchronous
-output. A transfer at the edge where the synchronized reset asserts is taken
-normally and then discarded by the reset.
+next edge. No port therefore accepts a transfer while the logic behind it is in
+reset, and a neighbour that keeps running samples ready like any other
+synchronous output. A transfer at the edge where the synchronized reset asserts
+is taken normally and then discarded by the reset.
 
-A reset of the core domain alone (``rst_n``) discards every accepted operand
-beat and every row not yet delivered: it empties the skid buffers, the
+A reset of the core domain alone (``rst_n``) discards all accepted operand
+beats and all rows not yet delivered. It empties the skid buffers, the
 pipeline and the output FIFO, and clears the row exponents, the saturation
 flag, the pass counter and the core's copy of the configuration. The two skid
 buffers may hold unequal numbers of beats at that moment, and no port carries
 a pass or row marker, so the unit cannot restore the pairing by itself. Both
 operand sources and the result sink must therefore restart at a pass
-boundary: the first A and B beats offered after the reset are beat 0 of a new
+boundary. The first A and B beats offered after the reset are beat 0 of a new
 pass, and the first row delivered is row 0 of that pass. The sources see the
-same reset, and have time to restart: the operand ready outputs stay low until
-a fresh copy of the configuration has arrived from the APB side (some pclk
-cycles). The APB registers keep their values.
+same reset and have time to restart, because the operand ready outputs stay
+low until a fresh copy of the configuration has arrived from the APB side
+(some pclk cycles). The APB registers keep their values.
 
 A reset of the APB domain alone (``preset_n``) returns the registers to their
 reset values and sends them to the core, which applies them at its next pass
@@ -344,36 +347,40 @@ The configuration lives in the pclk domain and crosses to clk by a toggle
 request and acknowledge, with the data held stable in a holding register from
 the request until the acknowledge returns. The core captures the data into its
 copy when its synchronized request differs from its acknowledge, and then
-flips the acknowledge. The APB side starts a transfer when a register changed,
-or when it sees through a synchronized status bit that the core has no copy.
-That bit is a configuration-missing flag, not a copy of the reset: a core
-reset clears the core's copy and raises it, and only the capture of a complete
-copy lowers it. However short the core reset, the flag stays raised until the
-APB side has sent a copy, so the APB side cannot miss it. While the core is in
-reset its acknowledge follows the request, so a transfer that was in flight
-ends, and the flag then starts a new one.
-The pass length and the enable are taken from the copy when a pass starts.
+flips the acknowledge. The pass length and the enable are taken from the copy
+when a pass starts.
+
+The APB side starts a transfer when a register changed, or when it sees through
+a synchronized status bit that the core has no copy. That bit is a
+configuration-missing flag, not a copy of the reset. A core reset clears the
+core's copy and raises the flag, and only the capture of a complete copy lowers
+it. However short the core reset, the flag stays raised until the APB side has
+sent a copy, so the APB side cannot miss it. While the core is in reset its
+acknowledge follows the request, so a transfer that was in flight ends and the
+flag then starts a new one.
 
 Status crosses back through two-flop synchronizers. The passes-completed count
-crosses in Gray code, because a pass of one update takes 9 clk cycles, shorter
-than one pclk period, while consecutive counts stay at least 9 clk cycles
-apart.
+crosses in Gray code, because a pass of one update takes 9 clk cycles, which is
+shorter than one pclk period, while consecutive counts stay at least 9 clk
+cycles apart.
 
 Scan
 ----
 
-Every register is a scan flop, except the four flops of each reset
-synchronizer, and every clock gate passes the clock while ``scan_en`` is 1.
-The spare flops are in the chains too (see Spare cells).
-The tile has four chains. At the top, chains 0 to 14 hold the clk registers
-and chain 15 holds the pclk registers, so the two domains never share a chain.
-The 64 tile chains (tile ``t`` = row ``t / 4``, column ``t % 4``, chain ``j``
-numbered ``4t + j``) are divided in order over chains 0 to 14, four or five
-to a chain: top chain ``k`` runs through tile chains ``floor(64k / 15)`` to
-``floor(64(k + 1) / 15) - 1`` in series, and then through the top's own clk
-registers assigned to it, which even out the lengths. The chains are stitched
-after placement, by location, so the RTL ties every ``scan_out`` of the tile
-low and leaves the top's own registers out of the chains.
+All registers are scan flops except the four flops of each reset
+synchronizer, and all clock gates pass the clock while ``scan_en`` is 1. The
+tile has four chains. At the top, chains 0 to 14 hold the clk registers and
+chain 15 holds the pclk registers, which keeps the two domains in separate
+chains. The 64 tile chains (tile ``t`` = row ``t / 4``, column ``t % 4``, chain
+``j`` numbered ``4t + j``) are divided in order over chains 0 to 14, four or
+five to a chain. Top chain ``k`` runs through tile chains ``floor(64k / 15)``
+to ``floor(64(k + 1) / 15) - 1`` in series, and then through the clk registers
+of the top assigned to it, which even out the lengths. The spare flops are in
+the chains too (see Spare cells).
+
+The chains are stitched after placement, by location. The RTL therefore ties
+each ``scan_out`` of the tile low and leaves the top's registers out of the
+chains.
 
 Floorplan
 ---------
@@ -381,11 +388,11 @@ Floorplan
 The tile is square at 58% utilization. Its inputs are on the north edge and its
 outputs on the south edge, on M5, with the clock pin at the middle of the north
 edge. It routes on M1 to M6. Its grid has M1 and M2 rails and M5 and M6 straps,
-with pins on M6, and nothing on M7.
+with its pins on M6, and nothing on M7.
 
 The top places the tiles in four rows of four at a pitch of the tile side plus
-a 12 um channel, all in R0. Strips outside the array hold the top's logic: the
-skid buffers, issue and A row registers in the west, the drain normalize and
+a 12 um channel, all in R0. Strips outside the array hold the top-level logic:
+the skid buffers, issue and A row registers in the west, the drain normalize and
 FIFO in the east, the B column registers, APB registers and stall in the north,
 and the drain lanes and scan ports in the south. The outline is 1.1 wide to 1
 tall, and the extra width goes to the west and east strips.
@@ -395,32 +402,32 @@ south. The B column buses leave the north strip and run down over each tile
 column on M7, dropping into each tile's north pins at the channel above it.
 Each tile's drain lane runs down on M7 over the tiles below it to the south
 strip. The A row buses run east along the channel above each tile row on M4 and
-M6. Repeaters and pipeline registers sit only in channels and strips. The
-floorplan script places taps in every channel row, because the rows there are
-too short for the stock tap insertion. The top's grid is a mesh on M8 and M9
-with via stacks through M7 to the tiles' M6 pins.
+M6. Repeaters and pipeline registers are placed only in channels and strips.
+The floorplan script places taps in each channel row, because the rows there
+are too short for the stock tap insertion. The top's grid is a mesh on M8 and
+M9 with via stacks through M7 to the tiles' M6 pins.
 
 Spare cells
 ~~~~~~~~~~~
 
 Both levels carry spare cells, so that a small logic fix can be made by
 changing metal alone. The layout flow adds them after global placement, in
-groups of twelve cells side by side in one row: a tie-low cell and one each of
-INVx1 (two), BUFx2, NAND2x1, NOR2x1, AOI21x1, OAI21x1, AOI22x1, OAI22x1,
-XOR2x2 and the scan flop SDFHx1, all LVT. The kit has no 2:1 multiplexer, so
-the two inverters and the AOI22 of a group make one. Each kind is found in the
-library as the smallest whole-drive cell of its function (the kit's XOR2x2
-is smaller than its XOR2x1). Every logic input of
-a group sits on its tie cell's output, and the outputs are left open.
+groups of twelve cells side by side in one row. A group contains a tie-low
+cell, two INVx1, and one each of BUFx2, NAND2x1, NOR2x1, AOI21x1, OAI21x1,
+AOI22x1, OAI22x1, XOR2x2 and the scan flop SDFHx1, all LVT. The PDK has no 2:1
+multiplexer, so the two inverters and the AOI22 of a group make one. Each kind
+is the smallest whole-drive cell of its function in the library (the PDK's
+XOR2x2 is smaller than its XOR2x1). The logic inputs of a group are tied to
+its tie cell's output, and the outputs are left open.
 
 The groups are spread over the level by a square grid over the core. Each
 square that has a free stretch of row long enough for a group gets one group,
 at the free spot nearest its centre, and the grid pitch is the smallest that
 gives no more groups than planned. The gates and tie cells are fixed and
-dont_touch, so no repair sizes, buffers or removes them. The spare flop takes
-the ungated clk, ``scan_en`` and a place in a scan chain like any register,
-with its D input tied low. It is not dont_touch, because the tree builder
-cannot take a dont_touch sink.
+dont_touch, so that no repair sizes, buffers or removes them. The spare flop
+takes the ungated clk, ``scan_en`` and a place in a scan chain like any
+register, with its D input tied low. It is not dont_touch, because the tree
+builder cannot take a dont_touch sink.
 
 =========  ======  =====  ===========  ===============================
 level      groups  cells  spare flops  where
@@ -429,9 +436,9 @@ mxu_tile   16      192    16           a 4 by 4 grid over the core
 rodna_mxu  45      540    45           strips and channels
 =========  ======  =====  ===========  ===============================
 
-The top plans 48 groups, and a grid of 55.6 um squares gives 45 with room
-for one. Each level's spares are about 1% of its placed cells. The 16 tiles
-hold 3,072 spare cells between them, and the whole unit 3,612.
+The top plans 48 groups, and a grid of 55.6 um squares gives 45 squares with
+room for one. The spares of each level are about 1% of its placed cells. The
+16 tiles hold 3,072 spare cells between them, and the whole unit 3,612.
 
 Budgets
 -------
@@ -452,31 +459,31 @@ SLVT share                                     at most 32% of cells
 idle standard-cell power                       at most 15% of full load
 =============================================  =================================
 
-The tile's port budgets are our own. Its inputs come from the top's
-distribution registers, up to 400 um away, so the top keeps 60% of the period
-(610 ps) for that hop and the tile's own input paths, which end at the T0
+We set the tile's port budgets ourselves. Its inputs come from the top's
+distribution registers, up to 400 um away. The top keeps 60% of the period
+(610 ps) for that hop, and the tile's input paths, which end at the T0
 registers, get the rest. Its outputs go to the lane registers in the south
-strip, up to 300 um away, so the top keeps 55% (559 ps) and the tile's R1b
-registers drive the pins with the rest. The routed tile's own clock tree came
-to 141 ps at SS, against the 180 ps planned, so the top's tree supplies the
+strip, up to 300 um away. The top keeps 55% (559 ps) for them, and the tile's
+R1b registers drive the pins with the rest. The routed tile's clock tree came
+to 141 ps at SS, against the 180 ps planned, and the top's tree supplies the
 difference toward the 595 ps mean.
 
 Sizes
 -----
 
-``MAC_COLS`` is a constant of ``mxu_pkg`` (3 to 5), never a parameter
+``MAC_COLS`` is a constant of ``mxu_pkg`` (3 to 5), not a parameter
 override, and the C model takes it from the package. B has ``4 * MAC_COLS``
 elements, so ``opb_data`` is ``64 * MAC_COLS + 5`` bits and ``res_data`` is
 ``128 * MAC_COLS + 6``.
 
 The plan counted about 26,000 cells for the tile at ``MAC_COLS`` = 4 and
-16,000 to 17,000 for the top's own logic, about 432,000 placed cells in all.
+16,000 to 17,000 for the top-level logic, about 432,000 placed cells in all.
 The first synthesis of the tile at ``MAC_COLS`` = 4 gave 12,866 cells, so
 ``MAC_COLS`` is 5, the largest value of the range, and the unit is an 8 by 20
 array. We add no logic to reach the planned size.
 
 The layout of both levels with spare cells (runs ``tile_signoff_6`` and
-``top_signoff_9``, in ``runs/spares_closure.rst``) measured:
+``top_signoff_9``, in ``runs/spares_closure.rst``) measured these counts.
 
 ==============================  ===========  ========
 count                           synthesized  placed
@@ -486,15 +493,14 @@ rodna_mxu, own cells            19,845       59,545
 unit (16 tiles and the top)     283,685      350,921
 ==============================  ===========  ========
 
-The unit is therefore about 19% below the requirement's estimate of 432,000
-cells, with ``MAC_COLS`` at its maximum. The planned size of the unit is now
-about 350,000 placed cells: 16 tiles of about 18,200 and a top of about
-60,000.
+The unit is therefore about 19% below the requirement's estimate. The planned
+size of the unit is now about 350,000 placed cells, made up of 16 tiles of
+about 18,200 and a top of about 60,000.
 
 In the tile, placement adds little to synthesis: 731 hold buffers, 333
 repeaters, 302 port buffers, a clock tree of 183 buffers and the 192 spares.
-At the top the layout triples the synthesized cells, because the top's
-nets run across the whole die between the tiles and the strips:
+At the top the layout triples the synthesized cells, because the top-level
+nets run across the whole die between the tiles and the strips.
 
 ==============================================  ========
 top cells by kind                               placed
@@ -513,6 +519,6 @@ clock tree                                      694
 spare cells                                     540
 ==============================================  ========
 
-Scan adds no cells of its own, since each flop is swapped for its scan twin
-of the same drive, but its links between neighbouring flops take part of
-the hold buffers. The counts come from ``make sizes`` on the routed netlist.
+Scan adds no cells directly, since each flop is swapped for its scan twin of
+the same drive, but its links between neighbouring flops take part of the hold
+buffers. The counts come from ``make sizes`` on the routed netlist.

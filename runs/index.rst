@@ -1,7 +1,8 @@
 Runs
 ====
 
-Every layout run that decided something has a record here, failed ones too.
+Each layout run that decided something has a record here, including failed
+ones.
 The table lists the stage each run reached and its main figures (slack in ps
 at the slow corner, cell area in um2 without taps).
 

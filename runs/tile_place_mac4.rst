@@ -1,26 +1,26 @@
 Tile placement at MAC_COLS = 4
 ==============================
 
-The first synthesis and placement of ``mxu_tile`` at the plan's four MAC
-columns, run with the tile flow of commit 22260e4 (``make tile-place``) on
-the RTL of commit 16c2f0f. It decided the array width.
+This run is the first synthesis and placement of ``mxu_tile`` at the plan's
+four MAC columns, with the tile flow of commit 22260e4 (``make tile-place``)
+on the RTL of commit 16c2f0f. It decided the array width.
 
 Results
 -------
 
-=========================  ==========  ==========
-figure                     plan        measured
-=========================  ==========  ==========
-cells after synthesis      26,000      12,866
-cells after placement      26,000      13,363
-flops                                  2,025
-clock gates                            34
-die side                               60.75 um
-utilization after place    58%         59.8%
-setup WNS at SS (ideal)    -50 ps      +76.1 ps
-hold WNS at SS                         +4.0 ps
-SLVT share                 32% at most 13.0%
-=========================  ==========  ==========
+=========================  ============  ==========
+figure                     plan          measured
+=========================  ============  ==========
+cells after synthesis      26,000        12,866
+cells after placement      26,000        13,363
+flops                                    2,025
+clock gates                              34
+die side                                 60.75 um
+utilization after place    58%           59.8%
+setup WNS at SS (ideal)    -50 ps        +76.1 ps
+hold WNS at SS                           +4.0 ps
+SLVT share                 32% at most   13.0%
+=========================  ============  ==========
 
 From ``build/mxu_tile/place/reports/summary.txt``::
 

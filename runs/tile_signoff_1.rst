@@ -1,12 +1,12 @@
 Tile sign-off at MAC_COLS = 5
 =============================
 
-The first run of ``mxu_tile`` from synthesis to GDS at five MAC columns,
-with the tile flow's clock tree, routing and fill stages (``make
-tile-final``), followed by ``signoff run signoff/mxu_tile.toml --out
+This record covers the first run of ``mxu_tile`` from synthesis to GDS at five
+MAC columns, with the clock tree, routing and fill stages of the tile flow
+(``make tile-final``), followed by ``signoff run signoff/mxu_tile.toml --out
 build/signoff/tile_full -j 6``. The flow is that of commit 6a652a4 and the
-tile's RTL that of commit 09b0c11. Later commits changed only a comment in
-the package, and synthesis then gave the same netlist, byte for byte.
+tile's RTL that of commit 09b0c11. Later commits changed only a comment in the
+package, and synthesis then gave the same netlist, byte for byte.
 
 Flow
 ----
@@ -42,8 +42,8 @@ Hold at the inputs
 The first final report showed hold misses of up to 7.8 ps on ``operand_a``
 registers fed straight from ``a_mant``. Their clock arrives about 20 ps
 after the register that the input delays count from, and repair had padded
-them with a margin of 5 ps only. We raised the hold margin of the repair
-after global routing to 15 ps and added a repair on extracted parasitics
+them with a margin of 5 ps only. The hold margin of the repair after global
+routing was raised to 15 ps, and a repair on extracted parasitics was added
 after detailed routing. That cost 326 hold buffers (0.9% of area), most of
 them on the scan paths.
 
@@ -68,8 +68,8 @@ The whole run took 27 min 49 s on six threads. Every check passed but
            error run: runs/signoff.csv has no row for mxu_tile: run once with --record, and commit it
    SIGNOFF FAIL mxu_tile (not signed off): 26 passed; failed: record
 
-We then ran it again with ``--record``, which wrote the tile's main figures
-to ``runs/signoff.csv`` (25 min 26 s)::
+A second run with ``--record`` wrote the main figures of the tile to
+``runs/signoff.csv`` (25 min 26 s)::
 
    N/A   record       16 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS mxu_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
@@ -79,7 +79,7 @@ A third run by ``make signoff-tile`` (``build/signoff/mxu_tile``, 22 min
 (``PASS  record       18 of 18 items passed``). Before it, the route stage
 had been rebuilt after a change to how the hold margin reaches the router,
 which gave the same DEF, and the GDS had been streamed again. The layout was
-the same in all three runs. The mutant figures moved because the
+the same in all three runs, and the mutant figures moved because the
 testbench had changed in between.
 
 =========================  ===============  ==============
@@ -109,9 +109,9 @@ The DRC deck ran on 36 of the die's 49 windows, and 13,957 markers in the
 13 rules that stock blocks also break were not judged. LVS traced metal and
 vias to the cells' pins without extracting devices, since the kit has no LVS
 deck. The ``rtl`` check left 480 of 7,742 compare points (product registers)
-to 20,000 random cycles. The control mutants pass with one to spare:
-the five survivors all sit in the clock gate enables of ``mxu_tile.sv``
-(lines 79 to 84), in their reset terms and in one ``upd_valid`` term. Each makes
-a gate open more often, which loads registers whose values nothing then
-uses, so they may change no output at all. The command's proof did not
-settle them in its time.
+to 20,000 random cycles. The control mutants pass with one to spare. The
+five survivors all sit in the clock gate enables of ``mxu_tile.sv`` (lines 79
+to 84), in their reset terms and in one ``upd_valid`` term. Each makes a gate
+open more often, which loads registers whose values are not used afterwards,
+and they may change no output at all. The proof of the sign-off command did
+not settle them within its time limit.

@@ -1,9 +1,10 @@
 Top after the reset synchronizer change
-======================================
+=======================================
 
 The second review of the plan showed that the ready outputs, ANDed with the
 asynchronously asserted reset, could fall inside the setup window of a
-neighbour that keeps running (case R2 of the review table). Each reset
+neighbour that keeps running (case R2 in Design review, section Second
+review). Each reset
 synchronizer now has two plain flops behind its two catch flops, so the
 domain's reset asserts and releases at clock edges only, and the ready
 outputs take it as a register output (commit ff7dafb). The tiles did not
@@ -15,8 +16,8 @@ Synthesis and placement
 
 Synthesis gave 19,844 cells (19,838 before). Its estimate named the new
 path from the synchronized reset to ``opb_ready`` as the latest, 3 ps inside
-the cycle, since that flop now feeds the ready outputs as well as every
-synchronous reset. After routing it read +39.1 ps at SS.
+the cycle, since that flop now feeds the ready outputs as well as all
+synchronous resets. After routing the path read +39.1 ps at SS.
 
 ECO hold margin at FF
 ---------------------
@@ -29,8 +30,8 @@ Sign-off, run with ``--only`` on every check but the function checks
          fail hold/func/FF: -0.001026 ns (at least 0), opa_data[9] to
          u_skid_a.gen_entry[0].data[9]$_DFF_P_/D; 2 of 17738 endpoints miss
 
-The ECO stage had read the same path at +9.8 ps. Every path within 1 ps of
-zero in sign-off's report runs from an ``opa_data`` input into the A skid
+The ECO stage had read the same path at +9.8 ps. All paths within 1 ps of
+zero in the sign-off report run from an ``opa_data`` input into the A skid
 buffer. Sign-off's extraction puts the skid buffers' clock branch about 11 ps
 later against the port budgets' reference (the register at the mean
 arrival), and the reference register itself differs between the two
@@ -55,9 +56,9 @@ The top's own cells rose from 49,420 (``top_final_check``) to 58,309 at the
 same cell area (81,330 against 81,277 um2 with the tiles). The routing
 stage's repair found 2,665 long wires and inserted 16,406 buffers, most of
 them BUFx2. A rebuild of the RTL before the change (commit f9ef5e4) through
-the routing stage, with today's flow and the same tile views
-(``top_route_old``, in a build folder of its own), reproduced the old
-counts exactly, so the growth follows the changed netlist and not the flow:
+the routing stage, with the current flow and the same tile views
+(``top_route_old``, in a separate build folder), reproduced the old counts
+exactly. The growth therefore follows the changed netlist and not the flow.
 
 ==========================  ===============  ===============
 figure                      RTL of f9ef5e4   RTL of ff7dafb
@@ -70,11 +71,11 @@ buffers inserted there      9,252            16,406
 reset tree buffers          54               57
 ==========================  ===============  ===============
 
-The extra repeaters are spread over every class of net (operand ports to
-the skid buffers, the lanes, the normalize and issue stages), not gathered
-on one net, and the reset tree kept its size. By these counts the six cells of the change
-moved the global placement enough to leave more long wires, which the
-repair then split; nothing in the flow was changed for it.
+The extra repeaters are spread over all classes of net (operand ports to
+the skid buffers, the lanes, the normalize and issue stages) rather than
+gathered on one net, and the reset tree kept its size. By these counts the six
+cells of the change moved the global placement enough to leave more long
+wires, which the repair then split. Nothing in the flow was changed for it.
 
 Sign-off of top_route_4
 -----------------------
@@ -96,17 +97,16 @@ checks and failed four::
    FAIL  record       fail pending/*: nothing fails under the pending row
          rodna_mxu:record: remove the row
 
-The deck ran to its end for the first time on the top and found no rule
-beyond those that stock blocks break, so the area and width rules of the
-earlier partial runs are gone with the fix of ``top_route_1``. The gate-level
-runs from all ones and from one random start failed because the bench took
-two rows at cycles 2 and 3, before the synchronized reset had asserted: a
-register that powers up high now stays so for two edges, where the old
-synchronizer cleared the core at once. The bench now holds its transfers and
-checks until its model of the synchronizer has seen the reset (commit
-7d7e9b5), and the interface states the rule. The tile's run is stale only
-because its bench is the top-level bench around one tile, whose sources
-changed.
+The deck ran to its end for the first time on the top and found no rule beyond
+those that stock blocks break, so the area and width rules of the earlier
+partial runs are gone with the fix of ``top_route_1``. The gate-level runs from
+all ones and from one random start failed because the bench took two rows at
+cycles 2 and 3, before the synchronized reset had asserted. A register that
+powers up high now stays so for two edges, where the old synchronizer cleared
+the core at once. The bench now holds its transfers and checks until its model
+of the synchronizer has seen the reset (commit 7d7e9b5), and the rule is stated
+in Rodna-MXU interface, section Resets. The tile's run is stale only because
+its bench is the top-level bench around one tile, whose sources changed.
 
 ============================  ==================  ==================
 figure                        top_final_check     top_signoff_6
@@ -121,8 +121,8 @@ coverage, lines and branches  100%, 100%          100%, 100%
 DRC beyond stock rules        not run             0
 ============================  ==================  ==================
 
-The project's own checks on this run passed: flat timing +33.3 ps setup at
-SS and +3.7 ps hold at FF, insertion 604.9 ps mean with a 78.4 ps spread over
+The project's checks on this run passed: flat timing +33.3 ps setup at SS
+and +3.7 ps hold at FF, insertion 604.9 ps mean with a 78.4 ps spread over
 48,168 registers, SLVT 8.3% of 344,821 cells, idle power 0.58% of full load,
 scan shift through every chain, and the four-state reset check on RTL and
 netlist.
@@ -144,12 +144,12 @@ reset and the release takes four edges. A whole run with ``--record``
 
 The top's whole run with ``--record`` on the same layout (``top_signoff_7``,
 commit 2e556e4) passed 28 checks, gatesim and DRC among them, and the mutant
-check caught 30 of 30 and 16 of 20. Its levels check ran while the tile's
-run had emptied its folder, so it failed, and the power check, which counts
-each tile with the power of the tile's own run, found none and wrote 16.9 mW.
-The run was repeated once the tile's run had passed (``top_signoff_8``,
-``signoff run signoff/rodna_mxu.toml --record -j 14``, 51 minutes), and the
-top signed off::
+check caught 30 of 30 and 16 of 20. Its levels check failed, because it ran
+while the tile's run had emptied its folder. The power check, which counts each
+tile with the power of the tile's own run, found none and wrote 16.9 mW. The
+run was repeated once the tile's run had passed (``top_signoff_8``, ``signoff
+run signoff/rodna_mxu.toml --record -j 14``, 51 minutes), and the top signed
+off::
 
    PASS  gatesim     22 of 22 items passed, 379 s
    PASS  power        4 of 4 items passed, 719 s

@@ -1,18 +1,19 @@
 Top route at MAC_COLS = 5
 =========================
 
-The first run of ``rodna_mxu`` from synthesis to a routed GDS with the
-``MAC_COLS`` = 5 tile (``make top-gds``), on the tile views of the tile's
-first sign-off run (``tile_signoff_1.rst``) and the RTL of commit ee6805c
-with the working tree's top-level changes. Every figure below is at SS, on
-estimated wires up to the clock stage and on the extracted SPEF after it.
+This record covers the first run of ``rodna_mxu`` from synthesis to a routed
+GDS with the ``MAC_COLS`` = 5 tile (``make top-gds``). It used the tile views
+of the first sign-off run of the tile (``tile_signoff_1.rst``) and the RTL of
+commit ee6805c with the top-level changes of the working tree. Every figure
+below is at SS, on estimated wires up to the clock stage and on the extracted
+SPEF after it.
 
 Floorplan
 ---------
 
 The tile came out at 68.040 um, so the tile pitch is 79.920 um in both
 directions and the channels are 11.880 um. The strips are sized from the
-tile's pins: the north strip carries four B column buses (320 wires) and the
+tile's pins. The north strip carries four B column buses (320 wires) and the
 south strip four drain lanes (668 wires) at 60% of the M4 and M6 tracks,
 36.5 per um. The width then follows from the 1.1:1 outline.
 
@@ -37,19 +38,19 @@ The first global route stopped with GRT-0116::
    [WARNING GRT-1285] 6862 nets must cross the edge of the area from (0.0, 0.0) to
      (348.3, 355.6) um, but at these settings the router counts 3765 tracks across it
 
-Synthesis keeps the unit's name only on registers, so the regions held the
-registers and nothing else. The drain shifters and the FIFO's read
+Synthesis keeps the unit's name only on registers, so the placement regions
+held the registers and nothing else. The drain shifters and the FIFO's read
 multiplexers were placed along the channels between the tile rows, 17,724
 cells in all (6,007 gates and 11,717 repair buffers), and their nets crowded
 the channel mouths at the east strip. Soft blockages over the channels then
 pushed the same gates into the south strip, and placement missed by 895 ps.
 
-The floorplan now gives each gate to the region of the registers that it
-feeds, or, for the port drivers, of the registers that feed it (11,913
-gates). The placer keeps every other cell out of a region, so a 4 um band
-along the die's edge stays free for the port buffers, and the lower half of
-the south strip for the lanes' repeaters. Before the band, the output buffers
-of ``res_data`` were pushed 300 um west and placement missed by 286 ps.
+The floorplan now gives each gate to the region of the registers that it feeds,
+or, for the port drivers, of the registers that feed it (11,913 gates). The
+placer keeps all other cells out of a region. A 4 um band along the die's edge
+is thereby kept free for the port buffers, and the lower half of the south
+strip for the lanes' repeaters. Before the band, the output buffers of
+``res_data`` were pushed 300 um west and placement missed by 286 ps.
 
 ==========================  ===============  ===============  ==========
 figure                      first route      regions only     final
@@ -65,19 +66,20 @@ Clock tree
 The trunk runs from the pin down the centre channel to the array gate, and
 an H-tree of BUFx16f in the channels reaches the 16 tile clock pins. The
 tree builder then makes the trees of the registers, and each group of
-registers (each gate's, the array gate's own, the lone free-running ones,
-and the tiles at their pin plus their own insertion) gets a chain of delay
-buffers up to a common aim. On estimated wires that gave a mean of 592.7 ps
-and a window of 50.9 ps over every clk register of the top and the tiles.
+registers (those of each gate, those directly on the array gate, the lone
+free-running ones, and the tiles at their pin plus their own insertion) gets a
+chain of delay buffers up to a common target. On estimated wires that gave a
+mean of 592.7 ps and a window of 50.9 ps over all clk registers of the top and
+the tiles.
 
 Extraction put the tree about 80 ps earlier than the estimates. The final
 stage measures the routed tree, midway between early and late as sign-off
-counts it, over every clk register of the top and every flop of the tiles
+counts it, over all clk registers of the top and all flops of the tiles
 (each tile's at its pin plus its own insertion from the view, 2,525 flops a
 tile). It then adds delay buffers to the trunk, about 26.6 ps each. The
 first version measured the top's registers alone and added five buffers,
 which put that mean at 614.2 ps but the tiles' flops, 84% of all, near
-649 ps. Counted over every register the tree needed three.
+649 ps. Counted over all registers, the tree needed three.
 
 =============================  ===============  ===================
 insertion at SS (extracted)    before the ECO   after three buffers
@@ -90,11 +92,10 @@ window over all registers                       68.4 ps
 pclk registers                                  52.4 (51.8 to 53.3) ps
 =============================  ===============  ===================
 
-Four buffers, tried while the aim was set from the top's registers, left
-the chain's nets open in each of three places that we put them, and three
-buffers 20 um above the trunk buffer left one open after the hold repair of
-the ECO stage had filled the rows there. At 30 um, 3 um apart, they routed
-clean.
+Four buffers, tried while the target was set from the top's registers, left
+the chain's nets open in each of the three places tried. Three buffers 20 um
+above the trunk buffer left one net open after the hold repair of the ECO
+stage had filled the rows there. At 30 um, 3 um apart, they routed clean.
 
 Routing
 -------
@@ -109,7 +110,7 @@ corner and repairs hold on the extracted top, because sign-off found 12 scan
 links that missed hold at FF by up to 2.2 ps (``top_signoff_1.rst``). It
 brought the worst hold at FF from +0.1 ps to +5.0 ps in the flow's own
 extraction, which sign-off read as -2.1 ps on two links. With a margin of
-12 ps the stage now ends at +11.8 ps.
+12 ps, the stage now ends at +11.8 ps.
 
 =====================  =======  =========  ========  ======  ===========
 stage                  cells    setup ps   hold ps   util.   cell area

@@ -1,18 +1,18 @@
 Top sign-off at MAC_COLS = 5
 ============================
 
-The first sign-off runs of ``rodna_mxu`` on the routed top of
-``top_route_1.rst``, with the tile views and GDS of the tile's passing run
+These are the first sign-off runs of ``rodna_mxu`` on the routed top of
+``top_route_1.rst``, with the tile views and GDS of the passing tile run
 (``tile_signoff_1.rst``). The first was the whole run, ``signoff run
-signoff/rodna_mxu.toml --out build/signoff/top_full -j 4``. The third
-(``top_full_3``, with ``--only`` and the layout, timing, structure and
-equivalence checks) ran on the layout after the fixes below. The second was
-stopped when the layout changed under it.
+signoff/rodna_mxu.toml --out build/signoff/top_full -j 4``. The second was
+stopped when the layout changed under it. The third (``top_full_3``, with
+``--only`` and the layout, timing, structure and equivalence checks) ran on
+the layout after the fixes below.
 
 First run
 ---------
 
-Every check that finished passed, but two::
+All checks that finished passed except two::
 
    FAIL  structure    6 of 7 items passed, 90 s
          fail constant_output: 8 constant outputs not listed under [[allow]]
@@ -22,17 +22,17 @@ Every check that finished passed, but two::
          u_cfg_copy.copy_enable$_SDFFE_PP0P_/QN to u_cfg_copy.u_request_sync.first_stage$_DFF_P_/SI;
          12 of 17734 endpoints miss, by 0.009574 ns in all
 
-Bits 7 and 9 to 15 of ``apb_prdata`` read 0 in every register of the map,
-as the interface specifies, so they are now listed under ``[[allow]]`` with
-that reason. The hold misses are scan links whose launching register sits
-one local gate earlier than the capturing one. The flow repaired hold at SS
-alone, so a new ECO stage repairs hold at FF on the extracted top before the
-final stage (``top_route_1.rst``).
+Bits 7 and 9 to 15 of ``apb_prdata`` read 0 in all registers of the map, as
+Rodna-MXU interface (section Registers) specifies, so they are now listed under
+``[[allow]]`` with that reason. The hold misses are scan links whose launching
+register sits one local gate earlier than the capturing one. The flow repaired
+hold at SS alone, so a new ECO stage repairs hold at FF on the extracted top
+before the final stage (``top_route_1.rst``).
 
 The deck had checked 26 of the 288 windows after 28 minutes, with the
 mutants sharing the four threads, and would have needed about four more
 hours, so the run was stopped after 56 minutes. Its windows showed markers of
-rules that the stock blocks do not break, M2.A.1, M3.A.1, V1.M2.EN.2,
+rules that the stock blocks do not break: M2.A.1, M3.A.1, V1.M2.EN.2,
 V0.M1.AUX.3, M4.W.5, M5.W.5 and GCUT.AUX.1. The minimum area rules point at
 the router's patches, which the final stage had lost by extracting before
 it wrote the database. The final stage now measures the tree on the ECO
@@ -56,9 +56,9 @@ The ECO stage had read these two links +5.0 ps at FF, so sign-off's
 extraction reads them about 7 ps worse. The ECO stage now repairs with a
 hold margin of 12 ps and ends at +11.8 ps in its own reading. The fourth
 run (``top_full_4``, ``--only parasitics,slack,corners``) timed the rebuilt
-layout, and every slack item passed, with +8.0 ps of hold at FF in both
-modes and +58.2 ps of setup at SS. The tile's GDS was written again at 02:20 by the tile
-flow, after the tile's passing run, so the levels check waits for a new run
+layout, and all slack items passed, with +8.0 ps of hold at FF in both
+modes and +58.2 ps of setup at SS. The tile flow wrote the tile's GDS again
+at 02:20, after the passing tile run, so the levels check waits for a new run
 of the tile.
 
 =============================  ============  ============  ============
@@ -76,20 +76,20 @@ mean insertion, top registers  614.2 ps      564.5 ps      570.6 ps
 What failed or went unchecked
 -----------------------------
 
-The drc check did not run to its end on either layout. The bench,
-coverage, gate simulation, power and IR checks passed on the first layout
-and were not run on the third, and mutants and record ran on neither.
-The layout of the fourth run was checked for timing alone: its structure,
-equivalence, routing, LVS and the rest rest on the third run, which had the
-same flow but for the ECO stage's hold margin and the place of the trunk's
-delay buffers. ``signoff/pending`` lists drc, record and levels with their
-figures.
+The drc check did not run to its end on either layout. The bench, coverage,
+gate simulation, power and IR checks passed on the first layout and were not
+run on the third, and mutants and record ran on neither. The layout of the
+fourth run was checked for timing alone. For its structure, equivalence,
+routing, LVS and the other checks it relies on the third run, which had the
+same flow except for the hold margin of the ECO stage and the place of the
+trunk's delay buffers. ``signoff/pending`` lists drc, record and levels with
+their figures.
 
 Final layout
 ------------
 
 The last layout of ``top_route_1.rst`` (with the FF hold ECO and the trunk
-delay buffers) was checked again with every check but drc and those that
+delay buffers) was checked again with all checks except drc and those that
 need only the RTL, ``signoff run signoff/rodna_mxu.toml --only
 gatesim,equiv,rtl,structure,crossings,placement,macros,grid,routing,power,ir,
 lvs,clocks,electrical,sdc,constrained,exceptions,parasitics,slack,corners,levels
