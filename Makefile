@@ -49,24 +49,30 @@ ci-model-fault: model-fault
 ci-cases-check: cases-check
 
 # Sources, testbench and mutants of each level
+# CI runs one step at a time, so the sign-off steps take up to 14 cores
+# (fewer where the machine has fewer). The mutants are judged one by one,
+# so their figures do not depend on the count.
+CI_THREADS := $(shell n=$$(nproc); echo $$(( n < 14 ? n : 14 )))
+ci_pin = taskset -c 0-$(shell echo $$(( $(CI_THREADS) - 1 ))) env
+
 ci-tile-function:
-	$(tile_pin) signoff run $(TILE_SIGNOFF) --only lock,design,bench --out $(CI_BUILD)/tile_function -j $(THREADS)
+	$(ci_pin) signoff run $(TILE_SIGNOFF) --only lock,design,bench --out $(CI_BUILD)/tile_function -j $(CI_THREADS)
 
 ci-top-function:
-	$(tile_pin) signoff run $(TOP_SIGNOFF) --only lock,design,bench --out $(CI_BUILD)/top_function -j $(THREADS)
+	$(ci_pin) signoff run $(TOP_SIGNOFF) --only lock,design,bench --out $(CI_BUILD)/top_function -j $(CI_THREADS)
 
 ci-tile-mutants:
-	$(tile_pin) signoff run $(TILE_SIGNOFF) --only mutants --out $(CI_BUILD)/tile_mutants -j $(THREADS)
+	$(ci_pin) signoff run $(TILE_SIGNOFF) --only mutants --out $(CI_BUILD)/tile_mutants -j $(CI_THREADS)
 
 ci-top-mutants:
-	$(tile_pin) signoff run $(TOP_SIGNOFF) --only mutants --out $(CI_BUILD)/top_mutants -j $(THREADS)
+	$(ci_pin) signoff run $(TOP_SIGNOFF) --only mutants --out $(CI_BUILD)/top_mutants -j $(CI_THREADS)
 
 # Coverage, from the RTL freeze on
 ci-tile-coverage:
-	$(tile_pin) signoff run $(TILE_SIGNOFF) --only coverage --out $(CI_BUILD)/tile_coverage -j $(THREADS)
+	$(ci_pin) signoff run $(TILE_SIGNOFF) --only coverage --out $(CI_BUILD)/tile_coverage -j $(CI_THREADS)
 
 ci-top-coverage:
-	$(tile_pin) signoff run $(TOP_SIGNOFF) --only coverage --out $(CI_BUILD)/top_coverage -j $(THREADS)
+	$(ci_pin) signoff run $(TOP_SIGNOFF) --only coverage --out $(CI_BUILD)/top_coverage -j $(CI_THREADS)
 
 # The tile through global placement, with the stage checks and the tests
 # that they fail on bad input, then equivalence, floorplan and early sign-off
@@ -77,7 +83,8 @@ ci-tile-equiv-fail: tile-equiv-fail
 ci-tile-check: tile-check
 ci-tile-check-fail: tile-check-fail
 ci-tile-early:
-	$(MAKE) tile-early TILE_EARLY_OUT=$(CI_BUILD)/tile_early
+	$(MAKE) tile-early TILE_EARLY_OUT=$(CI_BUILD)/tile_early TILE_CPUS=0-$(shell echo $$(( $(CI_THREADS) - 1 ))) \
+	  THREADS=$(CI_THREADS)
 
 # The top on its synthesized netlist, against the placed tile's views
 CI_TILE_VIEWS := $(TILE_BUILD)/place/views
@@ -87,8 +94,8 @@ ci-top-synth:
 	  TOP_TILE_LIB_FF=$(CI_TILE_VIEWS)/mxu_tile_ff.lib
 
 ci-top-early: $(TILE_EARLY_VIEWS)
-	$(tile_pin) signoff run $(TOP_SIGNOFF) --early $(BUILD)/rodna_mxu/synth/rodna_mxu.v --out $(CI_BUILD)/top_early \
-	  -D tile_views=$(CI_TILE_VIEWS) -j $(THREADS)
+	$(ci_pin) signoff run $(TOP_SIGNOFF) --early $(BUILD)/rodna_mxu/synth/rodna_mxu.v --out $(CI_BUILD)/top_early \
+	  -D tile_views=$(CI_TILE_VIEWS) -j $(CI_THREADS)
 
 # Sign-off of every level from its GDS, then the project's own checks.
 # With -j2 the top's layout runs beside the tile's sign-off, on other cores.
