@@ -100,7 +100,7 @@ top-route: $(TOP_BUILD)/route/rodna_mxu.odb
 
 # ECO at the slow and fast corners: hold and setup on the extracted top
 $(TOP_BUILD)/stamps/eco: top-stamps-always $(TOP_BUILD)/route/rodna_mxu.odb
-	$(call top_stamp,$(TOP_BUILD)/route/rodna_mxu.odb $(TOP_SESSION) $(top_tile_files) flow/rodna_mxu/eco.tcl,$(pnr_version))
+	$(call top_stamp,$(TOP_BUILD)/route/rodna_mxu.odb $(TOP_SESSION) $(top_tile_files) flow/rodna_mxu/eco.tcl flow/rodna_mxu/tree.tcl,$(pnr_version))
 
 $(TOP_BUILD)/eco/rodna_mxu.odb: $(TOP_BUILD)/stamps/eco
 	$(call top_stage,flow/rodna_mxu/eco.tcl,$(@D)/eco.log)

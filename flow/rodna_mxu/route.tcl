@@ -35,3 +35,8 @@ run_hook after_detailed_route $kit_dir/rcx_patterns.rules 5
 write_stage $build/route/$design
 estimate_parasitics -global_routing
 report_stage $build/route/reports
+
+# Extraction for the ECO stage's measure of the clock window. It comes after
+# the database is written, because extraction drops the router's patches.
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build/route/$design.spef
