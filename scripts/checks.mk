@@ -286,3 +286,12 @@ check-gates-fail: $(CHECK_CELLS)
 	$(call gate_bench,$(CHECKS)/fail/gates_rtl,$(CHECKS)/fail/gates,+test=workload)
 	! grep -q "BENCH PASS" $(CHECKS)/fail/gates/+test=workload.log
 	grep -m1 "product gate enable 0, expected 1" $(CHECKS)/fail/gates/+test=workload.log
+
+# The kit's deck on every spare group of the top, for the rule that the
+# router's M1 pieces on the tie nets broke; sign-off's DRC sees only sampled
+# windows. A layout whose tie nets were not routed again must fail.
+SPARE_DRC_RULE ?= V0.M1.AUX.3
+check-spare-drc:
+	@$(call check_inputs,$(TOP_BUILD)/final/rodna_mxu.gds $(TOP_BUILD)/final/rodna_mxu.def,spare_drc)
+	@$(call check_log,$(check_pin) $(PYTHON_EXE) scripts/spare_drc.py $(TOP_BUILD)/final/rodna_mxu.gds \
+	  $(TOP_BUILD)/final/rodna_mxu.def $(CHECKS)/spare_drc --rule $(SPARE_DRC_RULE) --jobs $(THREADS),spare_drc)
