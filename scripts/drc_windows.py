@@ -3,6 +3,7 @@
 
 import argparse
 import glob
+import math
 import os
 import re
 import statistics
@@ -57,11 +58,15 @@ def main():
 
     print("# written by scripts/drc_windows.py from the window GDS files of a sign-off DRC run")
     print("run,window,column,row,x_um,y_um")
-    die = None
     for path in sorted(files, key=lambda name: int(re.findall(r"window(\d+)", name)[-1])):
         x, y, die = window_centre(path)
+        # The die is cut into as many windows of about 10 um as it needs.
+        columns = math.ceil(die.width() / WINDOW_UM - 1e-6)
+        rows = math.ceil(die.height() / WINDOW_UM - 1e-6)
+        column = min(columns - 1, int((x - die.left) * columns / die.width()))
+        row = min(rows - 1, int((y - die.bottom) * rows / die.height()))
         number = int(re.findall(r"window(\d+)", path)[-1])
-        print(f"{args.run},{number},{int(x // WINDOW_UM)},{int(y // WINDOW_UM)},{x:.1f},{y:.1f}")
+        print(f"{args.run},{number},{column},{row},{x:.1f},{y:.1f}")
     return 0
 
 
