@@ -17,3 +17,4 @@ operand buffers, row exponents, drain and APB registers.
    interface
    design_review
    integration
+   release

@@ -281,6 +281,16 @@ The tree's mean insertion delay at the slow corner is 595 ps (the tile's tree
 about 180 ps, the top's the rest), and every register of the top and all
 16 tiles lies within a 100 ps window.
 
+The clock stage balances the register groups, one group to a gate, by
+putting delay buffers ahead of the early gates, and it does so on wire
+estimates. A large gated tree can come out of routing later than its
+estimate (the R3b shift gate's 668 registers did, by 26 ps on average), so
+the ECO stage measures the routed tree on extracted wires. A gate whose
+latest register lies more than 90 ps (late arrival at SS) after the block's
+earliest register loses delay buffers from its chain until it fits. We do not
+delay the early groups instead, because the earliest are the skid buffers,
+whose later clock would take hold margin from the operand inputs.
+
 The requirement gives the 595 ps without a tolerance, so we derive one. The
 cluster balances its tree to 595 ps at the macro's ``clk`` pin, and the port
 budgets count from the mean register arrival inside the macro. If that mean
@@ -440,6 +450,11 @@ The top plans 48 groups, and a grid of 55.6 um squares gives 45 squares with
 room for one. The spares of each level are about 1% of its placed cells. The
 16 tiles hold 3,072 spare cells between them, and the whole unit 3,612.
 
+At the top the final stage routes each group's tie net again from M2 up. The
+router had joined the three inputs of the AOI21 and OAI21 spares with short
+M1 pieces, which break the PDK's V0.M1.AUX.3 rule in 17 of the 45 groups.
+The tile's groups do not show it.
+
 Budgets
 -------
 
@@ -482,23 +497,25 @@ The first synthesis of the tile at ``MAC_COLS`` = 4 gave 12,866 cells, so
 ``MAC_COLS`` is 5, the largest value of the range, and the unit is an 8 by 20
 array. We add no logic to reach the planned size.
 
-The layout of both levels with spare cells (runs ``tile_signoff_6`` and
-``top_signoff_9``, in ``runs/spares_closure.rst``) measured these counts.
+The layout of release 1.0 (runs ``tile_signoff_8`` and ``top_release``, in
+``runs/release_1_0.rst``) measured these counts.
 
 ==============================  ===========  ========
 count                           synthesized  placed
 ==============================  ===========  ========
 mxu_tile                        16,490       18,211
-rodna_mxu, own cells            19,845       59,545
-unit (16 tiles and the top)     283,685      350,921
+rodna_mxu, own cells            19,845       59,502
+unit (16 tiles and the top)     283,685      350,878
 ==============================  ===========  ========
 
 The unit is therefore about 19% below the requirement's estimate. The planned
 size of the unit is now about 350,000 placed cells, made up of 16 tiles of
 about 18,200 and a top of about 60,000.
 
-In the tile, placement adds little to synthesis: 731 hold buffers, 333
-repeaters, 302 port buffers, a clock tree of 183 buffers and the 192 spares.
+In the tile, placement adds little to synthesis. Of its 18,211 placed cells,
+16,470 come from the synthesized netlist (20 fewer than it held), and the
+rest are 731 hold buffers, 333 repeaters, 302 port buffers, a clock tree of
+183 buffers and the 192 spares.
 At the top the layout triples the synthesized cells, because the top-level
 nets run across the whole die between the tiles and the strips.
 
@@ -506,16 +523,16 @@ nets run across the whole die between the tiles and the strips.
 top cells by kind                               placed
 ==============================================  ========
 synthesized logic (scan flops included)         19,830
-repeaters, tile outputs to the drain lanes      11,473
-repeaters, drain lanes to the drain normalize   4,135
+repeaters, tile outputs to the drain lanes      11,434
+repeaters, drain lanes to the drain normalize   4,136
 repeaters, B column registers to the tiles      3,292
 repeaters, issue to the B column registers      2,148
 repeaters, normalize to the output FIFO         1,915
 repeaters, A row registers to the tiles         1,795
-repeaters, other nets                           6,379
-hold buffers (operand inputs 2,927)             6,106
+repeaters, other nets                           6,414
+hold buffers (operand inputs 2,929)             6,067
 port buffers                                    1,238
-clock tree                                      694
+clock tree                                      693
 spare cells                                     540
 ==============================================  ========
 

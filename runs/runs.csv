@@ -37,3 +37,9 @@ tile_signoff_5,2026-12-20,baca210,mxu_tile,sign-off,69.1,0.0,13.3,0,1,2683.1,182
 tile_signoff_6,2026-12-20,8fc0385,mxu_tile,sign-off,69.1,0.0,13.3,0,0,2683.1,18211,clean make signoff with --record: SIGNOFF PASS (27 checks) with the net routed again from M2 up; IR 0.26%; 8.80 mW (spares_closure.rst)
 top_signoff_9,2026-12-20,8fc0385,rodna_mxu,sign-off (stopped in drc),44.5,0.0,5.9,0,,,59561,clean make signoff: slack and 18 other checks pass; routing: one M1 spacing fault on net9691 (routed again since); stopped in DRC (57 of 288 windows) and mutants (spares_closure.rst)
 top_routing_fix,2026-12-20,3357ab5,rodna_mxu,sign-off (--only routing),,,,,,,,final stage rebuilt with net9691 routed again from M2 up: routing 6 of 6 items pass (spares_closure.rst)
+top_slack_11,2026-12-20,049996f,rodna_mxu,sign-off (--only slack/electrical/routing/clocks),45.1,0.0,5.8,,,,59502,ECO stage takes the R3b shift gate's delay buffer out; clock window 88.4 ps by check-clock on the flow's extraction; all four checks pass (release_1_0.rst)
+tile_signoff_7,2026-12-20,1b3d853,mxu_tile,sign-off (--release),69.1,0.0,13.3,0,0,2683.1,18211,release bars on the tile of a clean build of 3357ab5 (same tile files): SIGNOFF PASS with 29 checks in 1173 s on 8 cores (release_1_0.rst)
+tile_signoff_8,2026-12-20,bb6792f,mxu_tile,sign-off,69.1,0.0,13.3,0,0,2683.1,18211,clean make signoff with --record: SIGNOFF PASS (28 checks); IR 0.26%; mutants 30/30 and 15/20 (release_1_0.rst)
+top_signoff_10,2026-12-20,bb6792f,rodna_mxu,sign-off,45.1,0.0,5.8,0,4,7400.7,59502,clean make signoff with --record: 29 checks pass; DRC V0.M1.AUX.3 on four spare AOI21/OAI21 tie nets (fixed in c3781b0); IR 1.09%; 158.4 mW (release_1_0.rst)
+tile_release,2026-12-20,bb6792f,mxu_tile,sign-off (--release),69.1,0.0,13.3,0,0,2683.1,18211,release bars on the clean build of bb6792f: SIGNOFF PASS (29 checks) in 2716 s on 5 cores (release_1_0.rst)
+top_release,2026-12-20,63fe9e3,rodna_mxu,sign-off (--release),45.1,0.0,5.8,0,0,7400.7,59502,release bars on the working build with the spare tie nets routed again: 29 checks pass with DRC 0 in the 288 windows; levels and record fail for want of the tile's own run in that build (release_1_0.rst)

@@ -13,107 +13,113 @@ distribution, drain, output FIFO, stall and clock gating, and APB registers.
 ![Routed top level: the 16 tiles, and the M7 buses over them](doc/images/rodna_mxu.png)
 
 The picture is written by `make top-image` (`flow/rodna_mxu/image.tcl`) from
-the routed top of the flow of commit 3357ab5, with the spares and the
-routing fix, in a working build.
+the routed top of release 1.0, in a working build of commit 049996f whose
+layout the release run rebuilt.
 
 ## Targets and results
 
-Figures come from one `make signoff` in a clean clone of commit 8fc0385,
-with `build/` empty (runs `tile_signoff_6` and `top_signoff_9`, and the
-project's own checks on them), unless a row names another run. Run records
-are in `runs/`, the latest in `runs/spares_closure.rst`.
+Figures come from the sign-off runs behind release candidate 1.0: the tile's
+run in a clean `make signoff` of commit bb6792f with `build/` empty
+(`tile_signoff_8`), the top's release run on the layout of commit 63fe9e3
+(`top_release`), and the project's own checks on those two layouts, unless a
+row names another run. The run records are in `runs/`, the latest in
+`runs/release_1_0.rst`.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 983.04 MHz (1,017.25 ps) | setup +69.1 ps tile, +44.5 ps top, +45.7 ps flat | tile_signoff_6; top_signoff_9; check-timing |
-| hold at FF | met | +13.3 ps tile, +5.9 ps top, +5.8 ps flat | as above |
-| APB clock | 100 MHz, asynchronous | met, crossings bounded and listed | top_signoff_9 |
-| scan shift | 100 MHz, full scan | shift-mode slack met; 4 tile chains and 16 top chains shift | top_signoff_9; check-scan |
-| uncertainty | 27 ps setup, 8 ps hold | in the SDC of both levels, sdc check passes | tile_signoff_6, top_signoff_9 |
-| port delays | operands 360 ps, drain 450 ps, APB 4 ns | sdc and slack checks pass | tile_signoff_6, top_signoff_9 |
-| clock insertion, SS | 595 ps mean (within 30 ps, derived in the specification) | 589.9 ps over 48,469 registers | check-clock |
-| clock skew | 100 ps across all tiles | 110.5 ps spread over every register (missed, see Status) | check-clock |
-| top outline | 1.1:1, channels at most 12 um, at most 139,022 um2 | 390.960 x 355.590 um (1.0995), 139,021 um2, channels 11.88 um | check-floorplan |
-| tile | square at 58%, at most 4,630 um2 | 68.04 um, 4,629 um2, 58.0% at floorplan | check-floorplan; tile_signoff_6 goals |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 983.04 MHz (1,017.25 ps) | setup +69.1 ps tile, +45.1 ps top, +46.3 ps flat | tile_signoff_8; top_release; check-timing |
+| hold at FF | met | +13.3 ps tile, +5.8 ps top, +5.8 ps flat | as above |
+| APB clock | 100 MHz, asynchronous | met, crossings bounded and listed | top_release |
+| scan shift | 100 MHz, full scan | shift-mode slack met; 4 tile chains and 16 top chains shift | top_release; check-scan |
+| uncertainty | 27 ps setup, 8 ps hold | in the SDC of both levels, sdc check passes | tile_signoff_8, top_release |
+| port delays | operands 360 ps, drain 450 ps, APB 4 ns | sdc and slack checks pass | tile_signoff_8, top_release |
+| clock insertion, SS | 595 ps mean (within 30 ps, derived in the specification) | 589.6 ps over 48,469 registers | check-clock |
+| clock skew | 100 ps across all tiles | 86.4 ps window over every register | check-clock |
+| top outline | 1.1:1, channels at most 12 um, at most 139,022 um2 | 390.960 x 355.590 um (1.0995), 139,021 um2, channels 11.88 um | check-floorplan; top_release goals |
+| tile | square at 58%, at most 4,630 um2 | 68.04 um, 4,629 um2, 58.0% at floorplan | check-floorplan; tile_signoff_8 goals |
 | pin edges | operands W, drain E, APB N | as required | check-floorplan |
-| layers | tiles M1-M6, top M7, M8/M9 power | routing checks pass | tile_signoff_6, top_signoff_9 |
-| spare cells | about 1% of each level's cells | tile 192 (1.05%), top 540 (0.92%), spread on a grid | check-floorplan |
-| SLVT share | at most 32% of cells | 8.1% of 350,921 cells | check-vt |
+| layers | tiles M1-M6, top M7, M8/M9 power | routing checks pass | tile_signoff_8, top_release |
+| spare cells | about 1% of each level's cells | tile 192 (1.05%), top 540 (0.91%), spread on a grid | check-floorplan |
+| SLVT share | at most 32% of cells | 8.1% of 350,878 cells | check-vt |
 | idle power | at most 15% of full load | 0.90% (1.62 of 179.7 mW, TT) | check-power |
-| static IR drop | 2.5% per rail (tile 1.0%, top 1.5%) | tile 0.26%, top 1.09% | tile_signoff_6, top_signoff_9 |
+| static IR drop | 2.5% per rail (tile 1.0%, top 1.5%) | tile 0.26%, top 1.09% | tile_signoff_8, top_release |
 | pass rate | 72 cycles a 64-update pass | 72 | bench, workload run |
 | stall | at most 4 cycles | 1 | bench, stalls run |
-| size | about 432,000 placed cells | 350,921 (16 x 18,211 + 59,545) | make sizes |
-| DRC | no class beyond a stock block's | tile 0 (14,177 stock markers); top stopped after 57 of 288 windows on this layout, 0 beyond stock in 288 windows before the spares | tile_signoff_6; top_signoff_9; top_signoff_8 |
-
-The unit is about 19% below the requirement's estimate of 432,000 placed
-cells, with `MAC_COLS` at 5, the largest value of its range. Nothing was
-added to reach the estimate. The specification's Sizes section gives what the
-cells of each level consist of.
+| size | about 432,000 placed cells | 350,878 (16 x 18,211 + 59,502) | make sizes |
+| DRC | no class beyond a stock block's | tile 0 in 36 of 49 windows (14,177 stock markers); top 0 in 288 of 1,440 windows, and the kit's deck finds no V0.M1.AUX.3 in any of the 45 spare groups | tile_signoff_8; top_release; check-spare-drc |
 
 ## Status
 
-**RTL freeze** stands at commit be27d86, and this round changed no RTL. It
-added spare cells at both levels, closed both levels again around them, and
-built the hand-off views.
+**Release candidate 1.0** is commit 63fe9e3. It becomes release 1.0 once a
+clean `make signoff` of it passes at both levels, which has not been run
+(see Open). The candidate consists of the RTL of the freeze (be27d86, unchanged
+since), the layouts of both levels with spare cells, the hand-off views in
+`views/` and the documents. The tile passed the release bars on the clean
+build of bb6792f (`tile_release`). The top's release run (`top_release`)
+judged the layout of 63fe9e3 in a working build, which differs from that
+clean run's only in 46 rerouted spare tie nets. Every check of the design
+passed, DRC included, but two checks that read the level below failed,
+because no tile run of its own had judged the working build's tile GDS (its
+GDS differs from the clean one only in the streaming date):
 
-**Closed.** The tile is signed off: the whole run of `make signoff` in a clean clone
-of commit 8fc0385 with `build/` empty gave SIGNOFF PASS for `mxu_tile`
-with `--record` (`tile_signoff_6`, 27 checks, DRC and the outline goal
-included), with the spares in the layout and setup and hold above the last
-run's margins (+69.1 ps and +13.3 ps against +54.4 ps and +11.8 ps). In the
-same run the top (`top_signoff_9`) passed every check that finished before
-the run was stopped but one: slack in both modes at every corner (+44.5 ps setup at
-SS and +5.9 ps hold at FF, against +33.3 ps and +4.9 ps), electrical,
-clocks, gatesim, power, IR, LVS, crossings, equivalence and the rest. The
-routing check found one M1 spacing fault, between the router's wire of
-`net9691` and the buffer `load_slew45644`; the top's final stage now routes
-that net again from M2 up (`flow/rodna_mxu/reroute.txt`), and the routing
-check of sign-off passes on the final stage rebuilt so (`top_routing_fix`,
-run with `--only routing`, 6 of 6 items). The
-project's own checks pass on the run's layouts but the clock spread: flat
-timing (+45.7 ps setup at SS, +5.8 ps hold at FF), insertion, floorplan and
-spares, SLVT share, idle power, scan shift through every chain, the
-four-state reset check and the gate enable checks. The hand-off views of
-both levels are committed in `views/` and equal those that the clean run
-built (`[[rebuilt]]`, 6 of 6 items at each level).
+```
+SIGNOFF PASS mxu_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+SIGNOFF FAIL rodna_mxu (not signed off): 29 passed; failed: levels, record; not applicable: frozen, antenna, faults
+    fail mxu_tile: no run of its own has judged this GDS; see 'signoff help levels'
+    fail power_mw: 17.491, recorded as 158.36 (within 3.17)
+```
+
+**Closed.** The tile is signed off, with and without the release bars. The
+top meets every sign-off check of its own design on its final layout, and
+every own check passes on the release layouts (`make checks` on
+`tile_signoff_8` and `top_release`): flat timing (+46.3 ps setup at SS,
++5.8 ps hold at FF), clock insertion (589.6 ps) and window (86.4 ps, against
+100 ps), floorplan and spares, SLVT share, idle power, scan shift through
+every chain, the four-state reset check and the clock gate enable checks. The
+clock window, missed at 110.5 ps in the last round, is now kept by the ECO
+stage, which takes delay buffers out ahead of a gate that routing left late
+(`runs/release_1_0.rst`). The committed views equal those built from the
+release layouts (`[[rebuilt]]`, 6 of 6 items at each level), and the view
+check reads them at every corner (12 of 12 sessions).
 
 **Open or weak.**
 
+- The top is not signed off. Its release run failed `levels` and `record`
+  only for want of the tile's own run in the working build, which also left
+  the 16 tiles' power (8.8 mW each) out of the figure that `record`
+  compares. The next run is the top's sign-off with `--release` on the
+  clean build, after its final stage is rebuilt with the tie-net fix.
+- The top has not had a clean `make signoff` on its final layout. The clean
+  run of bb6792f (`top_signoff_10`) failed DRC on four V0.M1.AUX.3 markers,
+  all on the router's M1 pieces between the inputs of spare AOI21 and OAI21
+  cells. The final stage now routes every spare tie net again from M2 up, and
+  every design check of sign-off passed on that layout in a working build
+  (`top_release`), whose other nets equal the clean build's. A whole clean
+  run of the candidate did not fit in the time left.
+- The top's DRC is judged on 288 of its 1,440 windows, one draw, the same in
+  both runs above. Draws with `--seed 2` and `--seed 3` were started and
+  stopped unfinished, to leave the cores to the sign-off runs. `make
+  check-spare-drc` runs the kit's deck on every spare group for the rule that
+  failed, and passes. The same check finds no marker in the tile's 16 groups.
 - The tile's control-mutant figure is 12 of 20 at seeds 2 and 3 (bar 14),
   and 15 of 20 at the default draw that sign-off uses. The survivors change
   only whether gated registers see an edge in reset or in idle cycles, or
   the tile's `out_valid` that the top uses only in an assertion. The
-  specification now states each gate's enable rule, and the bench checks it
+  specification states each gate's enable rule, and the testbench checks it
   at every tile and the root gate (`make check-gates`), which catches every
   enable survivor on RTL. Sign-off's mutant and design checks cannot run
-  these checks, because they read signals inside the design
-  (`runs/spares_closure.rst`).
-- The top's flow reports port paths up to 20 ps apart from sign-off,
-  because each picks its own register at the mean clock arrival for the port
-  budgets. The ECO keeps 20 ps more in hand on the output ports, and each
-  operand data input has a second buffer for its hold.
-- One tile net is routed again from M2 up by a list (`flow/mxu_tile/reroute.txt`)
-  after the kit's deck found a V0 rule on the router's M1 piece there.
-- The top is not signed off. Its whole run (`top_signoff_9`) was stopped in
-  DRC (57 of 288 windows judged) and the mutant check, since the routing
-  fault above had already failed it, and the layout with the fix has had
-  only the routing check. A whole clean run of this commit was started, and
-  stopped to leave the cores to that routing check; it was not repeated
-  before landing. The clock spread is 110.5 ps at SS
-  against the 100 ps target (listed in `signoff/pending`): the 668 registers
-  behind the R3b shift gate arrive up to 673.5 ps, while the clock stage had
-  estimated their tree at 628.9 ps at the latest.
-- The top's DRC judged 288 of 1,440 windows with the default draw in the
-  last passing run (`top_signoff_8`). Runs with `--seed 2` and `--seed 3`
-  were started on this layout and stopped unfinished (50 and 4 windows), to
-  leave the cores to the whole run.
+  these checks, because they read signals inside the design.
+- The top's hold margin at FF is +5.8 ps. The flow and sign-off pick
+  different registers at the mean clock arrival for the port budgets and
+  read port paths up to 20 ps apart, so the ECO keeps 20 ps more in hand on
+  the output ports, and each operand data input has a second buffer for its
+  hold.
+- Three groups of nets are routed again from M2 up by lists
+  (`flow/mxu_tile/reroute.txt`, `flow/rodna_mxu/reroute.txt`) after the
+  kit's deck or sign-off found the router's M1 pieces breaking a rule there.
 - The GDS carries its streaming date, so `views/manifest.txt` gives
   checksums of the GDS that change with every build, and the manifest is not
   compared by sign-off. The LEF, Liberty and SDC in `views/` are.
-- Release 1.0 is not cut: `signoff run --release` has not been run at
-  either level.
-
 
 ## Building and testing
 
@@ -121,18 +127,21 @@ The test command is `make ci` (CI calls it through `.ci/run`). It runs the
 model test and its fault test, the vector check, lock, design, bench, mutants
 and coverage on both levels, the tile flow through global placement with its
 stage checks, equivalence and the floorplan check, early sign-off on both
-levels, the bench's gate enable checks and the view check, each with the
-case it must fail on, and then prints `N passed, M failed`. In a clean clone of commit 0b97b90 with an empty HOME it printed 18 passed,
-0 failed, in 21 min 52 s; the steps added since (gate and view checks, about
-a minute) were run alone, and the whole of `make ci` was not timed again.
+levels, the testbench's gate enable checks and the view check, each with the
+case it must fail on, and then prints `N passed, M failed`. In a clean clone of commit 63fe9e3 with an empty HOME it printed 20
+passed, 0 failed, in 29 min 16 s, but beside a sign-off run that held every
+core; the CI run of d311861 took 27 min 15 s.
+Both are over the requirement's aim of 20 minutes. The top's mutant step
+takes about ten minutes of it and did not become faster with 14 cores in
+place of 6.
 
 | target | what it does |
 |---|---|
 | `make model`, `make cases` | C model test; regenerate `tests/cases` |
 | `make tile-final`, `make top-gds` | one level from RTL to routed GDS |
-| `make signoff` | every level from a clean build to GDS, the sign-off command on each, the hand-off views, `make checks` and `make check-views`; `make -j2` runs the top's layout beside the tile's sign-off, and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | every level from a clean build to GDS, the sign-off command on each, the hand-off views, `make checks` and `make check-views`; `make -j2` runs the top's layout beside the tile's sign-off, and `SIGNOFF_FLAGS` passes `--record` or `--release` to the sign-off command |
 | `make checks`, `make checks-fail` | the project's own checks, and each one fed a bad input |
-| `make check-gates` | the bench's clock gate enable checks, which run on RTL alone |
+| `make check-gates` | the testbench's clock gate enable checks, which run on RTL alone |
 | `make views`, `make check-views` | hand-off views of both levels into `build/views/`, with LEF, Liberty and SDC copied into `views/`; the views read back at every corner |
 | `make sizes` | the top's placed cells by kind and by the units that its repeaters join |
 
@@ -146,7 +155,7 @@ OpenROAD-flow-scripts.
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface, design review, integration notes |
+| `doc/` | specification, interface, design review, integration notes, release note |
 | `rtl/`, `tb/` | RTL, one module a file, and the top-level testbench |
 | `model/`, `tests/` | C reference model, its vector cases and own harnesses |
 | `constraints/` | SDC by level and mode |
