@@ -13,8 +13,8 @@ distribution, drain, output FIFO, stall and clock gating, and APB registers.
 ![Routed top level: the 16 tiles, and the M7 buses over them](doc/images/rodna_mxu.png)
 
 The picture is written by `make top-image` (`flow/rodna_mxu/image.tcl`) from
-the routed top of release 1.0, in a working build of commit 049996f whose
-layout the release run rebuilt.
+the routed top of commit 049996f in a working build. The later fix routes
+only the 45 spare tie nets again.
 
 ## Targets and results
 
