@@ -6,21 +6,18 @@ macro ``rodna_mxu`` with its 16 placements of the tile ``mxu_tile``, on the
 RTL of the freeze (be27d86). The tile was signed off in a clean
 ``make signoff`` of commit bb6792f with an empty build folder
 (``tile_signoff_8``) and again under the release bars (``tile_release``). The
-top's release run (``top_release``) judged the layout of 63fe9e3, which
-differs from the clean run's layout only in 46 spare tie nets that the final
-stage routes again. Every check of the top's own design passed, DRC
-included, but the two checks that read the tile's own run failed, because
-the working build that held the layout had no tile run of its own::
+top passed the release bars on the same build once its final stage was
+rebuilt at 31d30c6 with the spare tie nets routed again
+(``top_release_clean``), a layout that differs from the clean run's only in
+those 46 nets::
 
    SIGNOFF PASS mxu_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
-   SIGNOFF FAIL rodna_mxu (not signed off): 29 passed; failed: levels, record; not applicable: frozen, antenna, faults
-       fail mxu_tile: no run of its own has judged this GDS; see 'signoff help levels'
-       fail power_mw: 17.491, recorded as 158.36 (within 3.17)
+   SIGNOFF PASS rodna_mxu: 31 passed; not applicable: frozen, antenna, faults
 
 The candidate becomes release 1.0 when one clean ``make signoff`` of it gives
-SIGNOFF PASS at both levels and the release bars pass at both. Neither has
-been run on the top's final layout, because the clean run of bb6792f found
-the spare tie-net fault in the top's DRC and no time was left for another.
+SIGNOFF PASS at both levels from an empty build folder. That run has not been
+made on the top's final layout, because the clean run of bb6792f found the
+spare tie-net fault in the top's DRC and no time was left for another.
 
 Contents
 --------

@@ -134,8 +134,14 @@ equals the clean one but for the streaming date, and the tile runs of this
 round all ran in clean clones. Without that run the tiles' power is left out,
 so the power figure read 17.5 mW, the top's own cells alone, against the
 158.4 mW of the clean run with its 16 tiles at 8.8 mW each. The top's
-release run is to be repeated in the clean build, with the final stage
-rebuilt there.
+release run was then made again in the clean build. Its clone was brought to
+31d30c6, which reran only the top's final stage (the list of rerouted nets
+changed) and the views; the final DEF came out equal to the working build's.
+With the tile's own run (``tile_signoff_8``) in that build, the run passed
+(``top_release_clean``, 3702 s on 15 cores, beside the CI run for its first
+20 minutes)::
+
+   SIGNOFF PASS rodna_mxu: 31 passed; not applicable: frozen, antenna, faults
 
 The tile had also passed the release bars once before, on a clean build of
 3357ab5 with the same tile sources (``tile_signoff_7``, 1,173 s on eight

@@ -43,3 +43,4 @@ tile_signoff_8,2026-12-20,bb6792f,mxu_tile,sign-off,69.1,0.0,13.3,0,0,2683.1,182
 top_signoff_10,2026-12-20,bb6792f,rodna_mxu,sign-off,45.1,0.0,5.8,0,4,7400.7,59502,clean make signoff with --record: 29 checks pass; DRC V0.M1.AUX.3 on four spare AOI21/OAI21 tie nets (fixed in c3781b0); IR 1.09%; 158.4 mW (release_1_0.rst)
 tile_release,2026-12-20,bb6792f,mxu_tile,sign-off (--release),69.1,0.0,13.3,0,0,2683.1,18211,release bars on the clean build of bb6792f: SIGNOFF PASS (29 checks) in 2716 s on 5 cores (release_1_0.rst)
 top_release,2026-12-20,63fe9e3,rodna_mxu,sign-off (--release),45.1,0.0,5.8,0,0,7400.7,59502,release bars on the working build with the spare tie nets routed again: 29 checks pass with DRC 0 in the 288 windows; levels and record fail for want of the tile's own run in that build (release_1_0.rst)
+top_release_clean,2026-12-20,31d30c6,rodna_mxu,sign-off (--release),45.1,0.0,5.8,0,0,7400.7,59502,release bars on the clean build of bb6792f with the final stage rebuilt at 31d30c6 (tie nets routed again): SIGNOFF PASS rodna_mxu: 31 passed; not applicable: frozen; antenna; faults (release_1_0.rst)

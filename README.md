@@ -50,27 +50,22 @@ row names another run. The run records are in `runs/`, the latest in
 
 ## Status
 
-**Release candidate 1.0** is commit 63fe9e3. It becomes release 1.0 once a
-clean `make signoff` of it passes at both levels, which has not been run
-(see Open). The candidate consists of the RTL of the freeze (be27d86, unchanged
+**Release candidate 1.0** is commit 63fe9e3. It becomes release 1.0 once one
+clean `make signoff` of it passes at both levels from an empty build folder,
+which has not been run (see Open). The candidate consists of the RTL of the freeze (be27d86, unchanged
 since), the layouts of both levels with spare cells, the hand-off views in
-`views/` and the documents. The tile passed the release bars on the clean
-build of bb6792f (`tile_release`). The top's release run (`top_release`)
-judged the layout of 63fe9e3 in a working build, which differs from that
-clean run's only in 46 rerouted spare tie nets. Every check of the design
-passed, DRC included, but two checks that read the level below failed,
-because no tile run of its own had judged the working build's tile GDS (its
-GDS differs from the clean one only in the streaming date):
+`views/` and the documents. Both levels pass the release bars on the build of
+the clean run of bb6792f: the tile on that run's layout (`tile_release`), and
+the top once that build's final stage was rebuilt at 31d30c6 with the spare
+tie nets routed again (`top_release_clean`, whose DEF equals that of
+63fe9e3's working build byte for byte):
 
 ```
 SIGNOFF PASS mxu_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
-SIGNOFF FAIL rodna_mxu (not signed off): 29 passed; failed: levels, record; not applicable: frozen, antenna, faults
-    fail mxu_tile: no run of its own has judged this GDS; see 'signoff help levels'
-    fail power_mw: 17.491, recorded as 158.36 (within 3.17)
+SIGNOFF PASS rodna_mxu: 31 passed; not applicable: frozen, antenna, faults
 ```
 
-**Closed.** The tile is signed off, with and without the release bars. The
-top meets every sign-off check of its own design on its final layout, and
+**Closed.** Both levels are signed off under the release bars, and
 every own check passes on the release layouts (`make checks` on
 `tile_signoff_8` and `top_release`): flat timing (+46.3 ps setup at SS,
 +5.8 ps hold at FF), clock insertion (589.6 ps) and window (86.4 ps, against
@@ -84,11 +79,11 @@ check reads them at every corner (12 of 12 sessions).
 
 **Open or weak.**
 
-- The top is not signed off. Its release run failed `levels` and `record`
-  only for want of the tile's own run in the working build, which also left
-  the 16 tiles' power (8.8 mW each) out of the figure that `record`
-  compares. The next run is the top's sign-off with `--release` on the
-  clean build, after its final stage is rebuilt with the tie-net fix.
+- A first release run of the top, in the working build (`top_release`),
+  passed every check of the design but failed `levels` and `record`,
+  because that build held no tile run of its own; the tiles' power was then
+  left out of the figure that `record` compares. The run in the clean build
+  above passed.
 - The top has not had a clean `make signoff` on its final layout. The clean
   run of bb6792f (`top_signoff_10`) failed DRC on four V0.M1.AUX.3 markers,
   all on the router's M1 pieces between the inputs of spare AOI21 and OAI21
