@@ -18,26 +18,37 @@ help:
 
 # Continuous integration
 # Every step runs, each with a log of its own under build/ci/logs, and the
-# last line counts them. The run fails when any step fails.
+# last line counts them. The run fails when any step fails, or when a step
+# leaves no result. The two mutant steps, which spend most of their time in
+# one simulator build and one proof at a time, run in a second lane beside
+# the other steps; each lane keeps its own order.
 CI_BUILD := $(BUILD)/ci
 CI_STEPS := model model-fault cases-check \
   tile-function top-function tile-mutants top-mutants tile-coverage top-coverage \
   tile-global tile-stage-check tile-equiv tile-equiv-fail tile-check tile-check-fail tile-early \
   top-synth top-early gates views
+CI_LANE_MUTANTS := tile-mutants top-mutants
+CI_LANE_MAIN := $(filter-out $(CI_LANE_MUTANTS),$(CI_STEPS))
 
 ci:
-	@mkdir -p $(CI_BUILD)/logs; passed=0; failed=0; \
+	@mkdir -p $(CI_BUILD)/logs; rm -f $(CI_BUILD)/logs/*.result; \
+	lane() { for step in "$$@"; do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory ci-$$step > $(CI_BUILD)/logs/$$step.log 2>&1; then result=PASS; \
+	    else result=FAIL; fi; \
+	    echo "$$result $$step, $$(( $$(date +%s) - start )) s" > $(CI_BUILD)/logs/$$step.result; \
+	  done; }; \
+	begin=$$(date +%s); \
+	lane $(CI_LANE_MUTANTS) & lane $(CI_LANE_MAIN); wait; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory ci-$$step > $(CI_BUILD)/logs/$$step.log 2>&1; then \
-	    passed=$$((passed + 1)); result=PASS; \
-	  else \
-	    failed=$$((failed + 1)); result=FAIL; \
-	  fi; \
-	  echo "$$result $$step, $$(( $$(date +%s) - start )) s"; \
-	  if [ $$result = FAIL ]; then tail -15 $(CI_BUILD)/logs/$$step.log | sed 's/^/    /'; fi; \
+	  if [ -s $(CI_BUILD)/logs/$$step.result ]; then line=$$(cat $(CI_BUILD)/logs/$$step.result); \
+	  else line="FAIL $$step, no result"; fi; \
+	  echo "$$line"; \
+	  case $$line in PASS*) passed=$$((passed + 1));; \
+	    *) failed=$$((failed + 1)); tail -15 $(CI_BUILD)/logs/$$step.log 2>/dev/null | sed 's/^/    /';; esac; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$failed failed, $$(( $$(date +%s) - begin )) s"; \
 	test $$failed -eq 0
 
 .PHONY: $(addprefix ci-,$(CI_STEPS))
@@ -49,9 +60,9 @@ ci-model-fault: model-fault
 ci-cases-check: cases-check
 
 # Sources, testbench and mutants of each level
-# CI runs one step at a time, so the sign-off steps take up to 14 cores
-# (fewer where the machine has fewer). The mutants are judged one by one,
-# so their figures do not depend on the count.
+# The sign-off steps take up to 14 cores (fewer where the machine has
+# fewer), and share them with the mutant lane. The mutants are judged one by
+# one, so their figures do not depend on the count.
 CI_THREADS := $(shell n=$$(nproc); echo $$(( n < 14 ? n : 14 )))
 ci_pin = taskset -c 0-$(shell echo $$(( $(CI_THREADS) - 1 ))) env
 
