@@ -31,4 +31,4 @@ rodna_mxu,power_mw,158.36
 rodna_mxu,setup_slack_ns,0.045084
 rodna_mxu,synth_cells,19829
 rodna_mxu,timed_endpoints,36998
-rodna_mxu,wire_length_um,1.10155e+06
+rodna_mxu,wire_length_um,1.10154e+06
