@@ -96,6 +96,10 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
 
+    # The deck opens its report relative to its own working folder, so every
+    # path it gets is absolute.
+    args.folder = os.path.abspath(args.folder)
+    args.gds = os.path.abspath(args.gds)
     os.makedirs(args.folder, exist_ok=True)
     groups = spare_groups(args.def_file)
     if not groups:
