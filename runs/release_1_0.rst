@@ -174,7 +174,8 @@ alone with ``--seed 3`` were started twice beside the other runs and stopped
 after 12 and 13 windows, and a whole recording run with ``--seed 2`` was
 stopped a few windows into its DRC, to leave the cores to the clean and
 release runs. The spare groups, where the one fault of this round sat, were all checked
-with the kit's deck by ``make check-spare-drc``.
+with the kit's deck by ``make check-spare-drc``. Draws 2 to 5 were judged
+later on the release layout (section More DRC draws on the release layout).
 
 CI
 --
@@ -196,3 +197,137 @@ The mutant steps were hardly faster on 14 cores than on 6 (590 s against
 642 s for the top), so the count of cores does not bind them. The CI stays
 over the 20 minutes that the requirement aims at, and no step was dropped to
 meet it.
+
+Release 1.0: the clean run of 2d0ee90
+-------------------------------------
+
+``make -j2 signoff SIGNOFF_FLAGS=--record TOP_CPUS=0-3 TOP_SIGNOFF_THREADS=10``
+ran in a clean clone of 2d0ee90 with ``build/`` an empty folder, in 2 h 0 min
+38 s (real time; 992 min of user time). It rebuilt both levels from RTL to
+GDS, signed off the tile (``tile_signoff_9``) beside the top's layout, built
+the hand-off views, signed off the top (``top_signoff_11``), and ran the own
+checks and the view check. Every step passed::
+
+   SIGNOFF PASS mxu_tile: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+   SIGNOFF PASS rodna_mxu: 30 passed; not applicable: frozen, antenna, faults, record
+   check-views: 0 of 12 sessions failed
+   CHECK slvt_share PASS 28378 of 350878 cells of the unit are SLVT, 8.1% (at most 32%)
+   CHECK floorplan PASS tile and top targets met on build/signoff/mxu_tile/layout/final.def and build/signoff/rodna_mxu/layout/final.def
+   CHECK scan_shift_tile PASS 4 chains of 635 to 636 flops, 668 cycles at 100 MHz, 3 inverting
+   CHECK scan_shift_top PASS 16 chains of 60 to 3231 flops, 3263 cycles at 100 MHz, 15 inverting
+   CHECK reset_rtl PASS opa_ready, opb_ready, res_valid, apb_pready, apb_pslverr, apb_prdata known in 1028 clk and 105 pclk samples
+   CHECK reset_netlist PASS opa_ready, opb_ready, res_valid, apb_pready, apb_pslverr, apb_prdata known in 1028 clk and 105 pclk samples
+   CHECK gate_enables PASS 11 of 11 runs
+   CHECK flat_timing PASS setup and hold met at SS and FF (routed netlists, extracted parasitics)
+   CHECK clock_tree PASS mean 589.6 ps, spread 86.4 ps over 48469 registers at SS (routed netlists, extracted parasitics)
+   CHECK idle_power PASS idle 1.616 mW is 0.90% of full load 179.715 mW (at most 15%) (routed netlists, extracted parasitics)
+
+``record`` is not applicable in a run that writes the record. Of the 33
+figures, only the top's wire length moved, from 1.10155e+06 um to
+1.10154e+06 um in the record's rounding, by the 45 spare tie nets that the
+final stage now routes again (committed in 1eea458). The DEF of both
+levels equals the working build's byte for byte, so every figure of the earlier records on this layout
+holds for the clean run, and the clean run repeats them:
+
+=========================  ==================  ==================
+figure                     ``tile_signoff_9``  ``top_signoff_11``
+=========================  ==================  ==================
+setup at SS (func)         +69.1 ps            +45.1 ps
+hold at FF (func)          +13.3 ps            +5.8 ps
+static IR drop, VDD        0.26%               1.09%
+die area                   4,629.4 um2         139,021 um2
+power at TT, workload      8.80 mW             158.36 mW
+DRC, windows judged        36 of 49            288 of 1,440
+DRC, markers beyond stock  0 (14,177 stock)    0 (112,946 stock)
+mutants, all and control   30/30, 15/20        30/30, 16/20
+longest check              mutants, 1,728 s    drc, 4,972 s
+=========================  ==================  ==================
+
+Own checks from the same run, on the routed netlists and sign-off's
+parasitics: flat setup +46.3 ps at SS and hold +5.8 ps at FF, clock mean
+589.6 ps and window 86.4 ps over 48,469 registers at SS (FF 356.6 ps and
+73.7 ps), idle power 0.90% of full load.
+
+``make signoff`` does not run ``make check-spare-drc``, so it ran after, in
+the same build. There it stopped on its first group: the deck opens its
+report relative to its own folder, and the script had passed it a relative
+path, where the earlier runs had been given absolute ones. The script now
+makes every path absolute (9bbabfa). Run again in the clean build with that
+fix, on five cores in 18 min 26 s, it passed::
+
+   CHECK spare_drc PASS no V0.M1.AUX.3 in 45 spare groups
+
+The corrected script was then run whole on the layout from before the tie
+nets were routed again (the top of bb6792f, kept outside the repository),
+and failed it as it must (12 min on five cores)::
+
+   spare_1: 1 V0.M1.AUX.3 in AOI21x1_ASAP7_75t_L
+   ...
+   spare_43: 1 V0.M1.AUX.3 in OAI21x1_ASAP7_75t_L
+   CHECK spare_drc FAIL V0.M1.AUX.3 in 17 of 45 spare groups
+
+These are the 17 groups that the re-parse of that run's reports had found.
+
+More DRC draws on the release layout
+------------------------------------
+
+The top's DRC ran alone with other seeds on the release layout (the working
+build, whose DEF equals the clean run's byte for byte), each with its own
+``--out``, beside the clean run and after it. Every draw passed:
+
+==============  =======  ===============  ======================  =========================
+run             seed     windows judged   markers beyond stock    time
+==============  =======  ===============  ======================  =========================
+top_signoff_11  default  288 of 1,440     0 (112,946 stock)       4,972 s in the clean run
+top_drc_seed2   2        288 of 1,440     0 (111,965 stock)       123 min on 5 cores
+top_drc_seed3   3        288 of 1,440     0 (113,279 stock)       70 min on 10 cores
+top_drc_seed4   4        288 of 1,440     0 (114,387 stock)       95 min on 7 cores
+top_drc_seed5   5        288 of 1,440     0 (113,450 stock)       88 min on 8 cores
+==============  =======  ===============  ======================  =========================
+
+``scripts/drc_windows.py`` placed each judged window on the die's grid of 40
+by 36 (``runs/drc_windows.csv`` lists the windows of ``top_release``, which
+are those of ``top_signoff_11``, and of each seed). The draws overlap far more
+than independent draws of 288 in 1,440 would (about 58 windows shared by
+two): the default draw and seed 2 share 137 places, the default and seed 3
+127, seeds 2 and 3 126. Each further draw added fewer new places:
+
+=======  ===========  ======================
+draw     new places   places judged so far
+=======  ===========  ======================
+default  284          284 (19.7%)
+seed 2   149          433 (30.1%)
+seed 3   117          550 (38.2%)
+seed 4   89           639 (44.4%)
+seed 5   75           714 (49.6%)
+=======  ===========  ======================
+
+The five draws together judged 714 of the 1,440 places, about half of the
+die, and 85 of the 148 places on its edge. The other half has not been
+through the deck. The seeds 4 and 5 ran side by side on all 15 cores, after
+cutting their windows on one core beside the CI run below.
+
+CI in two lanes
+---------------
+
+The two mutant steps took 774 of the 1,756 s of the serial CI, and hardly
+used the cores they were given. ``make ci`` now runs them in a lane of their
+own beside the other steps, keeps each step's log and result, prints the
+results in the usual order with the wall time, and fails a step that leaves
+no result (a run with the model's compiler set to ``false`` failed its three
+steps). ``.ci/run`` in a clean clone of 9bbabfa with an empty HOME and no
+folder beside the checkout::
+
+   PASS tile-function, 106 s
+   PASS top-function, 101 s
+   PASS tile-mutants, 190 s
+   PASS top-mutants, 619 s
+   PASS tile-coverage, 117 s
+   PASS top-coverage, 116 s
+   ...
+   PASS tile-early, 155 s
+   ...
+   20 passed, 0 failed, 942 s
+
+That is 15 min 42 s, within the 20 minutes the requirement aims at. Two DRC
+runs of the top were cutting their windows on one core of the 15 meanwhile.

@@ -44,3 +44,9 @@ top_signoff_10,2026-12-20,bb6792f,rodna_mxu,sign-off,45.1,0.0,5.8,0,4,7400.7,595
 tile_release,2026-12-20,bb6792f,mxu_tile,sign-off (--release),69.1,0.0,13.3,0,0,2683.1,18211,release bars on the clean build of bb6792f: SIGNOFF PASS (29 checks) in 2716 s on 5 cores (release_1_0.rst)
 top_release,2026-12-20,63fe9e3,rodna_mxu,sign-off (--release),45.1,0.0,5.8,0,0,7400.7,59502,release bars on the working build with the spare tie nets routed again: 29 checks pass with DRC 0 in the 288 windows; levels and record fail for want of the tile's own run in that build (release_1_0.rst)
 top_release_clean,2026-12-20,31d30c6,rodna_mxu,sign-off (--release),45.1,0.0,5.8,0,0,7400.7,59502,release bars on the clean build of bb6792f with the final stage rebuilt at 31d30c6 (tie nets routed again): SIGNOFF PASS rodna_mxu: 31 passed; not applicable: frozen; antenna; faults (release_1_0.rst)
+tile_signoff_9,2026-12-20,2d0ee90,mxu_tile,sign-off,69.1,0.0,13.3,0,0,2683.1,18211,release 1.0: clean make signoff with --record; SIGNOFF PASS (28 checks); IR 0.26%; mutants 30/30 and 15/20; figures as tile_signoff_8 (release_1_0.rst)
+top_signoff_11,2026-12-20,2d0ee90,rodna_mxu,sign-off,45.1,0.0,5.8,0,0,7400.7,59502,release 1.0: clean make signoff with --record; SIGNOFF PASS (30 checks); DRC 0 in 288 windows; IR 1.09%; 158.4 mW; own checks and check-views pass in the same make (release_1_0.rst)
+top_drc_seed2,2026-12-20,2d0ee90,rodna_mxu,sign-off (--only drc --seed 2),,,,,0,,,second DRC draw on the release layout: 0 markers beyond 111965 stock ones in 288 windows (release_1_0.rst)
+top_drc_seed3,2026-12-20,2d0ee90,rodna_mxu,sign-off (--only drc --seed 3),,,,,0,,,third DRC draw on the release layout: 0 markers beyond 113279 stock ones in 288 windows (release_1_0.rst)
+top_drc_seed4,2026-12-21,2d0ee90,rodna_mxu,sign-off (--only drc --seed 4),,,,,0,,,fourth DRC draw on the release layout: 0 markers beyond 114387 stock ones in 288 windows (release_1_0.rst)
+top_drc_seed5,2026-12-21,2d0ee90,rodna_mxu,sign-off (--only drc --seed 5),,,,,0,,,fifth DRC draw on the release layout: 0 markers beyond 113450 stock ones in 288 windows; five draws judged 714 of 1440 places (release_1_0.rst)
