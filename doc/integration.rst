@@ -50,8 +50,8 @@ the tiles' M6 straps and the top's M5 straps and M1 and M2 rails.
 The requirement allows 2.5% of static IR drop on each rail from the macro's
 pins to any cell. The drops of the two levels add, so the tile is given
 1.0% and the top 1.5%. On the sustained workload sign-off measured
-0.26% in the tile (``tile_signoff_8``) and 1.09% in the top
-(``top_release``).
+0.26% in the tile (``tile_signoff_9``) and 1.09% in the top
+(``top_signoff_11``), the sign-off runs of release 1.0.
 
 Clocks
 ------
@@ -79,8 +79,9 @@ TT      386.5 to 482.6 ps        30.8 to 34.2 ps
 FF      309.7 to 396.6 ps        25.3 to 28.2 ps
 ======  =======================  =======================
 
-Measured flat over the 16 tiles and the top (``make checks`` on the layouts of
-``tile_signoff_8`` and ``top_release``), the mean ``clk`` arrival at SS is 589.6 ps over 48,469 registers,
+Measured flat over the 16 tiles and the top (``make checks`` in the clean run
+of release 1.0, on the layouts of ``tile_signoff_9`` and ``top_signoff_11``),
+the mean ``clk`` arrival at SS is 589.6 ps over 48,469 registers,
 against 595 ps within 30 ps (derived in the specification), and every
 register lies within a window of 86.4 ps, against 100 ps. At FF the mean is
 356.6 ps and the window 73.7 ps. The constraints use 27 ps of setup and 8 ps
@@ -105,7 +106,7 @@ all, in shift mode     both   4 ns     4 ns      5 fF        about 5.97 ns
 Every input is driven by a ``BUFx4_ASAP7_75t_L`` in the constraints, and the
 minimum external delay is 0 on every port. With these budgets sign-off found
 +45.1 ps of setup at SS and +5.8 ps of hold at FF in the macro
-(``top_release``), and flat timing over the whole unit +46.3 ps and
+(``top_signoff_11``), and flat timing over the whole unit +46.3 ps and
 +5.8 ps (``make checks``).
 
 Resets and power-up

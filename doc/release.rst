@@ -1,23 +1,28 @@
-Release 1.0 (candidate)
-=======================
+Release 1.0
+===========
 
-The release candidate 1.0 of Rodna-MXU is commit 63fe9e3. It is the hard
-macro ``rodna_mxu`` with its 16 placements of the tile ``mxu_tile``, on the
-RTL of the freeze (be27d86). The tile was signed off in a clean
-``make signoff`` of commit bb6792f with an empty build folder
-(``tile_signoff_8``) and again under the release bars (``tile_release``). The
-top passed the release bars on the same build once its final stage was
-rebuilt at 31d30c6 with the spare tie nets routed again
-(``top_release_clean``), a layout that differs from the clean run's only in
-those 46 nets::
+Release 1.0 of Rodna-MXU is commit 2d0ee90. It is the hard macro
+``rodna_mxu`` with its 16 placements of the tile ``mxu_tile``, on the RTL of
+the freeze (be27d86). One ``make signoff`` in a clean clone of that commit,
+with an empty build folder, rebuilt both levels from RTL to GDS, signed both
+off, built the hand-off views, and passed every own check and the view check
+(``tile_signoff_9``, ``top_signoff_11``, 2 h 0 min 38 s)::
+
+   SIGNOFF PASS mxu_tile: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+   SIGNOFF PASS rodna_mxu: 30 passed; not applicable: frozen, antenna, faults, record
+
+The run wrote its figures to ``runs/signoff.csv`` (``--record``), so it did
+not compare them with the record; of its 33 figures only the top's wire
+length moved, by about 10 um.
+
+The release bars of the sign-off command passed at both levels on the same
+layouts, with the same sign-off configuration and views, in the clean build
+of bb6792f (``tile_release``; ``top_release_clean``, once that build's final
+stage had been rebuilt with the spare tie nets routed again; its DEF equals
+the release's byte for byte)::
 
    SIGNOFF PASS mxu_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
    SIGNOFF PASS rodna_mxu: 31 passed; not applicable: frozen, antenna, faults
-
-The candidate becomes release 1.0 when one clean ``make signoff`` of it gives
-SIGNOFF PASS at both levels from an empty build folder. That run has not been
-made on the top's final layout, because the clean run of bb6792f found the
-spare tie-net fault in the top's DRC and no time was left for another.
 
 Contents
 --------
@@ -40,33 +45,34 @@ run records                  ``runs/``
 Results
 -------
 
-The tile's figures come from the clean run (``tile_signoff_8``), the top's
-from its release run on the final layout (``top_release``), and the rest from
-the project's own checks on those two layouts (``make checks``).
+The figures come from the clean run of the release: the two sign-off runs
+(``tile_signoff_9``, ``top_signoff_11``) and the project's own checks that
+the same ``make signoff`` ran on their layouts.
 
 ================================  ============================  =============================  ==================
 target                            required                      measured                       run
 ================================  ============================  =============================  ==================
-clock at SS, 5% OCV               983.04 MHz (1,017.25 ps)      setup +69.1 ps tile,           tile_signoff_8,
-                                                                +45.1 ps top, +46.3 ps flat    top_release,
+clock at SS, 5% OCV               983.04 MHz (1,017.25 ps)      setup +69.1 ps tile,           tile_signoff_9,
+                                                                +45.1 ps top, +46.3 ps flat    top_signoff_11,
                                                                                                check-timing
 hold at FF                        met                           +13.3 ps tile, +5.8 ps top,    as above
                                                                 +5.8 ps flat
 clock insertion at SS             595 ps mean, within 30 ps     589.6 ps                       check-clock
 clock window at SS                100 ps                        86.4 ps over 48,469 registers  check-clock
-static IR drop                    tile 1.0%, top 1.5%           tile 0.26%, top 1.09%          tile_signoff_8,
-                                                                                               top_release
+static IR drop                    tile 1.0%, top 1.5%           tile 0.26%, top 1.09%          tile_signoff_9,
+                                                                                               top_signoff_11
 idle power                        at most 15% of full load      0.90% (1.62 of 179.7 mW)       check-power
 SLVT share                        at most 32% of cells          8.1% of 350,878                check-vt
 pass rate                         72 cycles a 64-update pass    72 cycles                      bench
 stall bound                       4 cycles                      1 cycle                        bench
-top outline                       at most 139,022 um2           139,021 um2                    top_release goals
-tile outline                      at most 4,630 um2             4,629 um2                      tile_signoff_8
+top outline                       at most 139,022 um2           139,021 um2                    top_signoff_11 goals
+tile outline                      at most 4,630 um2             4,629 um2                      tile_signoff_9
                                                                                                goals
-mutants caught, tile              85% all, 70% control          30 of 30, 15 of 20             tile_signoff_8
-mutants caught, top               85% all, 70% control          30 of 30, 16 of 20             top_release
-DRC                               no class beyond a stock       tile 0 in 36 of 49 windows,    tile_signoff_8,
-                                  block's                       top 0 in 288 of 1,440,         top_release,
+mutants caught, tile              85% all, 70% control          30 of 30, 15 of 20             tile_signoff_9
+mutants caught, top               85% all, 70% control          30 of 30, 16 of 20             top_signoff_11
+DRC                               no class beyond a stock       tile 0 in 36 of 49 windows,    tile_signoff_9,
+                                  block's                       top 0 in five draws of 288,    top_signoff_11,
+                                                                714 of 1,440 places together,  top_drc_seed2-5,
                                                                 spare groups 0 of 45           check-spare-drc
 ================================  ============================  =============================  ==================
 
@@ -82,8 +88,11 @@ check-gates``), and it catches these changes on RTL, but sign-off's mutant
 check cannot use those checks, because they read signals inside the design.
 
 The top's DRC is judged on sampled windows of about 10 um, 288 of 1,440 in a
-run. Only the default draw was judged on the final layout, so four fifths of
-the die have not been run through the deck. ``make check-spare-drc`` adds
+run. Five draws were judged on the release layout, the default one in
+``top_signoff_11`` and seeds 2 to 5 alone (``top_drc_seed2`` to
+``top_drc_seed5``), with no marker beyond the stock rules. The draws overlap,
+so together they judged 714 of the 1,440 places, about half of the die; the
+other half has not been run through the deck. ``make check-spare-drc`` adds
 the kit's deck on every spare group, for the rule that broke there. The tile
 is judged on 36 of its 49 windows.
 

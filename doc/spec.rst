@@ -287,17 +287,18 @@ estimates. A large gated tree can come out of routing later than its
 estimate (the R3b shift gate's 668 registers did, by 26 ps on average), so
 the ECO stage measures the routed tree on extracted wires. A gate whose
 latest register lies more than 90 ps (late arrival at SS) after the block's
-earliest register loses delay buffers from its chain until it fits. We do not
-delay the early groups instead, because the earliest are the skid buffers,
+earliest register loses delay buffers from its chain until it fits. The early
+groups are not delayed instead, because the earliest are the skid buffers,
 whose later clock would take hold margin from the operand inputs.
 
-The requirement gives the 595 ps without a tolerance, so we derive one. The
+The requirement gives the 595 ps without a tolerance, so the specification
+derives one. The
 cluster balances its tree to 595 ps at the macro's ``clk`` pin, and the port
 budgets count from the mean register arrival inside the macro. If that mean
 lies d away from 595 ps, each port path of the macro gains d on one check and
 loses it on the other, just as if one register at a port sat d away from the
 mean. Sign-off's clock check holds a register at a port to within 30 ps of the
-mean on ASAP7. We allow the mean the same 30 ps either way, and the flat
+mean on ASAP7. The mean is allowed the same 30 ps either way, and the flat
 timing check holds it to 565 to 625 ps at SS.
 
 An integrator does not need the target itself. The Liberty view of the macro
@@ -474,7 +475,7 @@ SLVT share                                     at most 32% of cells
 idle standard-cell power                       at most 15% of full load
 =============================================  =================================
 
-We set the tile's port budgets ourselves. Its inputs come from the top's
+The requirement leaves the tile's port budgets to this specification. Its inputs come from the top's
 distribution registers, up to 400 um away. The top keeps 60% of the period
 (610 ps) for that hop, and the tile's input paths, which end at the T0
 registers, get the rest. Its outputs go to the lane registers in the south
@@ -495,9 +496,9 @@ The plan counted about 26,000 cells for the tile at ``MAC_COLS`` = 4 and
 16,000 to 17,000 for the top-level logic, about 432,000 placed cells in all.
 The first synthesis of the tile at ``MAC_COLS`` = 4 gave 12,866 cells, so
 ``MAC_COLS`` is 5, the largest value of the range, and the unit is an 8 by 20
-array. We add no logic to reach the planned size.
+array. No logic is added to reach the planned size.
 
-The layout of release 1.0 (runs ``tile_signoff_8`` and ``top_release``, in
+The layout of release 1.0 (runs ``tile_signoff_9`` and ``top_signoff_11``, in
 ``runs/release_1_0.rst``) measured these counts.
 
 ==============================  ===========  ========

@@ -13,89 +13,93 @@ distribution, drain, output FIFO, stall and clock gating, and APB registers.
 ![Routed top level: the 16 tiles, and the M7 buses over them](doc/images/rodna_mxu.png)
 
 The picture is written by `make top-image` (`flow/rodna_mxu/image.tcl`) from
-the routed top of commit 049996f in a working build. The later fix routes
-only the 45 spare tie nets again.
+the routed top of release 1.0, in the build of its clean run (commit
+2d0ee90).
 
 ## Targets and results
 
-Figures come from the sign-off runs behind release candidate 1.0: the tile's
-run in a clean `make signoff` of commit bb6792f with `build/` empty
-(`tile_signoff_8`), the top's release run on the layout of commit 63fe9e3
-(`top_release`), and the project's own checks on those two layouts, unless a
-row names another run. The run records are in `runs/`, the latest in
-`runs/release_1_0.rst`.
+Figures come from release 1.0, the clean `make signoff` of commit 2d0ee90
+with `build/` empty: the tile's sign-off run (`tile_signoff_9`), the top's
+(`top_signoff_11`), and the project's own checks that the same make ran on
+those layouts, unless a row names another run. The run records are in
+`runs/`, the latest in `runs/release_1_0.rst`.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 983.04 MHz (1,017.25 ps) | setup +69.1 ps tile, +45.1 ps top, +46.3 ps flat | tile_signoff_8; top_release; check-timing |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 983.04 MHz (1,017.25 ps) | setup +69.1 ps tile, +45.1 ps top, +46.3 ps flat | tile_signoff_9; top_signoff_11; check-timing |
 | hold at FF | met | +13.3 ps tile, +5.8 ps top, +5.8 ps flat | as above |
-| APB clock | 100 MHz, asynchronous | met, crossings bounded and listed | top_release |
-| scan shift | 100 MHz, full scan | shift-mode slack met; 4 tile chains and 16 top chains shift | top_release; check-scan |
-| uncertainty | 27 ps setup, 8 ps hold | in the SDC of both levels, sdc check passes | tile_signoff_8, top_release |
-| port delays | operands 360 ps, drain 450 ps, APB 4 ns | sdc and slack checks pass | tile_signoff_8, top_release |
+| APB clock | 100 MHz, asynchronous | met, crossings bounded and listed | top_signoff_11 |
+| scan shift | 100 MHz, full scan | shift-mode slack met; 4 tile chains and 16 top chains shift | top_signoff_11; check-scan |
+| uncertainty | 27 ps setup, 8 ps hold | in the SDC of both levels, sdc check passes | tile_signoff_9, top_signoff_11 |
+| port delays | operands 360 ps, drain 450 ps, APB 4 ns | sdc and slack checks pass | tile_signoff_9, top_signoff_11 |
 | clock insertion, SS | 595 ps mean (within 30 ps, derived in the specification) | 589.6 ps over 48,469 registers | check-clock |
 | clock skew | 100 ps across all tiles | 86.4 ps window over every register | check-clock |
-| top outline | 1.1:1, channels at most 12 um, at most 139,022 um2 | 390.960 x 355.590 um (1.0995), 139,021 um2, channels 11.88 um | check-floorplan; top_release goals |
-| tile | square at 58%, at most 4,630 um2 | 68.04 um, 4,629 um2, 58.0% at floorplan | check-floorplan; tile_signoff_8 goals |
+| top outline | 1.1:1, channels at most 12 um, at most 139,022 um2 | 390.960 x 355.590 um (1.0995), 139,021 um2, channels 11.88 um | check-floorplan; top_signoff_11 goals |
+| tile | square at 58%, at most 4,630 um2 | 68.04 um, 4,629 um2, 58.0% at floorplan | check-floorplan; tile_signoff_9 goals |
 | pin edges | operands W, drain E, APB N | as required | check-floorplan |
-| layers | tiles M1-M6, top M7, M8/M9 power | routing checks pass | tile_signoff_8, top_release |
+| layers | tiles M1-M6, top M7, M8/M9 power | routing checks pass | tile_signoff_9, top_signoff_11 |
 | spare cells | about 1% of each level's cells | tile 192 (1.05%), top 540 (0.91%), spread on a grid | check-floorplan |
 | SLVT share | at most 32% of cells | 8.1% of 350,878 cells | check-vt |
 | idle power | at most 15% of full load | 0.90% (1.62 of 179.7 mW, TT) | check-power |
-| static IR drop | 2.5% per rail (tile 1.0%, top 1.5%) | tile 0.26%, top 1.09% | tile_signoff_8, top_release |
+| static IR drop | 2.5% per rail (tile 1.0%, top 1.5%) | tile 0.26%, top 1.09% | tile_signoff_9, top_signoff_11 |
 | pass rate | 72 cycles a 64-update pass | 72 | bench, workload run |
 | stall | at most 4 cycles | 1 | bench, stalls run |
-| size | about 432,000 placed cells | 350,878 (16 x 18,211 + 59,502) | make sizes |
-| DRC | no class beyond a stock block's | tile 0 in 36 of 49 windows (14,177 stock markers); top 0 in 288 of 1,440 windows, and the kit's deck finds no V0.M1.AUX.3 in any of the 45 spare groups | tile_signoff_8; top_release; check-spare-drc |
+| size | about 432,000 placed cells | 350,878 (16 x 18,211 + 59,502) | check-vt; check-floorplan |
+| DRC | no class beyond a stock block's | tile 0 in 36 of 49 windows (14,177 stock markers); top 0 in each of five draws of 288 windows, 714 of 1,440 places together; no V0.M1.AUX.3 in any of the 45 spare groups | tile_signoff_9; top_signoff_11, top_drc_seed2 to 5; check-spare-drc |
 
 ## Status
 
-**Release candidate 1.0** is commit 63fe9e3. It becomes release 1.0 once one
-clean `make signoff` of it passes at both levels from an empty build folder,
-which has not been run (see Open). The candidate consists of the RTL of the freeze (be27d86, unchanged
-since), the layouts of both levels with spare cells, the hand-off views in
-`views/` and the documents. Both levels pass the release bars on the build of
-the clean run of bb6792f: the tile on that run's layout (`tile_release`), and
-the top once that build's final stage was rebuilt at 31d30c6 with the spare
-tie nets routed again (`top_release_clean`, whose DEF equals that of
-63fe9e3's working build byte for byte):
+**Release 1.0 is commit 2d0ee90.** One `make -j2 signoff
+SIGNOFF_FLAGS=--record` in a clean clone of it, with `build/` empty, rebuilt
+both levels from RTL to GDS, signed both off, built the hand-off views and
+ran every own check and the view check, in 2 h 0 min 38 s
+(`runs/release_1_0.rst`):
+
+```
+SIGNOFF PASS mxu_tile: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+SIGNOFF PASS rodna_mxu: 30 passed; not applicable: frozen, antenna, faults, record
+check-views: 0 of 12 sessions failed
+```
+
+The release consists of the RTL of the freeze (be27d86, unchanged since),
+the layouts of both levels with their spare cells, the hand-off views in
+`views/`, and the documents (`doc/release.rst` lists them with their known
+limits). The commits after it change only the CI script, one own check's
+paths, the layout picture, and the documents and records that describe the
+release.
+
+**Closed.** Both levels are signed off within the frozen outline, with
+every own check passing in the same run: flat timing (+46.3 ps setup at SS,
++5.8 ps hold at FF), clock insertion (589.6 ps) and window (86.4 ps, against
+100 ps), floorplan and spares, SLVT share, idle power, scan shift through
+every chain, the four-state reset check and the clock gate enable checks.
+The release bars (`signoff run --release`) passed at both levels on the same
+layouts, byte for byte, in the clean build of bb6792f (`tile_release`, and
+`top_release_clean` after that build's final stage was rebuilt with the
+spare tie nets routed again):
 
 ```
 SIGNOFF PASS mxu_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
 SIGNOFF PASS rodna_mxu: 31 passed; not applicable: frozen, antenna, faults
 ```
 
-**Closed.** Both levels are signed off under the release bars, and
-every own check passes on the release layouts (`make checks` on
-`tile_signoff_8` and `top_release`): flat timing (+46.3 ps setup at SS,
-+5.8 ps hold at FF), clock insertion (589.6 ps) and window (86.4 ps, against
-100 ps), floorplan and spares, SLVT share, idle power, scan shift through
-every chain, the four-state reset check and the clock gate enable checks. The
-clock window, missed at 110.5 ps in the last round, is now kept by the ECO
-stage, which takes delay buffers out ahead of a gate that routing left late
-(`runs/release_1_0.rst`). The committed views equal those built from the
-release layouts (`[[rebuilt]]`, 6 of 6 items at each level), and the view
-check reads them at every corner (12 of 12 sessions).
+The committed views equal those built in the clean run (`[[rebuilt]]`, 6 of
+6 items at each level), and the view check reads them at every corner.
 
 **Open or weak.**
 
-- A first release run of the top, in the working build (`top_release`),
-  passed every check of the design but failed `levels` and `record`,
-  because that build held no tile run of its own; the tiles' power was then
-  left out of the figure that `record` compares. The run in the clean build
-  above passed.
-- The top has not had a clean `make signoff` on its final layout. The clean
-  run of bb6792f (`top_signoff_10`) failed DRC on four V0.M1.AUX.3 markers,
-  all on the router's M1 pieces between the inputs of spare AOI21 and OAI21
-  cells. The final stage now routes every spare tie net again from M2 up, and
-  every design check of sign-off passed on that layout in a working build
-  (`top_release`), whose other nets equal the clean build's. A whole clean
-  run of the candidate did not fit in the time left.
-- The top's DRC is judged on 288 of its 1,440 windows, one draw, the same in
-  both runs above. Draws with `--seed 2` and `--seed 3` were started and
-  stopped unfinished, to leave the cores to the sign-off runs. `make
-  check-spare-drc` runs the kit's deck on every spare group for the rule that
-  failed, and passes. The same check finds no marker in the tile's 16 groups.
+- The top's DRC is judged on sampled windows of about 10 um. Five draws on
+  the release layout (the default one in `top_signoff_11`, and seeds 2 to 5
+  run alone) found no marker beyond the stock rules, and together judged 714
+  of the die's 1,440 places, about half: the draws overlap, so each new seed
+  added fewer new places (75 for seed 5). The other half has not been
+  through the deck. `make check-spare-drc` runs the kit's deck on every
+  spare group for the rule that broke there and passes; it fails the
+  layout from before the fix on 17 of 45 groups. The tile is judged on 36
+  of its 49 windows.
+- The release bars were not run again in the clean build of 2d0ee90; the
+  runs above judged the same layouts (DEF byte for byte) with the same
+  sign-off configuration and views.
 - The tile's control-mutant figure is 12 of 20 at seeds 2 and 3 (bar 14),
   and 15 of 20 at the default draw that sign-off uses. The survivors change
   only whether gated registers see an edge in reset or in idle cycles, or
@@ -112,6 +116,7 @@ check reads them at every corner (12 of 12 sessions).
 - Three groups of nets are routed again from M2 up by lists
   (`flow/mxu_tile/reroute.txt`, `flow/rodna_mxu/reroute.txt`) after the
   kit's deck or sign-off found the router's M1 pieces breaking a rule there.
+  A new layout may need another entry.
 - The GDS carries its streaming date, so `views/manifest.txt` gives
   checksums of the GDS that change with every build, and the manifest is not
   compared by sign-off. The LEF, Liberty and SDC in `views/` are.
@@ -123,12 +128,15 @@ model test and its fault test, the vector check, lock, design, bench, mutants
 and coverage on both levels, the tile flow through global placement with its
 stage checks, equivalence and the floorplan check, early sign-off on both
 levels, the testbench's gate enable checks and the view check, each with the
-case it must fail on, and then prints `N passed, M failed`. In a clean clone of commit 63fe9e3 with an empty HOME it printed 20
-passed, 0 failed, in 29 min 16 s, but beside a sign-off run that held every
-core; the CI run of d311861 took 27 min 15 s.
-Both are over the requirement's aim of 20 minutes. The top's mutant step
-takes about ten minutes of it and did not become faster with 14 cores in
-place of 6.
+case it must fail on, and then prints `N passed, M failed` with the wall
+time. The two mutant steps, which spend most of their time in one simulator
+build and one proof at a time, run in a lane of their own beside the other
+steps. `.ci/run` in a clean clone of commit 9bbabfa, with an empty HOME and
+no folder beside the checkout, printed 20 passed, 0 failed, in 942 s
+(15 min 42 s), within the requirement's aim of 20 minutes; the two DRC runs
+that shared the machine were then cutting their windows on one core. The
+steps run one after another took 1,756 s in the same kind of clone of
+63fe9e3 (beside a sign-off run), and the CI run of the last landing 1,448 s.
 
 | target | what it does |
 |---|---|
