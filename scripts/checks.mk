@@ -247,11 +247,18 @@ check-reset-fail: $(CHECK_CELLS)
 	grep "CHECK reset_unreset FAIL unknown after reset: res_valid" $(CHECKS)/fail/reset.txt
 
 # Placed cells of the top by kind, and its repeaters and hold buffers by the
-# units that their nets join (the specification's Sizes section)
+# units that their nets join (the specification's Sizes section), then the
+# steps, cells and nets of the eight largest classes of each. Their wire is
+# read from the routed DEF beside the netlist, so it is left out at
+# CHECK_STAGE=place and when sign-off kept no DEF. The tile's pins sit in a
+# variable because a comma written out in the call would end its argument.
+sizes_block := mxu_tile:out_valid,out_mant,out_lsc,out_sat,scan_out
+sizes_def = $(if $(filter place,$(CHECK_STAGE)),,$(wildcard $(CHECK_TOP_DEF)))
+
 sizes:
 	@$(call check_inputs,$(CHECK_TOP_NETLIST),sizes)
-	@$(call check_log,python3 scripts/size_breakdown.py $(CHECK_TOP_NETLIST) \
-	  --block mxu_tile:out_valid,out_mant,out_lsc,out_sat,scan_out,sizes)
+	@$(call check_log,python3 scripts/size_breakdown.py $(CHECK_TOP_NETLIST) --block $(sizes_block) \
+	  --detail 8 $(sizes_def:%=--def %),sizes)
 
 # Clock gate enables, by the bench's own checks, which read the enables
 # inside the design and so run on RTL alone (MXU_GATE_CHECKS). Every run of

@@ -146,7 +146,7 @@ steps run one after another took 1,756 s in the same kind of clone of
 | `make checks`, `make checks-fail` | the project's own checks, and each one fed a bad input |
 | `make check-gates` | the testbench's clock gate enable checks, which run on RTL alone |
 | `make views`, `make check-views` | hand-off views of both levels into `build/views/`, with LEF, Liberty and SDC copied into `views/`; the views read back at every corner |
-| `make sizes` | the top's placed cells by kind and by the units that its repeaters join |
+| `make sizes` | the top's placed cells by kind and by the units that its repeaters join, then the eight largest classes of repeaters and of hold buffers by step, cell, net and routed wire |
 
 `build/` should be a link to a folder outside the checkout. The project needs
 the installed `signoff` command for sign-off, the tools listed in
