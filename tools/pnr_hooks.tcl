@@ -8,6 +8,13 @@ proc hook::after_constraints {} {
   set_opt_config -keep_port_buffers 1
 }
 
+# The top's nets run over the hardened tiles and into their pins. The
+# router's repair otherwise buffers them against switching neighbours, a
+# noise limit that neither the specification nor sign-off sets.
+proc hook::among_blocks {} {
+  set_signoff_parts -noise_cures 0
+}
+
 proc hook::after_placement {folder} {
   report_failing_paths -format tsv -slack_max 0 -file $folder/failing_paths.tsv
 }
