@@ -39,8 +39,10 @@ if {$::env(PLACE_STEP) eq "global"} {
   source flow/rodna_mxu/setup.tcl
 
   # The top's rows are sparsely used, so the target density is that of the
-  # regions, which hold most of the top's cells.
-  global_placement -timing_driven -density 0.60
+  # regions, which hold most of the top's cells. Placement weights nets by
+  # timing but adds no buffers of its own, since those it put on every long
+  # bus before the clock tree (13,383 in release 1.0) were never taken out.
+  global_placement -timing_driven -density 0.60 -keep_resize_below_overflow 0
 
   # Spares in the strips and channels: 48 groups of 12 cells, about 1% of
   # the top's cells

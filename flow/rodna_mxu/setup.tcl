@@ -56,6 +56,7 @@ if {[llength [[ord::get_db_block] getTrackGrids]]} {
   set_routing_layers -signal M2-M7 -clock M4-M7
 }
 run_hook after_constraints
+run_hook among_blocks
 
 proc tile_instances {} {
   set found {}
