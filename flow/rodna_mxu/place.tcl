@@ -66,21 +66,27 @@ if {$::env(PLACE_STEP) eq "global"} {
   buffer_ports
 
   # Operand inputs
-  # Each operand data input gets a second buffer behind its port buffer.
-  # Sign-off reads the hold of these inputs into the skid buffers about 6 ps
-  # worse than the ECO stage does, and the ECO's repair leaves port paths
-  # short of its margin, so two layouts with spares missed hold at FF there
-  # by up to 3.8 ps. The skid buffers sit at the west edge, where setup on
-  # these paths has hundreds of ps to spare.
+  # Port budgets count from the mean register arrival, and the 5% derates on
+  # the launch and capture clock paths get no credit for a shared branch on
+  # a port path. The skid buffers' data inputs therefore need about 50 ps of
+  # delay at FF and 85 ps at SS to meet hold. Each gets one delay cell sized
+  # for that behind its port buffer, and a buffer behind the delay cell for
+  # the four skid registers, in place of the string of small hold buffers
+  # that three repair steps put there before (about six on each input).
+  # Setup on these paths has hundreds of ps to spare.
   set block [ord::get_db_block]
   foreach bterm [$block getBTerms] {
     if {![string match {op[ab]_data*} [$bterm getName]]} continue
     foreach iterm [[$bterm getNet] getITerms] {
       set net [[[$iterm getInst] findITerm Y] getNet]
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] \
+      set net_name [string map {[ \\[ ] \\]} [$net getName]]
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets $net_name] \
         -buffer_name operand_hold -net_name operand_hold
+      insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -net [get_nets $net_name] \
+        -buffer_name operand_delay -net_name operand_delay
     }
   }
+  set_dont_touch [get_cells {operand_hold* operand_delay*}]
 
   repair_design
   detailed_placement
