@@ -137,27 +137,28 @@ if {[llength $removed]} {
 }
 puts "eco: [llength $removed] clock delay buffers taken out for the window"
 
-# Sign-off read the operand inputs' hold into the skid buffers 11 ps worse
-# than this session (-1.0 ps against +9.8 ps on opa_data[9]), because its
-# extraction puts the skid buffers' clock branch later against the port
-# budgets' reference. The session takes 12 ps off the operand inputs' minimum
-# delay, which adds that margin on these paths alone.
-set_input_delay {*}$core -min -12.0 $operand_inputs
-
-# The output budgets count from the register nearest the mean arrival,
-# which the final extraction may pick anew. With its clock branch the slack
-# of res_data moved by 19 ps between two such picks, so the session keeps
-# 20 ps more in hand on the output ports.
-set_output_delay {*}$core -max 380.0 $operand_outputs
-set_output_delay {*}$core -max 470.0 $result_outputs
+# The constraints are read again on the route stage's extraction, so that
+# the port budgets count from the register nearest the mean arrival on
+# extracted wires, as in sign-off. Read before any parasitics, they counted
+# from another register, up to 20 ps away. The extraction is read again to
+# time the port loads.
+foreach name $corners {
+  read_spef -corner $name $build/route/$design.spef
+}
+read_constraints $sdc
+set_propagated_clock [all_clocks]
+foreach name $corners {
+  read_spef -corner $name $build/route/$design.spef
+}
 
 # The hook repairs on the extracted layout and routes what it changed. Its
-# hold margin of 12 ps covers sign-off, which read two links 7 ps worse than
-# this session did. It aims for 38 ps of setup, because the longest hop,
+# hold margin of 18 ps covers sign-off, which read scan links up to 12 ps
+# worse at FF than this session did (a link from the drain track into the
+# R3b shift registers at -0.4 ps against +12 ps here, top_slack_12). It aims for 38 ps of setup, because the longest hop,
 # from the issue stage across the die to the drain track, read +58 ps on the
 # global route's estimate and +2.8 ps extracted once the spares had moved
 # the placement.
-run_hook after_detailed_route $kit_dir/rcx_patterns.rules 12 38
+run_hook after_detailed_route $kit_dir/rcx_patterns.rules 18 38
 
 write_stage $build/eco/$design
 

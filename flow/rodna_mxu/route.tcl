@@ -15,6 +15,12 @@ set_global_routing_layer_adjustment M2-M7 0.2
 global_route -congestion_report_file $build/route/congestion.rpt
 
 # Repair on the routed estimates
+# The constraints are read again once wires are estimated, so that the port
+# budgets count from the register nearest the mean arrival on them, not on
+# a tree without wires. Estimating again times the port loads.
+estimate_parasitics -global_routing
+read_constraints $sdc
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
