@@ -29,7 +29,7 @@ EDGES = [
 CLOCK_TOLERANCE_UM = 1.0
 TOP_SIGNAL_LAYER = "M7"
 SUPPLY_LAYERS = ["M8", "M9"]
-SPARES = {"groups": (40, 48), "grid": 4, "per_block": 1}
+SPARES = {"groups": (24, 30), "grid": 4, "per_block": 1}
 
 
 def orientations(path):

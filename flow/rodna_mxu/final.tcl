@@ -107,7 +107,19 @@ if {$count > 0} {
 # Nets routed again
 # The router's short M1 pieces can break rules that its own check misses.
 # Each net that sign-off or the kit's deck found so is listed with its run.
-route_again flow/rodna_mxu/reroute.txt M7 $build/final/drc_again.rpt
+# Every spare group's tie net joins too: the router linked the inputs of the
+# spare AOI21 and OAI21 with M1 pieces that broke V0.M1.AUX.3 at four groups
+# in top_signoff_10.
+set again $build/final/reroute.txt
+file copy -force flow/rodna_mxu/reroute.txt $again
+set stream [open $again a]
+foreach net [[ord::get_db_block] getNets] {
+  if {[string match spare_*_low [$net getName]]} {
+    puts $stream "[$net getName]  tie net of a spare group"
+  }
+}
+close $stream
+route_again $again M7 $build/final/drc_again.rpt
 global_connect
 
 # Fill

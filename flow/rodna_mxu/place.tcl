@@ -44,12 +44,12 @@ if {$::env(PLACE_STEP) eq "global"} {
   # bus before the clock tree (13,383 in release 1.0) were never taken out.
   global_placement -timing_driven -density 0.60 -keep_resize_below_overflow 0
 
-  # Spares in the strips and channels: 48 groups of 12 cells, about 1% of
+  # Spares in the strips and channels: 30 groups of 12 cells, about 1% of
   # the top's cells
   source flow/scan.tcl
   source flow/spares.tcl
   set block [ord::get_db_block]
-  insert_spares 48 LVT [[$block findBTerm clk] getNet] [[$block findBTerm scan_en] getNet]
+  insert_spares 30 LVT [[$block findBTerm clk] getNet] [[$block findBTerm scan_en] getNet]
 
   source flow/rodna_mxu/scan.tcl
   top_scan_stitch [tile_chain_length $::env(TILE_NETLIST) 4] {*.first_stage*}
