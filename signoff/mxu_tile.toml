@@ -45,8 +45,8 @@ reason = "the scan flops are swapped in after the floorplan and stitched after g
 
 
 # Hand-off views kept in the repository, against those that make signoff
-# builds. The GDS carries its streaming date, so views/manifest.txt, which
-# lists its checksum, is not compared.
+# builds. The manifest is compared by the top's sign-off, because it lists
+# both levels and is written after the tile's.
 [[rebuilt]]
 committed = "views/mxu_tile/*.lef"
 built = "build/views/mxu_tile/*.lef"

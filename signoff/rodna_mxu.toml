@@ -93,8 +93,9 @@ reason = "ID, CTRL, PASS_LEN and STATUS leave bits 7 and 9 to 15 undefined, and 
 
 
 # Hand-off views kept in the repository, against those that make signoff
-# builds. The GDS carries its streaming date, so views/manifest.txt, which
-# lists its checksum, is not compared.
+# builds. The manifest lists the GDS, netlists and parasitics of both levels
+# by checksum. The GDS is streamed without dates, so one layout gives the same
+# manifest in every build.
 [[rebuilt]]
 committed = "views/rodna_mxu/*.lef"
 built = "build/views/rodna_mxu/*.lef"
@@ -106,3 +107,7 @@ built = "build/views/rodna_mxu/*.lib"
 [[rebuilt]]
 committed = "views/rodna_mxu/*.sdc"
 built = "build/views/rodna_mxu/*.sdc"
+
+[[rebuilt]]
+committed = "views/manifest.txt"
+built = "build/views/manifest.txt"

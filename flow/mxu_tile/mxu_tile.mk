@@ -96,8 +96,10 @@ $(TILE_BUILD)/final/mxu_tile.odb: $(TILE_BUILD)/stamps/final
 	$(tile_pin) BUILD=$(BUILD) $(call pnr_run,flow/mxu_tile/final.tcl,$(@D)/final.log)
 	@cat $(@D)/reports/summary.txt $(@D)/reports/clock_tree.txt
 
-# GDS: the kit's cell layouts merged under the final DEF. The technology file
-# names its LEFs relative to the DEF's folder, so it is made there.
+# GDS: the kit's cell layouts merged under the final DEF, then written again
+# without dates, so that one layout always streams to the same bytes. The
+# technology file names its LEFs relative to the DEF's folder, so it is made
+# there.
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 TILE_LEFS := $(shell echo 'source flow/lib.tcl; puts [kit_lef {LVT RVT SLVT}]' | tclsh)
 TILE_CELL_GDS := $(foreach tag,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
@@ -108,6 +110,7 @@ $(TILE_BUILD)/final/mxu_tile.gds: $(TILE_BUILD)/final/mxu_tile.odb
 	$(tile_pin) klayout -zz -rd design_name=mxu_tile -rd in_def=$$(realpath $(@D))/mxu_tile.def \
 	  -rd in_files="$(TILE_CELL_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(@D)/klayout.lyt \
 	  -rd out_file=$(@D)/mxu_tile.new.gds -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	$(tile_pin) klayout -zz -rd gds=$(@D)/mxu_tile.new.gds -r flow/gds_undated.py >> $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 	mv $(@D)/mxu_tile.new.gds $@
 
 tile-final: $(TILE_BUILD)/final/mxu_tile.gds

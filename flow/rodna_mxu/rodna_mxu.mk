@@ -118,9 +118,9 @@ $(TOP_BUILD)/final/rodna_mxu.odb: $(TOP_BUILD)/stamps/final
 
 top-final: $(TOP_BUILD)/final/rodna_mxu.odb
 
-# GDS: the kit's cell layouts and the tile's GDS merged under the final DEF.
-# The technology file names its LEFs relative to the DEF's folder, so it is
-# made there.
+# GDS: the kit's cell layouts and the tile's GDS merged under the final DEF,
+# then written again without dates like the tile's. The technology file names
+# its LEFs relative to the DEF's folder, so it is made there.
 TOP_KIT_DIR := $(FLOW_HOME)/platforms/asap7
 TOP_LEFS = $(shell echo 'source flow/lib.tcl; puts [kit_lef {LVT RVT SLVT}]' | tclsh) $(abspath $(TOP_TILE_LEF))
 TOP_CELL_GDS = $(foreach tag,L R SL,$(TOP_KIT_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds) $(abspath $(TOP_TILE_GDS))
@@ -132,6 +132,8 @@ $(TOP_GDS): $(TOP_BUILD)/final/rodna_mxu.odb $(TOP_TILE_GDS)
 	$(top_pin) klayout -zz -rd design_name=rodna_mxu -rd in_def=$$(realpath $(@D))/rodna_mxu.def \
 	  -rd in_files="$(TOP_CELL_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(@D)/klayout.lyt \
 	  -rd out_file=$(@D)/rodna_mxu.new.gds -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 \
+	  || { tail -20 $(@D)/gds.log; exit 1; }
+	$(top_pin) klayout -zz -rd gds=$(@D)/rodna_mxu.new.gds -r flow/gds_undated.py >> $(@D)/gds.log 2>&1 \
 	  || { tail -20 $(@D)/gds.log; exit 1; }
 	mv $(@D)/rodna_mxu.new.gds $@
 
