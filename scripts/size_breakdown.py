@@ -15,7 +15,7 @@ import netlist  # noqa: E402
 KINDS = [
     ("spare", r"spare_"),
     ("clock tree", r"(clkbuf_|clk_)"),
-    ("hold buffers", r"(operand_)?(hold|delay)\d"),
+    ("hold buffers", r"((operand_)?(hold|delay)|hold_fix)\d"),
     ("port buffers", r"(input|output)\d"),
     ("repeaters", r"(load_slew|rebuffer|max_length|wire|split|max_cap)\d"),
     ("tap", r"TAP_"),
@@ -35,6 +35,7 @@ STEPS = {
     "wire": "design repair, slew along a wire",
     "split": "design repair, fanout",
     "hold": "hold repair",
+    "hold_fix": "final stage, endpoints that sign-off read short",
     "operand_hold": "planned buffer of the operand inputs",
     "operand_delay": "planned delay cell of the operand inputs",
 }

@@ -152,13 +152,14 @@ foreach name $corners {
 }
 
 # The hook repairs on the extracted layout and routes what it changed. Its
-# hold margin of 18 ps covers sign-off, which read scan links up to 12 ps
-# worse at FF than this session did (a link from the drain track into the
-# R3b shift registers at -0.4 ps against +12 ps here, top_slack_12). It aims for 38 ps of setup, because the longest hop,
-# from the issue stage across the die to the drain track, read +58 ps on the
-# global route's estimate and +2.8 ps extracted once the spares had moved
+# hold margin of 12 ps covers most of what sign-off's extraction reads worse
+# than this session's. A margin of 18 ps put 7,385 hold buffers on scan links
+# that sign-off passes, so the few links that it reads short are padded by
+# the final stage instead. It aims for 38 ps of setup, because the longest
+# hop, from the issue stage across the die to the drain track, read +58 ps on
+# the global route's estimate and +2.8 ps extracted once the spares had moved
 # the placement.
-run_hook after_detailed_route $kit_dir/rcx_patterns.rules 18 38
+run_hook after_detailed_route $kit_dir/rcx_patterns.rules 12 38
 
 write_stage $build/eco/$design
 

@@ -122,6 +122,30 @@ close $stream
 route_again $again M7 $build/final/drc_again.rpt
 global_connect
 
+# Hold on sign-off's extraction
+# Sign-off's extraction puts some leaf clock nets later than the flow's, by
+# up to 12 ps at FF, and the capture side of a short scan link can then miss
+# what the ECO met with its margin. Each endpoint that sign-off read under
+# 5 ps is listed with its run and gets one delay cell ahead of its pin.
+set fixes {}
+set stream [open flow/rodna_mxu/hold_fix.txt]
+foreach line [split [read $stream] \n] {
+  if {[regexp {^\s*(#|$)} $line]} continue
+  lappend fixes [lindex $line 0] [lindex $line 1]
+}
+close $stream
+if {[llength $fixes]} {
+  global_route -start_incremental
+  foreach {pin cell} $fixes {
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -buffer_name hold_fix -net_name hold_fix
+  }
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $build/final/drc_hold.rpt -verbose 0
+  global_connect
+}
+puts "final: [expr {[llength $fixes] / 2}] endpoints padded for hold"
+
 # Fill
 # Every row is filled, with decap where it fits, as the kit's DRC deck asks.
 set fillers {}

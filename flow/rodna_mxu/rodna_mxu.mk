@@ -110,7 +110,7 @@ top-eco: $(TOP_BUILD)/eco/rodna_mxu.odb
 
 # Insertion on the routed tree, fill, final database, DEF and netlist
 $(TOP_BUILD)/stamps/final: top-stamps-always $(TOP_BUILD)/eco/rodna_mxu.odb
-	$(call top_stamp,$(TOP_BUILD)/eco/rodna_mxu.odb $(TOP_SESSION) $(top_tile_files) flow/rodna_mxu/final.tcl flow/rodna_mxu/tree.tcl flow/rodna_mxu/reroute.txt,$(pnr_version))
+	$(call top_stamp,$(TOP_BUILD)/eco/rodna_mxu.odb $(TOP_SESSION) $(top_tile_files) flow/rodna_mxu/final.tcl flow/rodna_mxu/tree.tcl flow/rodna_mxu/reroute.txt flow/rodna_mxu/hold_fix.txt,$(pnr_version))
 
 $(TOP_BUILD)/final/rodna_mxu.odb: $(TOP_BUILD)/stamps/final
 	$(call top_stage,flow/rodna_mxu/final.tcl,$(@D)/final.log)
