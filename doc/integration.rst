@@ -151,7 +151,8 @@ strips and channels and 16 in each tile, 3,612 cells in all. A group is a
 tie-low cell and twelve cells side by side in one row (two INVx1, BUFx2,
 NAND2x1, NOR2x1, AOI21x1, OAI21x1, AOI22x1, OAI22x1, XOR2x2 and the scan flop
 SDFHx1, all LVT), with every input on the tie cell and the outputs open. The
-spare flop takes the ungated ``clk`` and sits in a scan chain. Groups are
+spare flop sits in a scan chain and takes the clock of the array registers
+at the top, the ungated clock in the tile. Groups are
 named ``spare_G_*`` and ``spare_G_tie``, and their places are in the routed
 DEF and netlist. The specification's section on spare cells gives how they
 are chosen and placed.

@@ -414,6 +414,12 @@ column on M7, dropping into each tile's north pins at the channel above it.
 Each tile's drain lane runs down on M7 over the tiles below it to the south
 strip. The A row buses run east along the channel above each tile row on M4 and
 M6. Repeaters and pipeline registers are placed only in channels and strips.
+Repair buffers a top-level bus only for timing and for the cells' slew and
+load limits. A bus over the tiles gets no sharper edges against switching
+neighbours, because neither the specification nor sign-off sets a noise
+limit, and global placement weights nets by timing without buffering them.
+A drain lane bit, up to 400 um from a tile in the north row to the south
+strip, then carries 1.5 repeaters on average, against 5.5 in release 1.0.
 The floorplan script places taps in each channel row, because the rows there
 are too short for the stock tap insertion. The top's grid is a mesh on M8 and
 M9 with via stacks through M7 to the tiles' M6 pins.
@@ -436,25 +442,30 @@ square that has a free stretch of row long enough for a group gets one group,
 at the free spot nearest its centre, and the grid pitch is the smallest that
 gives no more groups than planned. The gates and tie cells are fixed and
 dont_touch, so that no repair sizes, buffers or removes them. The spare flop
-takes the ungated clk, ``scan_en`` and a place in a scan chain like any
-register, with its D input tied low. It is not dont_touch, because the tree
-builder cannot take a dont_touch sink.
+takes ``scan_en`` and a place in a scan chain like any register, with its D
+input tied low. It is not dont_touch, because the tree builder cannot take a
+dont_touch sink. In the tile it takes the tile's ungated clock. At the top it
+takes the clock of the array registers, whose tree reaches every part of the
+die at the mean arrival, because a tree of its own for the spread-out spare
+flops came out up to 62 ps late at SS and put a spare flop at a scan port
+outside the port registers' window (top_nodrc_14).
 
 =========  ======  =====  ===========  ===============================
 level      groups  cells  spare flops  where
 =========  ======  =====  ===========  ===============================
 mxu_tile   16      192    16           a 4 by 4 grid over the core
-rodna_mxu  45      540    45           strips and channels
+rodna_mxu  30      360    30           strips and channels
 =========  ======  =====  ===========  ===============================
 
-The top plans 48 groups, and a grid of 55.6 um squares gives 45 squares with
-room for one. The spares of each level are about 1% of its placed cells. The
-16 tiles hold 3,072 spare cells between them, and the whole unit 3,612.
+The top plans 30 groups, and a grid of 73.8 um squares gives 30 squares with
+room for one. The spares of each level are about 1% of its placed cells
+(1.05% of the tile, 1.11% of the top). The 16 tiles hold 3,072 spare cells
+between them, and the whole unit 3,432.
 
 At the top the final stage routes each group's tie net again from M2 up. The
 router had joined the three inputs of the AOI21 and OAI21 spares with short
-M1 pieces, which break the PDK's V0.M1.AUX.3 rule in 17 of the 45 groups.
-The tile's groups do not show it.
+M1 pieces, which broke the PDK's V0.M1.AUX.3 rule in 17 of the 45 groups of
+release 1.0. The tile's groups do not show it.
 
 Budgets
 -------
@@ -484,6 +495,16 @@ R1b registers drive the pins with the rest. The routed tile's clock tree came
 to 141 ps at SS, against the 180 ps planned, and the top's tree supplies the
 difference toward the 595 ps mean.
 
+The operand inputs have a hold budget too. Their minimum input delay is 0
+from the port budgets' reference, the register nearest the mean clock
+arrival. The 5% early derate on that register's clock and the 5% late derate
+on the skid register's clock get no credit for the branch that they share on
+a port path, so with 8 ps of uncertainty and the register's hold time a data
+input must arrive about 50 ps after the reference at FF and 85 ps at SS. Each
+data input therefore has one HB4xp67 delay cell (about 38 ps at FF and 75 ps
+at SS) behind its port buffer, and one BUFx2 after it that drives its four
+skid registers. Both are placed before any repair and are dont_touch.
+
 Sizes
 -----
 
@@ -498,45 +519,51 @@ The first synthesis of the tile at ``MAC_COLS`` = 4 gave 12,866 cells, so
 ``MAC_COLS`` is 5, the largest value of the range, and the unit is an 8 by 20
 array. No logic is added to reach the planned size.
 
-The layout of release 1.0 (runs ``tile_signoff_9`` and ``top_signoff_11``, in
-``runs/release_1_0.rst``) measured these counts.
+The layout of release 1.1 (runs ``tile_signoff_10`` and ``top_signoff_12``,
+in ``runs/top_repeaters.rst``) measured these counts. The tile is the same as
+in release 1.0.
 
 ==============================  ===========  ========
 count                           synthesized  placed
 ==============================  ===========  ========
 mxu_tile                        16,490       18,211
-rodna_mxu, own cells            19,845       59,502
-unit (16 tiles and the top)     283,685      350,878
+rodna_mxu, own cells            19,845       32,427
+unit (16 tiles and the top)     283,685      323,803
 ==============================  ===========  ========
 
-The unit is therefore about 19% below the requirement's estimate. The planned
-size of the unit is now about 350,000 placed cells, made up of 16 tiles of
-about 18,200 and a top of about 60,000.
+The unit is therefore about 25% below the requirement's estimate. The planned
+size of the unit is now about 324,000 placed cells, made up of 16 tiles of
+about 18,200 and a top of about 32,000.
 
 In the tile, placement adds little to synthesis. Of its 18,211 placed cells,
 16,470 come from the synthesized netlist (20 fewer than it held), and the
 rest are 731 hold buffers, 333 repeaters, 302 port buffers, a clock tree of
 183 buffers and the 192 spares.
-At the top the layout triples the synthesized cells, because the top-level
-nets run across the whole die between the tiles and the strips.
+At the top the layout adds about 60% to the synthesized cells, because the
+top-level nets run across the whole die between the tiles and the strips.
 
 ==============================================  ========
 top cells by kind                               placed
 ==============================================  ========
 synthesized logic (scan flops included)         19,830
-repeaters, tile outputs to the drain lanes      11,434
-repeaters, drain lanes to the drain normalize   4,136
-repeaters, B column registers to the tiles      3,292
-repeaters, issue to the B column registers      2,148
-repeaters, normalize to the output FIFO         1,915
-repeaters, A row registers to the tiles         1,795
-repeaters, other nets                           6,414
-hold buffers (operand inputs 2,929)             6,067
-port buffers                                    1,238
-clock tree                                      693
-spare cells                                     540
+repeaters, tile outputs to the drain lanes      2,078
+repeaters, drain lanes to the drain normalize   995
+repeaters, B column registers to the tiles      878
+repeaters, issue to the B column registers      453
+repeaters, normalize to the output FIFO         104
+repeaters, A row registers to the tiles         387
+repeaters, other nets                           976
+hold buffers (operand inputs 990)               4,436
+port buffers                                    1,250
+clock tree                                      680
+spare cells                                     360
 ==============================================  ========
 
-Scan adds no cells directly, since each flop is swapped for its scan twin of
-the same drive, but its links between neighbouring flops take part of the hold
-buffers. The counts come from ``make sizes`` on the routed netlist.
+The operand inputs' hold cells are the planned delay cell and buffer of each
+data input (see Budgets). Most of the other hold buffers sit on short links
+between registers of the free-running branch of the tree (skid buffers,
+output FIFO) and the array branch, where the derates on the part of the tree
+that the two ends do not share open about 25 ps at FF. Scan adds no cells
+directly, since each flop is swapped for its scan twin of the same drive, but
+its links between neighbouring flops take part of the hold buffers. The
+counts come from ``make sizes`` on the routed netlist.

@@ -123,6 +123,17 @@ foreach half {west east} channel [list [lindex $channels 0] [lindex $channels 2]
   }
 }
 
+# Spare flops
+# The spare flops join the array registers, whose tree already reaches every
+# part of the die. On the free-running branch they made a die-wide tree with
+# the synchronizers, which came out up to 62 ps after the mean arrival at SS
+# and put a spare flop at a scan port over the port registers' window.
+foreach iterm [$free_net getITerms] {
+  if {[$iterm isOutputSignal] || ![string match spare_* [[$iterm getInst] getName]]} continue
+  $iterm disconnect
+  $iterm connect $array_net
+}
+
 # Gates and registers of the array net
 # The array gate's own registers, the local gates behind it, and the few
 # registers on the free-running net without a gate of their own each get a
