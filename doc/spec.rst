@@ -419,7 +419,7 @@ load limits. A bus over the tiles gets no sharper edges against switching
 neighbours, because neither the specification nor sign-off sets a noise
 limit, and global placement weights nets by timing without buffering them.
 A drain lane bit, up to 400 um from a tile in the north row to the south
-strip, then carries 1.5 repeaters on average, against 5.5 in release 1.0.
+strip, then carries 1.6 repeaters on average, against 5.5 in release 1.0.
 The floorplan script places taps in each channel row, because the rows there
 are too short for the stock tap insertion. The top's grid is a mesh on M8 and
 M9 with via stacks through M7 to the tiles' M6 pins.
@@ -527,8 +527,8 @@ in release 1.0.
 count                           synthesized  placed
 ==============================  ===========  ========
 mxu_tile                        16,490       18,211
-rodna_mxu, own cells            19,845       32,427
-unit (16 tiles and the top)     283,685      323,803
+rodna_mxu, own cells            19,845       32,326
+unit (16 tiles and the top)     283,685      323,702
 ==============================  ===========  ========
 
 The unit is therefore about 25% below the requirement's estimate. The planned
@@ -546,16 +546,16 @@ top-level nets run across the whole die between the tiles and the strips.
 top cells by kind                               placed
 ==============================================  ========
 synthesized logic (scan flops included)         19,830
-repeaters, tile outputs to the drain lanes      2,078
+repeaters, tile outputs to the drain lanes      2,067
 repeaters, drain lanes to the drain normalize   995
 repeaters, B column registers to the tiles      878
 repeaters, issue to the B column registers      453
 repeaters, normalize to the output FIFO         104
-repeaters, A row registers to the tiles         387
-repeaters, other nets                           976
-hold buffers (operand inputs 990)               4,436
+repeaters, A row registers to the tiles         388
+repeaters, other nets                           948
+hold buffers (operand inputs 1,042)             4,441
 port buffers                                    1,250
-clock tree                                      680
+clock tree                                      612
 spare cells                                     360
 ==============================================  ========
 
