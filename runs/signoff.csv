@@ -19,16 +19,16 @@ rodna_mxu,bench_load_end_ns,1937.4
 rodna_mxu,bench_load_start_ns,168.4
 rodna_mxu,bench_pass_cycles,72
 rodna_mxu,bench_stall_cycles,1
-rodna_mxu,cell_area_um2,7400.72
+rodna_mxu,cell_area_um2,5112.75
 rodna_mxu,core_area_um2,137261
 rodna_mxu,die_area_um2,139021
 rodna_mxu,excepted_endpoints,136
 rodna_mxu,exceptions,15
-rodna_mxu,hold_slack_ns,0.005838
+rodna_mxu,hold_slack_ns,0.009612
 rodna_mxu,max_delays_ns,11.0173
 rodna_mxu,period_ns,1.01725
-rodna_mxu,power_mw,158.36
-rodna_mxu,setup_slack_ns,0.045084
+rodna_mxu,power_mw,155.094
+rodna_mxu,setup_slack_ns,0.105192
 rodna_mxu,synth_cells,19829
-rodna_mxu,timed_endpoints,36998
-rodna_mxu,wire_length_um,1.10154e+06
+rodna_mxu,timed_endpoints,36968
+rodna_mxu,wire_length_um,1.00317e+06
