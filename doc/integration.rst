@@ -50,8 +50,8 @@ the tiles' M6 straps and the top's M5 straps and M1 and M2 rails.
 The requirement allows 2.5% of static IR drop on each rail from the macro's
 pins to any cell. The drops of the two levels add, so the tile is given
 1.0% and the top 1.5%. On the sustained workload sign-off measured
-0.26% in the tile (``tile_signoff_9``) and 1.09% in the top
-(``top_signoff_11``), the sign-off runs of release 1.0.
+0.26% in the tile (``tile_signoff_10``) and 1.09% in the top
+(``top_signoff_12``), the sign-off runs of release 1.1.
 
 Clocks
 ------
@@ -69,22 +69,22 @@ at the same time. The Liberty view of each corner gives the latency from
 the ``clk`` and ``pclk`` pins to the registers as ``min_clock_tree_path``
 and ``max_clock_tree_path``, and the chip's tree is balanced against those
 figures. At zero input slew they are (``make check-views`` on the committed views
-of release 1.0):
+of release 1.1):
 
 ======  =======================  =======================
 corner  clk, min to max          pclk, min to max
 ======  =======================  =======================
-SS      519.2 to 631.0 ps        40.5 to 44.8 ps
-TT      386.5 to 482.6 ps        30.8 to 34.2 ps
-FF      309.7 to 396.6 ps        25.3 to 28.2 ps
+SS      522.4 to 611.9 ps        40.8 to 44.8 ps
+TT      395.1 to 464.9 ps        31.1 to 34.2 ps
+FF      320.4 to 380.0 ps        25.6 to 28.3 ps
 ======  =======================  =======================
 
 Measured flat over the 16 tiles and the top (``make checks`` in the clean run
-of release 1.0, on the layouts of ``tile_signoff_9`` and ``top_signoff_11``),
-the mean ``clk`` arrival at SS is 589.6 ps over 48,469 registers,
+of release 1.1, on the layouts of ``tile_signoff_10`` and ``top_signoff_12``),
+the mean ``clk`` arrival at SS is 604.9 ps over 48,454 registers,
 against 595 ps within 30 ps (derived in the specification), and every
-register lies within a window of 86.4 ps, against 100 ps. At FF the mean is
-356.6 ps and the window 73.7 ps. The constraints use 27 ps of setup and 8 ps
+register lies within a window of 61.3 ps, against 100 ps. At FF the mean is
+371.9 ps and the window 44.3 ps. The constraints use 27 ps of setup and 8 ps
 of hold uncertainty on every clock.
 
 Port budgets
@@ -105,9 +105,9 @@ all, in shift mode     both   4 ns     4 ns      5 fF        about 5.97 ns
 
 Every input is driven by a ``BUFx4_ASAP7_75t_L`` in the constraints, and the
 minimum external delay is 0 on every port. With these budgets sign-off found
-+45.1 ps of setup at SS and +5.8 ps of hold at FF in the macro
-(``top_signoff_11``), and flat timing over the whole unit +46.3 ps and
-+5.8 ps (``make checks``).
++105.2 ps of setup at SS and +9.6 ps of hold at FF in the macro
+(``top_signoff_12``), and flat timing over the whole unit +67.6 ps and
++8.2 ps (``make checks``).
 
 Resets and power-up
 -------------------
@@ -132,7 +132,7 @@ top's own ``clk`` registers assigned to it, which even out the lengths:
 ==========  ====================================================
 chains      flops
 ==========  ====================================================
-0 to 14     3,229 to 3,231, of which four or five tile chains of 635 or 636
+0 to 14     3,230, of which four or five tile chains of 635 or 636
 15          60, all in the top
 ==========  ====================================================
 
@@ -141,13 +141,13 @@ clocks run at 100 MHz. The constraints of that mode are in the view
 ``rodna_mxu.shift.sdc``. The chains are stitched after placement by
 location, so test patterns come from the routed netlist of the views. The
 scan shift check of the project (``make checks``) shifts a pattern through
-every chain of the routed netlists, 3,263 cycles at 100 MHz.
+every chain of the routed netlists, 3,262 cycles at 100 MHz.
 
 Spare cells
 -----------
 
-The macro carries spare cells for metal-only fixes: 45 groups in the top's
-strips and channels and 16 in each tile, 3,612 cells in all. A group is a
+The macro carries spare cells for metal-only fixes: 30 groups in the top's
+strips and channels and 16 in each tile, 3,432 cells in all. A group is a
 tie-low cell and twelve cells side by side in one row (two INVx1, BUFx2,
 NAND2x1, NOR2x1, AOI21x1, OAI21x1, AOI22x1, OAI22x1, XOR2x2 and the scan flop
 SDFHx1, all LVT), with every input on the tie cell and the outputs open. The

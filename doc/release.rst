@@ -1,5 +1,71 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 of Rodna-MXU is commit f5f1024. It keeps the RTL of the freeze
+(be27d86) and the tile of release 1.0, and lays the top out again with its
+repeaters and hold buffers taken out at their causes (``runs/top_repeaters.rst``).
+One ``make signoff`` in a clean clone of that commit, with an empty build
+folder, rebuilt both levels from RTL to GDS, signed both off, built the
+hand-off views, and passed every own check and the view check
+(``tile_signoff_10``, ``top_signoff_12``, 1 h 49 min 30 s)::
+
+   SIGNOFF PASS mxu_tile: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+   SIGNOFF PASS rodna_mxu: 30 passed; not applicable: frozen, antenna, faults, record
+
+The release bars of the sign-off command then passed at both levels in the
+same build, on the same layouts (``tile_release_r11``, ``top_release_r11``),
+with their figures compared against the record that the clean run wrote::
+
+   SIGNOFF PASS mxu_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+   SIGNOFF PASS rodna_mxu: 31 passed; not applicable: frozen, antenna, faults
+
+==============================  ================  ================  ==================
+figure                          release 1.0       release 1.1       runs
+==============================  ================  ================  ==================
+top's own placed cells          59,502            32,326            make sizes
+repeaters                       31,134            5,833             make sizes
+hold buffers                    6,067             4,441             make sizes
+top power, sign-off at TT       158.36 mW         155.09 mW         top_signoff_11, 12
+full load at TT                 179.7 mW          176.1 mW          check-power
+idle at TT                      1.62 mW (0.90%)   0.88 mW (0.50%)   check-power
+top wire length                 1,101,540 um      1,003,170 um      top_signoff_11, 12
+top setup at SS                 +45.1 ps          +105.2 ps         top_signoff_11, 12
+top hold at FF                  +5.8 ps           +9.6 ps           top_signoff_11, 12
+flat setup at SS, hold at FF    +46.3, +5.8 ps    +67.6, +8.2 ps    check-timing
+clock mean at SS, window        589.6, 86.4 ps    604.9, 61.3 ps    check-clock
+top IR drop                     1.09%             1.09%             top_signoff_11, 12
+SLVT share of the unit          8.1%              7.1%              check-vt
+unit placed cells               350,878           323,702           check-vt
+mutants caught, top             30 of 30, 16/20   30 of 30, 16/20   top_signoff_11, 12
+==============================  ================  ================  ==================
+
+The tile's figures are those of release 1.0 (setup +69.1 ps, hold +13.3 ps,
+IR 0.26%, mutants 30 of 30 and 15 of 20). Its layout is the same, and only
+its GDS is now written without dates, which lets sign-off compare the
+hand-off manifest of both levels.
+
+Known limits of release 1.1:
+
+- The top's DRC is judged on sampled windows of about 10 um. The default
+  draw of ``top_signoff_12`` (116,435 stock markers) and seed 2 run alone
+  (``top11_drc_seed2``, 114,823) found no marker beyond the stock rules, and
+  together judged 420 of the die's 1,440 places. Seeds 3 to 5 have not been
+  run on this layout, so fewer places have been judged than on release 1.0
+  (714 in five draws). ``make check-spare-drc`` was not run on this layout.
+- The top's nets over the tiles are buffered for timing and the cells' slew
+  and load limits only. No check judges crosstalk, and none is asked for.
+- Sign-off's extraction reads some leaf clock nets up to 12 ps later than the
+  flow's at FF. The final stage pads the endpoints that sign-off read under
+  5 ps of hold from a list (``flow/rodna_mxu/hold_fix.txt``), and a new
+  layout may need another entry.
+- The tile's control mutants, the kit's missing LVS and antenna decks and
+  the single set of extraction rules are as for release 1.0 below.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Rodna-MXU is commit 2d0ee90. It is the hard macro
 ``rodna_mxu`` with its 16 placements of the tile ``mxu_tile``, on the RTL of
@@ -25,7 +91,7 @@ the release's byte for byte)::
    SIGNOFF PASS rodna_mxu: 31 passed; not applicable: frozen, antenna, faults
 
 Contents
---------
+~~~~~~~~
 
 ===========================  ==================================================
 item                         where
@@ -43,7 +109,7 @@ run records                  ``runs/``
 ===========================  ==================================================
 
 Results
--------
+~~~~~~~
 
 The figures come from the clean run of the release: the two sign-off runs
 (``tile_signoff_9``, ``top_signoff_11``) and the project's own checks that
@@ -77,7 +143,7 @@ DRC                               no class beyond a stock       tile 0 in 36 of 
 ================================  ============================  =============================  ==================
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 The tile's control mutants reach 15 of 20 at the default draw, above the bar
 of 14, but 12 of 20 at the second and third draws. The survivors change only

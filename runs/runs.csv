@@ -50,3 +50,17 @@ top_drc_seed2,2026-12-20,2d0ee90,rodna_mxu,sign-off (--only drc --seed 2),,,,,0,
 top_drc_seed3,2026-12-20,2d0ee90,rodna_mxu,sign-off (--only drc --seed 3),,,,,0,,,third DRC draw on the release layout: 0 markers beyond 113279 stock ones in 288 windows (release_1_0.rst)
 top_drc_seed4,2026-12-21,2d0ee90,rodna_mxu,sign-off (--only drc --seed 4),,,,,0,,,fourth DRC draw on the release layout: 0 markers beyond 114387 stock ones in 288 windows (release_1_0.rst)
 top_drc_seed5,2026-12-21,2d0ee90,rodna_mxu,sign-off (--only drc --seed 5),,,,,0,,,fifth DRC draw on the release layout: 0 markers beyond 113450 stock ones in 288 windows; five draws judged 714 of 1440 places (release_1_0.rst)
+top_trial_exp1,2026-12-21,a9ba6a1+,rodna_mxu,ECO (final stopped),96.1,0.0,12.0,,,5547,35617,release netlist; no buffering in global placement and no cures against switching neighbours in every stage; final stage stopped on a reroute entry of the old layout (top_repeaters.rst)
+top_trial_exp2,2026-12-21,a9ba6a1+,rodna_mxu,final,94.6,0.0,26.7,,,5949,41225,as exp1 with the cures kept up to the clock stage; clock stage missed setup by 139 ps on res_ready to the FIFO head gate; 11634 repeaters (top_repeaters.rst)
+top_trial_exp3,2026-12-21,a9ba6a1+,rodna_mxu,final,83.7,0.0,27.6,,,6087,42704,buffering in global placement kept; cures off from routing; constraints read again on wires; 15250 repeaters (top_repeaters.rst)
+top_trial_exp4,2026-12-21,a9ba6a1+,rodna_mxu,final,79.4,0.0,28.2,,,5325,32962,exp1 with constraints read again and the planned operand delay cells; 5770 repeaters and 4804 hold buffers (top_repeaters.rst)
+top_slack_12,2026-12-21,a9ba6a1+,rodna_mxu,sign-off (--only slack electrical),78.9,0.0,-0.4,,,,32962,exp4 layout: one scan link into the R3b shift registers misses hold at FF by 0.4 fs; ECO margin 18 ps tried next (top_repeaters.rst)
+top_slack_13,2026-12-21,f2852ce+,rodna_mxu,sign-off (--only slack electrical),77.2,0.0,4.7,,,,32442,working build with ECO margin 12 ps and 30 spare groups; scan link into the request synchronizer +4.7 ps at FF; listed in hold_fix.txt
+top_slack_14,2026-12-21,a79c9f7,rodna_mxu,sign-off (--only slack electrical),77.2,0.0,9.8,,,,32427,layout of release 1.1 candidate (working build): slack and electrical pass
+top_nodrc_14,2026-12-21,a79c9f7,rodna_mxu,sign-off (all but drc and the bench),77.2,0.0,9.8,0,,5118.2,32427,clocks failed: a spare flop at a scan port 61.8 ps from the mean at SS (at most 50.9); levels failed (no tile run of that build had judged the undated tile GDS); IR 0.91%; wire 1004000 um (top_repeaters.rst)
+top_slack_15,2026-12-21,391d37a,rodna_mxu,sign-off (--only slack electrical clocks),105.2,0.0,9.6,,,,32326,spare flops on the array registers' clock: worst port register 39.4 ps from the mean; passes (top_repeaters.rst)
+tile_signoff_10,2026-12-21,f5f1024,mxu_tile,sign-off,69.1,0.0,13.3,0,0,2683.1,18211,release 1.1: clean make signoff with --record; SIGNOFF PASS (28 checks); same layout as release 1.0; GDS written without dates (top_repeaters.rst)
+top_signoff_12,2026-12-21,f5f1024,rodna_mxu,sign-off,105.2,0.0,9.6,0,0,5112.8,32326,release 1.1: clean make signoff with --record; SIGNOFF PASS (30 checks); DRC 0 beyond 116435 stock markers in 288 windows; IR 1.09%; 155.09 mW; own checks and check-views pass in the same make (top_repeaters.rst)
+tile_release_r11,2026-12-21,f5f1024,mxu_tile,sign-off (--release),69.1,0.0,13.3,0,0,2683.1,18211,release bars on the clean build of f5f1024: SIGNOFF PASS (29 checks) (top_repeaters.rst)
+top11_drc_seed2,2026-12-21,f5f1024,rodna_mxu,sign-off (--only drc --seed 2),,,,,0,,,second DRC draw on the release 1.1 layout (working build; DEF equal to the clean run's): 0 markers beyond 114823 stock ones in 288 windows; with the default draw 420 of 1440 places (top_repeaters.rst)
+top_release_r11,2026-12-21,f5f1024,rodna_mxu,sign-off (--release),105.2,0.0,9.6,0,0,5112.8,32326,release bars on the clean build of f5f1024: SIGNOFF PASS (31 checks; record compared); DRC default draw again 0 beyond stock; 78 min on ten cores (top_repeaters.rst)

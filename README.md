@@ -13,47 +13,51 @@ distribution, drain, output FIFO, stall and clock gating, and APB registers.
 ![Routed top level: the 16 tiles, and the M7 buses over them](doc/images/rodna_mxu.png)
 
 The picture is written by `make top-image` (`flow/rodna_mxu/image.tcl`) from
-the routed top of release 1.0, in the build of its clean run (commit
-2d0ee90).
+the routed top of release 1.1, in the working build whose layout equals the
+clean run's byte for byte.
 
 ## Targets and results
 
-Figures come from release 1.0, the clean `make signoff` of commit 2d0ee90
-with `build/` empty: the tile's sign-off run (`tile_signoff_9`), the top's
-(`top_signoff_11`), and the project's own checks that the same make ran on
+Figures come from release 1.1, the clean `make signoff` of commit f5f1024
+with `build/` empty: the tile's sign-off run (`tile_signoff_10`), the top's
+(`top_signoff_12`), and the project's own checks that the same make ran on
 those layouts, unless a row names another run. The run records are in
-`runs/`, the latest in `runs/release_1_0.rst`.
+`runs/`, the latest in `runs/top_repeaters.rst`. Release 1.0's figures are
+in `doc/release.rst`.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 983.04 MHz (1,017.25 ps) | setup +69.1 ps tile, +45.1 ps top, +46.3 ps flat | tile_signoff_9; top_signoff_11; check-timing |
-| hold at FF | met | +13.3 ps tile, +5.8 ps top, +5.8 ps flat | as above |
-| APB clock | 100 MHz, asynchronous | met, crossings bounded and listed | top_signoff_11 |
-| scan shift | 100 MHz, full scan | shift-mode slack met; 4 tile chains and 16 top chains shift | top_signoff_11; check-scan |
-| uncertainty | 27 ps setup, 8 ps hold | in the SDC of both levels, sdc check passes | tile_signoff_9, top_signoff_11 |
-| port delays | operands 360 ps, drain 450 ps, APB 4 ns | sdc and slack checks pass | tile_signoff_9, top_signoff_11 |
-| clock insertion, SS | 595 ps mean (within 30 ps, derived in the specification) | 589.6 ps over 48,469 registers | check-clock |
-| clock skew | 100 ps across all tiles | 86.4 ps window over every register | check-clock |
-| top outline | 1.1:1, channels at most 12 um, at most 139,022 um2 | 390.960 x 355.590 um (1.0995), 139,021 um2, channels 11.88 um | check-floorplan; top_signoff_11 goals |
-| tile | square at 58%, at most 4,630 um2 | 68.04 um, 4,629 um2, 58.0% at floorplan | check-floorplan; tile_signoff_9 goals |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 983.04 MHz (1,017.25 ps) | setup +69.1 ps tile, +105.2 ps top, +67.6 ps flat | tile_signoff_10; top_signoff_12; check-timing |
+| hold at FF | met | +13.3 ps tile, +9.6 ps top, +8.2 ps flat | as above |
+| APB clock | 100 MHz, asynchronous | met, crossings bounded and listed | top_signoff_12 |
+| scan shift | 100 MHz, full scan | shift-mode slack met; 4 tile chains and 16 top chains shift | top_signoff_12; check-scan |
+| uncertainty | 27 ps setup, 8 ps hold | in the SDC of both levels, sdc check passes | tile_signoff_10, top_signoff_12 |
+| port delays | operands 360 ps, drain 450 ps, APB 4 ns | sdc and slack checks pass | tile_signoff_10, top_signoff_12 |
+| clock insertion, SS | 595 ps mean (within 30 ps, derived in the specification) | 604.9 ps over 48,454 registers | check-clock |
+| clock skew | 100 ps across all tiles | 61.3 ps window over every register | check-clock |
+| top outline | 1.1:1, channels at most 12 um, at most 139,022 um2 | 390.960 x 355.590 um (1.0995), 139,021 um2, channels 11.88 um | check-floorplan; top_signoff_12 goals |
+| tile | square at 58%, at most 4,630 um2 | 68.04 um, 4,629 um2, 58.0% at floorplan | check-floorplan; tile_signoff_10 goals |
 | pin edges | operands W, drain E, APB N | as required | check-floorplan |
-| layers | tiles M1-M6, top M7, M8/M9 power | routing checks pass | tile_signoff_9, top_signoff_11 |
-| spare cells | about 1% of each level's cells | tile 192 (1.05%), top 540 (0.91%), spread on a grid | check-floorplan |
-| SLVT share | at most 32% of cells | 8.1% of 350,878 cells | check-vt |
-| idle power | at most 15% of full load | 0.90% (1.62 of 179.7 mW, TT) | check-power |
-| static IR drop | 2.5% per rail (tile 1.0%, top 1.5%) | tile 0.26%, top 1.09% | tile_signoff_9, top_signoff_11 |
+| layers | tiles M1-M6, top M7, M8/M9 power | routing checks pass | tile_signoff_10, top_signoff_12 |
+| spare cells | about 1% of each level's cells | tile 192 (1.05%), top 360 (1.11%), spread on a grid | check-floorplan |
+| SLVT share | at most 32% of cells | 7.1% of 323,702 cells | check-vt |
+| idle power | at most 15% of full load | 0.50% (0.882 of 176.1 mW, TT) | check-power |
+| static IR drop | 2.5% per rail (tile 1.0%, top 1.5%) | tile 0.26%, top 1.09% | tile_signoff_10, top_signoff_12 |
 | pass rate | 72 cycles a 64-update pass | 72 | bench, workload run |
 | stall | at most 4 cycles | 1 | bench, stalls run |
-| size | about 432,000 placed cells | 350,878 (16 x 18,211 + 59,502) | check-vt; check-floorplan |
-| DRC | no class beyond a stock block's | tile 0 in 36 of 49 windows (14,177 stock markers); top 0 in each of five draws of 288 windows, 714 of 1,440 places together; no V0.M1.AUX.3 in any of the 45 spare groups | tile_signoff_9; top_signoff_11, top_drc_seed2 to 5; check-spare-drc |
+| size | about 432,000 placed cells | 323,702 (16 x 18,211 + 32,326) | check-vt; check-floorplan |
+| DRC | no class beyond a stock block's | tile 0 in 36 of 49 windows (14,177 stock markers); top 0 beyond the stock rules in the default draw (116,435 stock markers) and in seed 2 (114,823), 420 of 1,440 places together; four extra draws asked for, one run | tile_signoff_10; top_signoff_12, top11_drc_seed2 |
 
 ## Status
 
-**Release 1.0 is commit 2d0ee90.** One `make -j2 signoff
+**Release 1.1 is commit f5f1024.** It keeps the RTL of the freeze (be27d86)
+and the tile of release 1.0, and lays the top out again with its repeaters
+and hold buffers taken out at their causes (`runs/top_repeaters.rst`): the
+top places 32,326 cells of its own, against 59,502 in release 1.0, of which
+5,833 repeaters (31,134) and 4,441 hold buffers (6,067). One `make -j2 signoff
 SIGNOFF_FLAGS=--record` in a clean clone of it, with `build/` empty, rebuilt
 both levels from RTL to GDS, signed both off, built the hand-off views and
-ran every own check and the view check, in 2 h 0 min 38 s
-(`runs/release_1_0.rst`):
+ran every own check and the view check, in 1 h 49 min 30 s:
 
 ```
 SIGNOFF PASS mxu_tile: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
@@ -61,65 +65,63 @@ SIGNOFF PASS rodna_mxu: 30 passed; not applicable: frozen, antenna, faults, reco
 check-views: 0 of 12 sessions failed
 ```
 
-The release consists of the RTL of the freeze (be27d86, unchanged since),
-the layouts of both levels with their spare cells, the hand-off views in
-`views/`, and the documents (`doc/release.rst` lists them with their known
-limits). The commits after it change only the CI script, one own check's
-paths, the layout picture, and the documents and records that describe the
-release.
-
-**Closed.** Both levels are signed off within the frozen outline, with
-every own check passing in the same run: flat timing (+46.3 ps setup at SS,
-+5.8 ps hold at FF), clock insertion (589.6 ps) and window (86.4 ps, against
-100 ps), floorplan and spares, SLVT share, idle power, scan shift through
-every chain, the four-state reset check and the clock gate enable checks.
-The release bars (`signoff run --release`) passed at both levels on the same
-layouts, byte for byte, in the clean build of bb6792f (`tile_release`, and
-`top_release_clean` after that build's final stage was rebuilt with the
-spare tie nets routed again):
+The release bars of the sign-off command (`signoff run --release`) then
+passed at both levels in that same build, on the same layouts
+(`tile_release_r11`, 50 min on four cores; `top_release_r11`, 78 min on ten
+cores), and compared their figures with the record that the clean run had
+just written:
 
 ```
 SIGNOFF PASS mxu_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
 SIGNOFF PASS rodna_mxu: 31 passed; not applicable: frozen, antenna, faults
 ```
 
-The committed views equal those built in the clean run (`[[rebuilt]]`, 6 of
-6 items at each level), and the view check reads them at every corner.
+Release 1.0 is commit 2d0ee90 and stays buildable from it (`doc/release.rst`
+keeps its figures).
+
+**Closed in release 1.1.** Top cells and repeaters within the release's
+targets (at most 40,000 and 15,500), full-load power at TT 176.1 mW against
+179.7 mW and sign-off's power figure 155.09 mW against 158.36 mW, idle power
+0.50% of full load, every target of the requirements at both levels and
+in flat timing within the frozen outline, the GDS of both levels written
+without dates, so that sign-off compares the hand-off manifest too.
 
 **Open or weak.**
 
-- The top's DRC is judged on sampled windows of about 10 um. Five draws on
-  the release layout (the default one in `top_signoff_11`, and seeds 2 to 5
-  run alone) found no marker beyond the stock rules, and together judged 714
-  of the die's 1,440 places, about half: the draws overlap, so each new seed
-  added fewer new places (75 for seed 5). The other half has not been
-  through the deck. `make check-spare-drc` runs the kit's deck on every
-  spare group for the rule that broke there and passes; it fails the
-  layout from before the fix on 17 of 45 groups. The tile is judged on 36
-  of its 49 windows.
-- The release bars were not run again in the clean build of 2d0ee90; the
-  runs above judged the same layouts (DEF byte for byte) with the same
-  sign-off configuration and views.
+- The top's DRC is judged on sampled windows of about 10 um. On the 1.1
+  layout the default draw (`top_signoff_12`) and seed 2 (`top11_drc_seed2`,
+  run alone on the working build, whose DEF equals the clean run's) found no
+  marker beyond the stock rules, and together judged 420 of the die's 1,440
+  places. The release asks for at least four draws beside the default one;
+  seeds 3 to 5 have not been run on this layout, so less of the die has been
+  through the deck than on release 1.0 (714 places in five draws). `make
+  check-spare-drc` was not run on this layout.
+- The top's nets over the tiles are now buffered for timing and for the
+  cells' slew and load limits only. The router would have given 13,710 of
+  them edges under 113 ps against switching neighbours. Neither the
+  specification nor sign-off sets a noise or crosstalk limit, and no check of
+  the project or of sign-off judges crosstalk, so this is not measured.
+- Sign-off's extraction reads some leaf clock nets later than the flow's, by
+  up to 12 ps at FF. The ECO keeps 12 ps of hold in hand, and the final stage
+  pads each endpoint that sign-off read under 5 ps from a list that names the
+  run (`flow/rodna_mxu/hold_fix.txt`, one scan link now). A new layout may
+  need another entry, as may the reroute lists (`flow/mxu_tile/reroute.txt`,
+  and the spare tie nets of the top, which are found by query).
+- 4,441 hold buffers remain at the top. Most sit on short links between the
+  free-running branch (skid buffers, output FIFO) and the array branch, where
+  the derates on the part of the tree that the ends do not share open about
+  25 ps at FF. The operand inputs now carry one planned delay cell and one
+  buffer each.
+- A drain lane shared by each tile column was weighed and not made: with the
+  causes above removed the lanes carry 2,067 repeaters, and the shared lane
+  would add 2,656 gates and change the top's pipeline
+  (`runs/top_repeaters.rst`).
 - The tile's control-mutant figure is 12 of 20 at seeds 2 and 3 (bar 14),
   and 15 of 20 at the default draw that sign-off uses. The survivors change
   only whether gated registers see an edge in reset or in idle cycles, or
   the tile's `out_valid` that the top uses only in an assertion. The
-  specification states each gate's enable rule, and the testbench checks it
-  at every tile and the root gate (`make check-gates`), which catches every
-  enable survivor on RTL. Sign-off's mutant and design checks cannot run
-  these checks, because they read signals inside the design.
-- The top's hold margin at FF is +5.8 ps. The flow and sign-off pick
-  different registers at the mean clock arrival for the port budgets and
-  read port paths up to 20 ps apart, so the ECO keeps 20 ps more in hand on
-  the output ports, and each operand data input has a second buffer for its
-  hold.
-- Three groups of nets are routed again from M2 up by lists
-  (`flow/mxu_tile/reroute.txt`, `flow/rodna_mxu/reroute.txt`) after the
-  kit's deck or sign-off found the router's M1 pieces breaking a rule there.
-  A new layout may need another entry.
-- The GDS carries its streaming date, so `views/manifest.txt` gives
-  checksums of the GDS that change with every build, and the manifest is not
-  compared by sign-off. The LEF, Liberty and SDC in `views/` are.
+  testbench checks each gate's enable rule at every tile and the root gate
+  (`make check-gates`), which catches every enable survivor on RTL.
 
 ## Building and testing
 
@@ -131,12 +133,12 @@ levels, the testbench's gate enable checks and the view check, each with the
 case it must fail on, and then prints `N passed, M failed` with the wall
 time. The two mutant steps, which spend most of their time in one simulator
 build and one proof at a time, run in a lane of their own beside the other
-steps. `.ci/run` in a clean clone of commit 9bbabfa, with an empty HOME and
-no folder beside the checkout, printed 20 passed, 0 failed, in 942 s
-(15 min 42 s), within the requirement's aim of 20 minutes; the two DRC runs
-that shared the machine were then cutting their windows on one core. The
-steps run one after another took 1,756 s in the same kind of clone of
-63fe9e3 (beside a sign-off run), and the CI run of the last landing 1,448 s.
+steps. `.ci/run` in a clean clone of commit 46d29a6, with an empty HOME and
+no folder beside the checkout, printed 20 passed, 0 failed, in 1,273 s
+(21 min 13 s), while the top's release-bar run used ten cores beside it.
+The same command took 942 s in a clone of 9bbabfa with the machine nearly to
+itself, within the requirement's aim of 20 minutes, and the CI run of the
+last landing 845 s.
 
 | target | what it does |
 |---|---|
