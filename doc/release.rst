@@ -54,7 +54,8 @@ Known limits of release 1.1:
   (``top11_drc_seed2``, 114,823) found no marker beyond the stock rules, and
   together judged 420 of the die's 1,440 places. Seeds 3 to 5 have not been
   run on this layout, so fewer places have been judged than on release 1.0
-  (714 in five draws). ``make check-spare-drc`` was not run on this layout.
+  (714 in five draws). ``make check-spare-drc`` passes on all 30 spare
+  groups.
 - The top's nets over the tiles are buffered for timing and the cells' slew
   and load limits only. No check judges crosstalk, and none is asked for.
 - Sign-off's extraction reads some leaf clock nets up to 12 ps later than the

@@ -242,5 +242,9 @@ cores beside the clean run) found no marker beyond the stock rules, with
 116,435 and 114,823 stock markers. Together they judged 420 of the die's
 1,440 places (``runs/drc_windows.csv``).
 
+``make check-spare-drc`` in the clean build (5 min 32 s on 14 cores)::
+
+   CHECK spare_drc PASS no V0.M1.AUX.3 in 30 spare groups
+
 Not done here: seeds 3 to 5, which the release asks for beside seed 2, were
-not run on this layout, and ``make check-spare-drc`` was not run on it.
+not run on this layout.

@@ -46,7 +46,7 @@ in `doc/release.rst`.
 | pass rate | 72 cycles a 64-update pass | 72 | bench, workload run |
 | stall | at most 4 cycles | 1 | bench, stalls run |
 | size | about 432,000 placed cells | 323,702 (16 x 18,211 + 32,326) | check-vt; check-floorplan |
-| DRC | no class beyond a stock block's | tile 0 in 36 of 49 windows (14,177 stock markers); top 0 beyond the stock rules in the default draw (116,435 stock markers) and in seed 2 (114,823), 420 of 1,440 places together; four extra draws asked for, one run | tile_signoff_10; top_signoff_12, top11_drc_seed2 |
+| DRC | no class beyond a stock block's | tile 0 in 36 of 49 windows (14,177 stock markers); top 0 beyond the stock rules in the default draw (116,435 stock markers) and in seed 2 (114,823), 420 of 1,440 places together; four extra draws asked for, one run; no V0.M1.AUX.3 in any of the 30 spare groups | tile_signoff_10; top_signoff_12, top11_drc_seed2; check-spare-drc |
 
 ## Status
 
@@ -95,7 +95,9 @@ without dates, so that sign-off compares the hand-off manifest too.
   places. The release asks for at least four draws beside the default one;
   seeds 3 to 5 have not been run on this layout, so less of the die has been
   through the deck than on release 1.0 (714 places in five draws). `make
-  check-spare-drc` was not run on this layout.
+  check-spare-drc`, which runs the kit's deck on every spare group for the
+  rule that broke there in release 1.0, passes on this layout (30 of 30
+  groups, in the clean build).
 - The top's nets over the tiles are now buffered for timing and for the
   cells' slew and load limits only. The router would have given 13,710 of
   them edges under 113 ps against switching neighbours. Neither the
