@@ -64,3 +64,6 @@ top_signoff_12,2026-12-21,f5f1024,rodna_mxu,sign-off,105.2,0.0,9.6,0,0,5112.8,32
 tile_release_r11,2026-12-21,f5f1024,mxu_tile,sign-off (--release),69.1,0.0,13.3,0,0,2683.1,18211,release bars on the clean build of f5f1024: SIGNOFF PASS (29 checks) (top_repeaters.rst)
 top11_drc_seed2,2026-12-21,f5f1024,rodna_mxu,sign-off (--only drc --seed 2),,,,,0,,,second DRC draw on the release 1.1 layout (working build; DEF equal to the clean run's): 0 markers beyond 114823 stock ones in 288 windows; with the default draw 420 of 1440 places (top_repeaters.rst)
 top_release_r11,2026-12-21,f5f1024,rodna_mxu,sign-off (--release),105.2,0.0,9.6,0,0,5112.8,32326,release bars on the clean build of f5f1024: SIGNOFF PASS (31 checks; record compared); DRC default draw again 0 beyond stock; 78 min on ten cores (top_repeaters.rst)
+top11_drc_seed3,2026-12-21,f5f1024,rodna_mxu,sign-off (--only drc --seed 3),,,,,0,,,third DRC draw on the release 1.1 layout (build of the committed files on a new machine; GDS equal to the manifest's): 0 markers beyond 115159 stock ones in 288 windows; 57 min on five cores (top_repeaters.rst)
+top11_drc_seed4,2026-12-21,f5f1024,rodna_mxu,sign-off (--only drc --seed 4),,,,,0,,,fourth DRC draw on the release 1.1 layout (same build): 0 markers beyond 116607 stock ones in 288 windows; 57 min on five cores (top_repeaters.rst)
+top11_drc_seed5,2026-12-21,f5f1024,rodna_mxu,sign-off (--only drc --seed 5),,,,,0,,,fifth DRC draw on the release 1.1 layout (same build): 0 markers beyond 116340 stock ones in 288 windows; with the default draw and seeds 2 to 4, 704 of 1440 places (top_repeaters.rst)
