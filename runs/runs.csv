@@ -67,3 +67,6 @@ top_release_r11,2026-12-21,f5f1024,rodna_mxu,sign-off (--release),105.2,0.0,9.6,
 top11_drc_seed3,2026-12-21,f5f1024,rodna_mxu,sign-off (--only drc --seed 3),,,,,0,,,third DRC draw on the release 1.1 layout (build of the committed files on a new machine; GDS equal to the manifest's): 0 markers beyond 115159 stock ones in 288 windows; 57 min on five cores (top_repeaters.rst)
 top11_drc_seed4,2026-12-21,f5f1024,rodna_mxu,sign-off (--only drc --seed 4),,,,,0,,,fourth DRC draw on the release 1.1 layout (same build): 0 markers beyond 116607 stock ones in 288 windows; 57 min on five cores (top_repeaters.rst)
 top11_drc_seed5,2026-12-21,f5f1024,rodna_mxu,sign-off (--only drc --seed 5),,,,,0,,,fifth DRC draw on the release 1.1 layout (same build): 0 markers beyond 116340 stock ones in 288 windows; with the default draw and seeds 2 to 4, 704 of 1440 places (top_repeaters.rst)
+top11_drc_seed6,2026-12-21,f5f1024,rodna_mxu,sign-off (--only drc --seed 6),,,,,0,,,sixth DRC draw on the release 1.1 layout (same build as seed 3): 0 markers beyond 115074 stock ones in 288 windows; 58 min on five cores (top_repeaters.rst)
+top11_drc_seed7,2026-12-21,f5f1024,rodna_mxu,sign-off (--only drc --seed 7),,,,,0,,,seventh DRC draw on the release 1.1 layout (same build): 0 markers beyond 116936 stock ones in 288 windows; 59 min on five cores (top_repeaters.rst)
+top11_drc_seed8,2026-12-21,f5f1024,rodna_mxu,sign-off (--only drc --seed 8),,,,,0,,,eighth DRC draw on the release 1.1 layout (same build): 0 markers beyond 116025 stock ones in 288 windows; the default draw and seeds 2 to 8 together judged 897 of 1440 places (top_repeaters.rst)
