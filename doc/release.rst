@@ -49,13 +49,14 @@ hand-off manifest of both levels.
 
 Known limits of release 1.1:
 
-- The top's DRC is judged on sampled windows of about 10 um. The default
-  draw of ``top_signoff_12`` (116,435 stock markers) and seed 2 run alone
-  (``top11_drc_seed2``, 114,823) found no marker beyond the stock rules, and
-  together judged 420 of the die's 1,440 places. Seeds 3 to 5 have not been
-  run on this layout, so fewer places have been judged than on release 1.0
-  (714 in five draws). ``make check-spare-drc`` passes on all 30 spare
-  groups.
+- The top's DRC is judged on sampled windows of about 10 um, 288 of the
+  die's 1,440 places a draw. The default draw of ``top_signoff_12``
+  (116,435 stock markers) and seeds 2 to 8, each run alone
+  (``top11_drc_seed2`` to ``top11_drc_seed8``, 114,823 to 116,936 stock
+  markers each), found no marker beyond the stock rules, and together judged
+  897 of the 1,440 places (62%, against 714 in release 1.0's five draws).
+  The other 543 places have not been through the deck. ``make
+  check-spare-drc`` passes on all 30 spare groups.
 - The top's nets over the tiles are buffered for timing and the cells' slew
   and load limits only. No check judges crosstalk, and none is asked for.
 - Sign-off's extraction reads some leaf clock nets up to 12 ps later than the

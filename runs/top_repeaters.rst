@@ -239,12 +239,32 @@ from an earlier count.
 The top's DRC on this layout: the default draw of ``top_signoff_12`` and
 seed 2 run alone on the working build (``top11_drc_seed2``, 151 min on four
 cores beside the clean run) found no marker beyond the stock rules, with
-116,435 and 114,823 stock markers. Together they judged 420 of the die's
-1,440 places (``runs/drc_windows.csv``).
+116,435 and 114,823 stock markers.
+
+Seeds 3 to 8 ran on a new machine, whose build folder started empty. ``make
+top-gds`` rebuilt both levels from the committed files in 5 min 40 s, and the
+top's GDS came out with the sha256 that the hand-off manifest of release 1.1
+gives (``f819dfe6...``), as did the tile's. Each draw then ran alone with its
+own folder (``signoff run signoff/rodna_mxu.toml --only drc --seed N --out
+build/signoff/top11_drc_seedN -j 5``), three at a time on five cores each (seed - is the default draw, run
+within the clean sign-off)::
+
+   seed  run               stock markers  beyond stock  minutes  new places  places so far
+   -     top_signoff_12    116,435        0             -        285         285
+   2     top11_drc_seed2   114,823        0             151      135         420
+   3     top11_drc_seed3   115,159        0             58       119         539
+   4     top11_drc_seed4   116,607        0             57       89          628
+   5     top11_drc_seed5   116,340        0             57       76          704
+   6     top11_drc_seed6   115,074        0             58       70          774
+   7     top11_drc_seed7   116,936        0             59       65          839
+   8     top11_drc_seed8   116,025        0             58       58          897
+
+Each run ended with ``PASS drc 3 of 3 items passed``. The eight draws judged
+897 of the die's 1,440 places (``runs/drc_windows.csv``, written by
+``scripts/drc_windows.py``); places in the north and east strips come up in
+nearly every draw, so each seed adds fewer new places. The other 543 places
+have not been through the deck.
 
 ``make check-spare-drc`` in the clean build (5 min 32 s on 14 cores)::
 
    CHECK spare_drc PASS no V0.M1.AUX.3 in 30 spare groups
-
-Not done here: seeds 3 to 5, which the release asks for beside seed 2, were
-not run on this layout.

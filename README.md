@@ -46,7 +46,7 @@ in `doc/release.rst`.
 | pass rate | 72 cycles a 64-update pass | 72 | bench, workload run |
 | stall | at most 4 cycles | 1 | bench, stalls run |
 | size | about 432,000 placed cells | 323,702 (16 x 18,211 + 32,326) | check-vt; check-floorplan |
-| DRC | no class beyond a stock block's | tile 0 in 36 of 49 windows (14,177 stock markers); top 0 beyond the stock rules in the default draw (116,435 stock markers) and in seed 2 (114,823), 420 of 1,440 places together; four extra draws asked for, one run; no V0.M1.AUX.3 in any of the 30 spare groups | tile_signoff_10; top_signoff_12, top11_drc_seed2; check-spare-drc |
+| DRC | no class beyond a stock block's | tile 0 in 36 of 49 windows (14,177 stock markers); top 0 beyond the stock rules in the default draw (116,435 stock markers) and in seeds 2 to 8 (114,823 to 116,936 each), 897 of 1,440 places together; no V0.M1.AUX.3 in any of the 30 spare groups | tile_signoff_10; top_signoff_12, top11_drc_seed2 to top11_drc_seed8; check-spare-drc |
 
 ## Status
 
@@ -88,16 +88,19 @@ without dates, so that sign-off compares the hand-off manifest too.
 
 **Open or weak.**
 
-- The top's DRC is judged on sampled windows of about 10 um. On the 1.1
-  layout the default draw (`top_signoff_12`) and seed 2 (`top11_drc_seed2`,
-  run alone on the working build, whose DEF equals the clean run's) found no
-  marker beyond the stock rules, and together judged 420 of the die's 1,440
-  places. The release asks for at least four draws beside the default one;
-  seeds 3 to 5 have not been run on this layout, so less of the die has been
-  through the deck than on release 1.0 (714 places in five draws). `make
-  check-spare-drc`, which runs the kit's deck on every spare group for the
-  rule that broke there in release 1.0, passes on this layout (30 of 30
-  groups, in the clean build).
+- The top's DRC is judged on sampled windows of about 10 um, 288 of the
+  die's 1,440 places a draw. On the 1.1 layout the default draw
+  (`top_signoff_12`) and seeds 2 to 8, each run alone with its own folder,
+  found no marker beyond the stock rules, and together judged 897 of the
+  1,440 places (62%); the other 543 have not been through the deck. The
+  draws overlap more than independent ones would: places in the north and
+  east strips, where much of the top's own logic stands, come up in nearly
+  every draw, so each seed adds fewer new places (135 for seed 2, 58 for
+  seed 8). Seed 2 ran on the working build of release 1.1, seeds 3 to 8 on a build of the committed
+  files on a new machine (`make top-gds`, 5 min 40 s), whose top GDS has the
+  sha256 of the hand-off manifest. `make check-spare-drc`, which runs the
+  kit's deck on every spare group for the rule that broke there in release
+  1.0, passes on this layout (30 of 30 groups, in the clean build).
 - The top's nets over the tiles are now buffered for timing and for the
   cells' slew and load limits only. The router would have given 13,710 of
   them edges under 113 ps against switching neighbours. Neither the
