@@ -246,8 +246,8 @@ top-gds`` rebuilt both levels from the committed files in 5 min 40 s, and the
 top's GDS came out with the sha256 that the hand-off manifest of release 1.1
 gives (``f819dfe6...``), as did the tile's. Each draw then ran alone with its
 own folder (``signoff run signoff/rodna_mxu.toml --only drc --seed N --out
-build/signoff/top11_drc_seedN -j 5``), three at a time on five cores each (seed - is the default draw, run
-within the clean sign-off)::
+build/signoff/top11_drc_seedN -j 5``), three at a time on five cores each.
+The first row is the default draw, which ran within the clean sign-off::
 
    seed  run               stock markers  beyond stock  minutes  new places  places so far
    -     top_signoff_12    116,435        0             -        285         285
