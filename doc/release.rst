@@ -22,6 +22,12 @@ with their figures compared against the record that the clean run wrote::
    SIGNOFF PASS mxu_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
    SIGNOFF PASS rodna_mxu: 31 passed; not applicable: frozen, antenna, faults
 
+On a new machine, the same make in a clean clone of b695754 (release 1.1's
+files with later documents and records) passed again at both levels
+(``tile_signoff_11``, ``top_signoff_13``, 1 h 2 min 52 s), with the lock
+check not applicable there and passed in the main checkout. Its recorded
+figures, GDS and views equal release 1.1's.
+
 ==============================  ================  ================  ==================
 figure                          release 1.0       release 1.1       runs
 ==============================  ================  ================  ==================

@@ -70,3 +70,5 @@ top11_drc_seed5,2026-12-21,f5f1024,rodna_mxu,sign-off (--only drc --seed 5),,,,,
 top11_drc_seed6,2026-12-21,f5f1024,rodna_mxu,sign-off (--only drc --seed 6),,,,,0,,,sixth DRC draw on the release 1.1 layout (same build as seed 3): 0 markers beyond 115074 stock ones in 288 windows; 58 min on five cores (top_repeaters.rst)
 top11_drc_seed7,2026-12-21,f5f1024,rodna_mxu,sign-off (--only drc --seed 7),,,,,0,,,seventh DRC draw on the release 1.1 layout (same build): 0 markers beyond 116936 stock ones in 288 windows; 59 min on five cores (top_repeaters.rst)
 top11_drc_seed8,2026-12-21,f5f1024,rodna_mxu,sign-off (--only drc --seed 8),,,,,0,,,eighth DRC draw on the release 1.1 layout (same build): 0 markers beyond 116025 stock ones in 288 windows; the default draw and seeds 2 to 8 together judged 897 of 1440 places (top_repeaters.rst)
+tile_signoff_11,2026-12-21,b695754,mxu_tile,sign-off,69.1,0.0,13.3,0,0,2683.1,18211,release 1.1 again on a new machine: clean make signoff with --record in a clone with build/ empty and no lock folder beside it; SIGNOFF PASS (27 checks; lock not applicable there and passed in the main checkout); the figures it wrote equal runs/signoff.csv byte for byte (top_repeaters.rst)
+top_signoff_13,2026-12-21,b695754,rodna_mxu,sign-off,105.2,0.0,9.6,0,0,5112.8,32326,release 1.1 again on a new machine (same make as tile_signoff_11): SIGNOFF PASS (29 checks; lock not applicable); DRC 0 beyond 116435 stock markers in 288 windows; GDS and every view equal to release 1.1's; own checks and check-views pass; 1 h 2 min 52 s for the whole make (top_repeaters.rst)

@@ -236,6 +236,34 @@ from ``make sizes`` on the release layout in the working build (DEF equal to
 the clean run's); the specification's table had 11,434 for the first class,
 from an earlier count.
 
+Release 1.1 again on a new machine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The machine that built release 1.1 was replaced. On the new one (sign-off
+command 1.6d, gatesyn 0.19.0, laypnr 0.25.0), the same ``make -j2 signoff
+SIGNOFF_FLAGS=--record TOP_CPUS=0-3 TOP_SIGNOFF_THREADS=10`` ran in a clean
+clone of b695754 (release 1.1's files, with later documents and records
+only), with ``build/`` empty, in 1 h 2 min 52 s (``tile_signoff_11``,
+``top_signoff_13``)::
+
+   SIGNOFF PASS mxu_tile: 27 passed; not applicable: lock, frozen, macros, antenna, levels, faults, record
+   SIGNOFF PASS rodna_mxu: 29 passed; not applicable: lock, frozen, antenna, faults, record
+   CHECK flat_timing PASS setup and hold met at SS and FF (routed netlists, extracted parasitics)
+   CHECK clock_tree PASS mean 604.9 ps, spread 61.3 ps over 48454 registers at SS (routed netlists, extracted parasitics)
+   CHECK idle_power PASS idle 0.882 mW is 0.50% of full load 176.104 mW (at most 15%) (routed netlists, extracted parasitics)
+   check-views: 0 of 12 sessions failed
+
+The clone had no lock folder beside it, so sign-off's lock check had nothing
+to compare and stood as not applicable; ``signoff run --only lock`` in the
+main checkout passed at both levels on the same day. The figures that
+``--record`` wrote equal the committed ``runs/signoff.csv`` byte for byte,
+the GDS of both levels has the sha256 of the hand-off manifest, and every
+view equals the committed one. The own checks gave the release run's
+figures: flat +67.6 ps at SS and +8.2 ps at FF, clock mean 604.9 ps and
+window 61.3 ps, SLVT 7.1% of 323,702 cells, scan chains of 635 to 636 and
+60 to 3230 flops, idle 0.882 of 176.104 mW. The release bars were not run
+again.
+
 The top's DRC on this layout: the default draw of ``top_signoff_12`` and
 seed 2 run alone on the working build (``top11_drc_seed2``, 151 min on four
 cores beside the clean run) found no marker beyond the stock rules, with

@@ -76,6 +76,13 @@ SIGNOFF PASS mxu_tile: 29 passed; not applicable: frozen, macros, antenna, level
 SIGNOFF PASS rodna_mxu: 31 passed; not applicable: frozen, antenna, faults
 ```
 
+On a new machine, the same make in a clean clone of b695754 (release 1.1's
+files with later documents and records) passed again at both levels in
+1 h 2 min 52 s (`tile_signoff_11`, `top_signoff_13`; the lock check was not
+applicable there, as the clone had no lock folder beside it, and passed in
+the main checkout). The figures that it recorded equal `runs/signoff.csv`
+byte for byte, and its GDS and views equal release 1.1's.
+
 Release 1.0 is commit 2d0ee90 and stays buildable from it (`doc/release.rst`
 keeps its figures).
 
