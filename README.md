@@ -145,12 +145,12 @@ levels, the testbench's gate enable checks and the view check, each with the
 case it must fail on, and then prints `N passed, M failed` with the wall
 time. The two mutant steps, which spend most of their time in one simulator
 build and one proof at a time, run in a lane of their own beside the other
-steps. `.ci/run` in a clean clone of commit 46d29a6, with an empty HOME and
-no folder beside the checkout, printed 20 passed, 0 failed, in 1,273 s
-(21 min 13 s), while the top's release-bar run used ten cores beside it.
-The same command took 942 s in a clone of 9bbabfa with the machine nearly to
-itself, within the requirement's aim of 20 minutes, and the CI run of the
-last landing 845 s.
+steps. `.ci/run` in a clean clone of commit b27a971, with an empty HOME and no
+folder beside the checkout, printed 20 passed, 0 failed, in 484 s (8 min
+4 s) on the machine that built the DRC draws of release 1.1, with nothing
+else running, within the requirement's aim of 20 minutes. On the earlier
+machine it took 1,273 s in a clone of 46d29a6 beside a ten-core sign-off
+run, and 907 s in the CI run of the last landing.
 
 | target | what it does |
 |---|---|
