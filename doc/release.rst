@@ -26,7 +26,9 @@ On a new machine, the same make in a clean clone of b695754 (release 1.1's
 files with later documents and records) passed again at both levels
 (``tile_signoff_11``, ``top_signoff_13``, 1 h 2 min 52 s), with the lock
 check not applicable there and passed in the main checkout. Its recorded
-figures, GDS and views equal release 1.1's.
+figures, GDS and views equal release 1.1's, and the release bars passed
+again in that build (``tile_release_r11b``: 29 passed; ``top_release_r11b``:
+31 passed).
 
 ==============================  ================  ================  ==================
 figure                          release 1.0       release 1.1       runs

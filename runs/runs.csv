@@ -72,3 +72,5 @@ top11_drc_seed7,2026-12-21,f5f1024,rodna_mxu,sign-off (--only drc --seed 7),,,,,
 top11_drc_seed8,2026-12-21,f5f1024,rodna_mxu,sign-off (--only drc --seed 8),,,,,0,,,eighth DRC draw on the release 1.1 layout (same build): 0 markers beyond 116025 stock ones in 288 windows; the default draw and seeds 2 to 8 together judged 897 of 1440 places (top_repeaters.rst)
 tile_signoff_11,2026-12-21,b695754,mxu_tile,sign-off,69.1,0.0,13.3,0,0,2683.1,18211,release 1.1 again on a new machine: clean make signoff with --record in a clone with build/ empty and no lock folder beside it; SIGNOFF PASS (27 checks; lock not applicable there and passed in the main checkout); the figures it wrote equal runs/signoff.csv byte for byte (top_repeaters.rst)
 top_signoff_13,2026-12-21,b695754,rodna_mxu,sign-off,105.2,0.0,9.6,0,0,5112.8,32326,release 1.1 again on a new machine (same make as tile_signoff_11): SIGNOFF PASS (29 checks; lock not applicable); DRC 0 beyond 116435 stock markers in 288 windows; GDS and every view equal to release 1.1's; own checks and check-views pass; 1 h 2 min 52 s for the whole make (top_repeaters.rst)
+tile_release_r11b,2026-12-21,b695754,mxu_tile,sign-off (--release),69.1,0.0,13.3,0,0,2683.1,18211,release bars in the clean build of tile_signoff_11 on the new machine (lock folder linked beside the clone): SIGNOFF PASS (29 checks; lock and record passed); 24 min 40 s on four cores (top_repeaters.rst)
+top_release_r11b,2026-12-21,b695754,rodna_mxu,sign-off (--release),105.2,0.0,9.6,0,0,5112.8,32326,release bars in the same build as top_signoff_13: SIGNOFF PASS (31 checks; lock and record passed, 19 figures compared); DRC 0 beyond the stock rules in the default draw; 39 min 37 s on ten cores beside the tile's (top_repeaters.rst)

@@ -261,8 +261,18 @@ the GDS of both levels has the sha256 of the hand-off manifest, and every
 view equals the committed one. The own checks gave the release run's
 figures: flat +67.6 ps at SS and +8.2 ps at FF, clock mean 604.9 ps and
 window 61.3 ps, SLVT 7.1% of 323,702 cells, scan chains of 635 to 636 and
-60 to 3230 flops, idle 0.882 of 176.104 mW. The release bars were not run
-again.
+60 to 3230 flops, idle 0.882 of 176.104 mW.
+
+The release bars then ran in that same build on the same layouts, with the
+lock folder linked beside the clone so that the lock check compared the
+copies (``tile_release_r11b``, 24 min 40 s on four cores;
+``top_release_r11b``, 39 min 37 s on ten cores beside it)::
+
+   SIGNOFF PASS mxu_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+   SIGNOFF PASS rodna_mxu: 31 passed; not applicable: frozen, antenna, faults
+
+Their record checks compared 18 and 19 figures with the record that the
+clean run had written, and passed.
 
 The top's DRC on this layout: the default draw of ``top_signoff_12`` and
 seed 2 run alone on the working build (``top11_drc_seed2``, 151 min on four

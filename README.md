@@ -81,7 +81,9 @@ files with later documents and records) passed again at both levels in
 1 h 2 min 52 s (`tile_signoff_11`, `top_signoff_13`; the lock check was not
 applicable there, as the clone had no lock folder beside it, and passed in
 the main checkout). The figures that it recorded equal `runs/signoff.csv`
-byte for byte, and its GDS and views equal release 1.1's.
+byte for byte, and its GDS and views equal release 1.1's. The release bars
+passed again in that build (`tile_release_r11b`, 29 passed;
+`top_release_r11b`, 31 passed, lock and record included).
 
 Release 1.0 is commit 2d0ee90 and stays buildable from it (`doc/release.rst`
 keeps its figures).
