@@ -33,3 +33,35 @@ proc hook::after_detailed_route {rules hold_margin {setup_margin 0}} {
   set faults [check_wiring]
   puts "route: $faults wiring faults"
 }
+
+# Crosstalk check (scripts/crosstalk.tcl)
+# Extraction that keeps every coupling by pairs of nets (none is grounded
+# for its size), for the timer, and for a SPEF file.
+proc hook::coupled_extraction {rules} {
+  extract_parasitics -ext_model_file $rules -for_timing -pairs -exact -coupling_threshold 0.0001
+}
+
+proc hook::coupled_spef {rules spef} {
+  extract_parasitics -ext_model_file $rules -pairs -exact -coupling_threshold 0.0001
+  write_spef $spef
+}
+
+# The router's coupling model with its crosstalk terms on (1) or off (0),
+# with every other term of its aim at sign-off off in both: no fitted terms,
+# no port growth, no virtual clocks that follow the tree, no stacked inputs,
+# factors of 1. Late and early edges move by each net's share of wire and
+# by the neighbours whose timing windows meet it (set_signoff_aim -coupling 2).
+proc hook::crosstalk_timing {on} {
+  set_signoff_aim -share 1 -early 1 -stacks 0 -ports 0 -pins 0 -coupling 2
+  set_signoff_parts -follow_tree 0 -port_growth 0 -fitted_terms 0 -crosstalk_terms $on
+}
+
+# Couplings of one net by aggressor, or the sums over the design for an
+# empty name, appended to a file
+proc hook::report_couplings {name file} {
+  if {$name eq ""} {
+    report_net_couplings -digits 4 >> $file
+  } else {
+    report_net_couplings -digits 4 [get_nets $name] >> $file
+  }
+}
