@@ -302,3 +302,61 @@ check-spare-drc:
 	@$(call check_inputs,$(TOP_BUILD)/final/rodna_mxu.gds $(TOP_BUILD)/final/rodna_mxu.def,spare_drc)
 	@$(call check_log,$(check_pin) $(PYTHON_EXE) scripts/spare_drc.py $(TOP_BUILD)/final/rodna_mxu.gds \
 	  $(TOP_BUILD)/final/rodna_mxu.def $(CHECKS)/spare_drc --rule $(SPARE_DRC_RULE) --jobs $(THREADS),spare_drc)
+
+# Crosstalk: setup at SS and hold at FF, in both modes, at the tile, the top
+# and flat, each timed with the router's coupling model and without it on an
+# extraction with coupling capacitance (scripts/crosstalk.tcl, judged by
+# scripts/check_crosstalk.py). The tile and the top are extracted in their
+# sessions from the final DEF; flat timing reads both levels' SPEF files with
+# their couplings. XT_JOBS sessions run side by side on XT_CPUS, two threads
+# each. The tile's views are those that the top's sign-off reads.
+XT := $(CHECKS)/crosstalk
+XT_CPUS ?= 10-13
+XT_JOBS ?= 2
+xt_pin = timeout $(CHECK_TIMEOUT) taskset -c $(XT_CPUS) env
+XT_INPUTS = $(CHECK_TILE_DEF) $(CHECK_TOP_DEF) $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_TILE_LEF) \
+  $(TOP_TILE_LIB) $(TOP_TILE_LIB_FF)
+xt_env = XT_TILE_DEF=$(CHECK_TILE_DEF) XT_TOP_DEF=$(CHECK_TOP_DEF) XT_TILE_NETLIST=$(CHECK_TILE_NETLIST) \
+  XT_TOP_NETLIST=$(CHECK_TOP_NETLIST) XT_TILE_LEF=$(CHECK_TILE_LEF) XT_TILE_SPEF=$(1)/spef/mxu_tile.spef \
+  XT_TOP_SPEF=$(1)/spef/rodna_mxu.spef
+
+# $(call xt_sessions,FOLDER,TOP_SDC_OF_MODE,TILE_SDC_OF_MODE): extraction of both levels, then twelve sessions
+xt_sessions = rm -rf $(1); mkdir -p $(1)/spef; \
+  $(xt_pin) XT_DEF=$(CHECK_TILE_DEF) XT_TILE_LEF= XT_SPEF=$(1)/spef/mxu_tile.spef THREADS=2 \
+    $(call pnr_run,scripts/crosstalk_extract.tcl,$(1)/spef/mxu_tile.log) & \
+  $(xt_pin) XT_DEF=$(CHECK_TOP_DEF) XT_TILE_LEF=$(CHECK_TILE_LEF) XT_SPEF=$(1)/spef/rodna_mxu.spef \
+    $(call pnr_run,scripts/crosstalk_extract.tcl,$(1)/spef/rodna_mxu.log) & \
+  wait; test -s $(1)/spef/mxu_tile.spef && test -s $(1)/spef/rodna_mxu.spef || exit 1; \
+  for level in tile top flat; do for corner in SS FF; do for mode in func shift; do \
+    echo "$$level $$corner $$mode"; done; done; done | \
+  xargs -P $(XT_JOBS) -L 1 sh -c 'level=$$0 corner=$$1 mode=$$2; \
+    lib=$(TOP_TILE_LIB); [ $$corner = FF ] && lib=$(TOP_TILE_LIB_FF); \
+    sdc=$(2); [ $$level = tile ] && sdc=$(3); sdc=$$(echo $$sdc | sed "s/MODE/$$mode/"); \
+    $(xt_pin) $(call xt_env,$(1)) XT_LEVEL=$$level XT_CORNER=$$corner XT_MODE=$$mode XT_TILE_LIB=$$lib \
+      XT_SDC=$$sdc XT_OUT=$(1)/$${level}_$${corner}_$$mode FLOW_HOOKS=$(PNR_HOOKS) \
+      $(PNR) -exit -no_splash -threads 2 scripts/crosstalk.tcl > $(1)/$${level}_$${corner}_$$mode.log 2>&1 \
+      || { echo "crosstalk: session $$level $$corner $$mode stopped"; tail -5 $(1)/$${level}_$${corner}_$$mode.log; }'
+
+.PHONY: check-crosstalk check-crosstalk-fail
+check-crosstalk check-crosstalk-fail: THREADS := 2
+check-crosstalk:
+	@$(call check_inputs,$(XT_INPUTS),crosstalk)
+	@$(call xt_sessions,$(XT),constraints/rodna_mxu.MODE.sdc,constraints/mxu_tile.MODE.sdc)
+	@$(call check_log,python3 scripts/check_crosstalk.py $(XT) --note "$(CHECK_NOTE)",crosstalk)
+
+# A functional clock period of 700 ps must put endpoints below the floor, and
+# a session taken away must fail the check.
+check-crosstalk-fail:
+	@$(call check_inputs,$(XT_INPUTS),crosstalk)
+	mkdir -p $(CHECKS)/fail
+	for level in rodna_mxu mxu_tile; do \
+	  sed -e 's/^set clk_period .*/set clk_period 700.0/' -e 's/^set period .*/set period 700.0/' \
+	    constraints/$$level.func.sdc > $(CHECKS)/fail/xt_$$level.func.sdc; \
+	  ! cmp -s constraints/$$level.func.sdc $(CHECKS)/fail/xt_$$level.func.sdc || exit 1; \
+	  cp constraints/$$level.shift.sdc $(CHECKS)/fail/xt_$$level.shift.sdc; done
+	@$(call xt_sessions,$(CHECKS)/fail/crosstalk,$(CHECKS)/fail/xt_rodna_mxu.MODE.sdc,$(CHECKS)/fail/xt_mxu_tile.MODE.sdc)
+	! python3 scripts/check_crosstalk.py $(CHECKS)/fail/crosstalk > $(CHECKS)/fail/crosstalk.txt
+	grep "CHECK crosstalk FAIL .* endpoints below 0 ps" $(CHECKS)/fail/crosstalk.txt
+	rm -rf $(CHECKS)/fail/crosstalk/flat_FF_shift
+	! python3 scripts/check_crosstalk.py $(CHECKS)/fail/crosstalk > $(CHECKS)/fail/crosstalk_missing.txt
+	grep "CHECK crosstalk FAIL missing or unreadable result" $(CHECKS)/fail/crosstalk_missing.txt
