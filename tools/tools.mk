@@ -4,6 +4,8 @@ SYNTH := gatesyn
 PNR := laypnr
 SIM := poppy
 EQUIV := eqcheck
+# OpenROAD's extraction, run as sign-off runs it, for the top's hold padding
+RCX := openroad
 
 THREADS := 6
 
@@ -37,4 +39,5 @@ equiv_difference = grep -h "NOT-EQUIVALENT" $(1)/run.log
 synth_version = $(shell $(SYNTH) --version)
 pnr_version = $(shell $(PNR) --version)
 equiv_version = $(shell $(EQUIV) --version)
+rcx_version = $(shell $(RCX) -version)
 
