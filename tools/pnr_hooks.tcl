@@ -54,6 +54,12 @@ proc hook::after_detailed_route {rules hold_margin {setup_margin 0} {effort norm
   set more [expr {$effort eq "closing" ? "-all_gains" : ""}]
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $rules] {*}$more
+  finish_wiring
+}
+
+# The router's own clean-up of markers after a detailed route, and a trace of
+# the wiring
+proc hook::finish_wiring {} {
   set left [finish_route]
   puts "route: $left markers left after finish_route"
   set faults [check_wiring]
