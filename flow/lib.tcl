@@ -262,3 +262,95 @@ proc route_again {list top_layer report} {
   detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer -output_drc $report -verbose 0
   puts "route_again: [llength $names] nets routed again"
 }
+
+# Nets on which a glitch alone changes state: the clock network, traced back
+# from the registers' clock pins through repeaters and clock gates; the
+# asynchronous resets from their ports, through repeaters, up to the
+# synchronizers; and the synchronizers' inputs. The route stages give them
+# double spacing (specification, section Signal integrity).
+proc glitch_sensitive_nets {} {
+  set block [ord::get_db_block]
+  set repeater {^(BUF|INV|HB)[A-Za-z0-9]*_ASAP7}
+  set found [dict create]
+  set front {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(DFF|SDF|ICG)} [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend front [$iterm getNet]
+    }
+  }
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      if {[dict exists $found [$net getName]]} continue
+      dict set found [$net getName] $net
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set input NULL
+        if {[string match ICG* $master]} {
+          set input [$inst findITerm CLK]
+        } elseif {[regexp $repeater $master]} {
+          set input [$inst findITerm A]
+        }
+        if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+          lappend next [$input getNet]
+        }
+      }
+    }
+    set front $next
+  }
+  set front {}
+  # The top's resets are asynchronous up to its synchronizers; the tile's
+  # comes from them.
+  if {[$block findBTerm preset_n] ne "NULL"} {
+    foreach port {rst_n preset_n} {
+      set bterm [$block findBTerm $port]
+      if {[$bterm getNet] ne "NULL"} {
+        lappend front [$bterm getNet]
+      }
+    }
+  }
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      if {[dict exists $found [$net getName]]} continue
+      dict set found [$net getName] $net
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp $repeater [[$inst getMaster] getName]]} continue
+        set output [$inst findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+        }
+      }
+    }
+    set front $next
+  }
+  foreach inst [$block getInsts] {
+    if {![string match *sync.first_stage* [$inst getName]]} continue
+    set iterm [$inst findITerm D]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      dict set found [[$iterm getNet] getName] [$iterm getNet]
+    }
+  }
+  return [dict values $found]
+}
+
+proc space_glitch_sensitive_nets {} {
+  set nets [glitch_sensitive_nets]
+  # Double spacing at the layer's own width. A wider wire would couple more
+  # to the wires that cross it; the tree's upper nets keep the tree
+  # builder's double-width rule.
+  create_ndr -name glitch_space -spacing *2
+  set spaced 0
+  foreach net $nets {
+    if {[$net getNonDefaultRule] ne "NULL"} continue
+    assign_ndr -ndr glitch_space -net [$net getName]
+    incr spaced
+  }
+  puts "route: $spaced of [llength $nets] glitch-sensitive nets take double spacing, the others keep the tree's rule"
+}

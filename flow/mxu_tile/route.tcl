@@ -25,12 +25,14 @@ global_connect
 
 # Detailed route
 # The hook repairs what extraction shows on the routed tile and routes
-# again. It aims for 60 ps of setup slack, since the product paths of T1a
-# came out 2 ps short of the last sign-off's margin once the spares sat
-# among them, and for 5 ps of hold.
+# again. It aims for 10 ps of setup slack and 5 ps of hold on timing with the
+# coupling model. Without the model it aimed for 60 ps of setup, since the
+# product paths of T1a came out 2 ps short of sign-off's margin once the
+# spares sat among them; the model's late edges now take that place (the
+# tile's worst path reads about 30 ps later with coupling than without).
 detailed_route -bottom_routing_layer M1 -top_routing_layer M6 \
   -output_drc $build/route/drc.rpt -verbose 0
-run_hook after_detailed_route $kit_dir/rcx_patterns.rules 5 60
+run_hook after_detailed_route $kit_dir/rcx_patterns.rules 5 10
 
 check_stage
 write_stage $build/route/mxu_tile

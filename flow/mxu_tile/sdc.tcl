@@ -4,6 +4,7 @@
 set from_stage final/mxu_tile
 set ::clock_tree_built 1
 source flow/mxu_tile/setup.tcl
+run_hook plain_timing
 set_propagated_clock [all_clocks]
 read_spef $build/final/mxu_tile.spef
 read_constraints $sdc

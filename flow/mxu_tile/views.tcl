@@ -12,6 +12,7 @@ if {$stage eq "final"} {
   set ::clock_tree_built 1
 }
 source flow/mxu_tile/setup.tcl
+run_hook plain_timing
 
 if {$stage eq "final"} {
   set_propagated_clock [all_clocks]

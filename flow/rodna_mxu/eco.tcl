@@ -155,11 +155,15 @@ foreach name $corners {
 # hold margin of 12 ps covers most of what sign-off's extraction reads worse
 # than this session's. A margin of 18 ps put 7,385 hold buffers on scan links
 # that sign-off passes, so the few links that it reads short are padded by
-# the final stage instead. It aims for 38 ps of setup, because the longest
-# hop, from the issue stage across the die to the drain track, read +58 ps on
-# the global route's estimate and +2.8 ps extracted once the spares had moved
-# the placement.
-run_hook after_detailed_route $kit_dir/rcx_patterns.rules 12 38
+# the final stage instead. It aims for 25 ps of setup on timing with the
+# coupling model, since the final stage's delay buffers on the trunk and its
+# extraction took up to 14 ps from the gate enable of the output FIFO in the
+# trials of release 1.2, and keeps a round for any gain (effort closing).
+# Without the model it aimed for 38 ps, because the longest hop, from the
+# issue stage across the die to the drain track, read +58 ps on the global
+# route's estimate and +2.8 ps extracted once the spares had moved the
+# placement.
+run_hook after_detailed_route $kit_dir/rcx_patterns.rules 12 25 closing
 
 write_stage $build/eco/$design
 

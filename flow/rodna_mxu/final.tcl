@@ -100,7 +100,7 @@ if {$count > 0} {
   detailed_placement
   global_route -end_incremental
   detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $build/final/drc.rpt -verbose 0
-  run_hook after_detailed_route $kit_dir/rcx_patterns.rules 5
+  run_hook after_detailed_route $kit_dir/rcx_patterns.rules 5 10 closing
   global_connect
 }
 
@@ -122,29 +122,87 @@ close $stream
 route_again $again M7 $build/final/drc_again.rpt
 global_connect
 
-# Hold on sign-off's extraction
-# Sign-off's extraction puts some leaf clock nets later than the flow's, by
-# up to 12 ps at FF, and the capture side of a short scan link can then miss
-# what the ECO met with its margin. Each endpoint that sign-off read under
-# 5 ps is listed with its run and gets one delay cell ahead of its pin.
-set fixes {}
-set stream [open flow/rodna_mxu/hold_fix.txt]
-foreach line [split [read $stream] \n] {
-  if {[regexp {^\s*(#|$)} $line]} continue
-  lappend fixes [lindex $line 0] [lindex $line 1]
+# Limits and hold on sign-off's extraction engine
+# The router's extraction and the one that sign-off runs are two engines on
+# the same rules: OpenROAD's lumps each long net into fewer pieces and counts
+# more of its capacitance as coupling, and reads the long clock nets of the
+# trunk and the free-running branches up to 9 ps slower at FF, so that
+# registers fed from them see their clock up to 20 ps later than this session
+# does (run record of release 1.2). It also read the scan enable's last nets
+# into R3a up to 20 ps slower than the cells' 320 ps slew limit. The layout
+# at this point is therefore extracted by OpenROAD's engine as sign-off
+# extracts it (flow/rcx.tcl). This session repairs slew and load on that
+# extraction, with 3% of each limit in hand and the scan enable free: both
+# modes hold it by case analysis, and repair passes by constant nets (their
+# slew read 74 ps held and 340 ps free). The same extraction is timed at FF
+# in both modes (flow/rodna_mxu/hold_ends.tcl), and each endpoint under 6 ps
+# of hold there gets one delay cell ahead of its pin. The limits repair and
+# the delay cells are routed together, and a second round catches an
+# endpoint that the first round's routing moved.
+proc signoff_extraction {name} {
+  write_def $name.def
+  exec env RCX_LEFS=[concat [kit_lef $::flavours] [list $::env(TILE_LEF)]] RCX_DEF=$name.def \
+    RCX_RULES=$::kit_dir/rcx_patterns.rules RCX_SPEF=$name.spef \
+    $::env(RCX_EXE) -no_splash -no_init -threads 1 -exit flow/rcx.tcl > $name.rcx.log 2>@1
 }
-close $stream
-if {[llength $fixes]} {
-  global_route -start_incremental
-  foreach {pin cell} $fixes {
-    insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -buffer_name hold_fix -net_name hold_fix
+
+# Each endpoint under 6 ps of hold at FF, in either mode, on the layout as
+# the given extraction reads it
+proc hold_ends {name round} {
+  set fixes [dict create]
+  foreach mode {func shift} {
+    exec env HOLD_DEF=$name.def HOLD_SPEF=$name.spef HOLD_MODE=$mode HOLD_MARGIN=6 HOLD_ENDS=$name.$mode.txt \
+      [info nameofexecutable] -exit -no_splash -threads 4 flow/rodna_mxu/hold_ends.tcl > $name.$mode.log 2>@1
+    set stream [open $name.$mode.txt]
+    foreach line [split [read $stream] \n] {
+      if {![regexp {^(\S+) \((\S+)\)\s+\S+\s+\S+\s+(-?[0-9.]+) \((MET|VIOLATED)\)} $line -> pin cell slack]} continue
+      if {[string match mxu_tile $cell] || ![string match */* $pin]} continue
+      dict set fixes $pin $slack
+      puts "final: round $round, $pin reads $slack ps of hold at FF in $mode on sign-off's extraction engine"
+    }
+    close $stream
   }
+  return $fixes
+}
+
+proc pad_hold {fixes} {
+  foreach pin [dict keys $fixes] {
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [get_pins $pin] -buffer_name hold_fix -net_name hold_fix
+  }
+}
+
+# Round 1: limits and hold on one extraction, routed together
+set padded 0
+signoff_extraction $build/final/round1
+set fixes [hold_ends $build/final/round1 1]
+read_spef $build/final/round1.spef
+unset_case_analysis [get_ports scan_en]
+global_route -start_incremental
+repair_design -slew_margin 3
+pad_hold $fixes
+detailed_placement
+global_route -end_incremental
+detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $build/final/round1.drc.rpt -verbose 0
+run_hook finish_wiring
+global_connect
+read_constraints $sdc
+set_propagated_clock [all_clocks]
+incr padded [dict size $fixes]
+
+# Round 2: hold on the routed result of round 1
+signoff_extraction $build/final/round2
+set fixes [hold_ends $build/final/round2 2]
+if {[dict size $fixes]} {
+  global_route -start_incremental
+  pad_hold $fixes
   detailed_placement
   global_route -end_incremental
-  detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $build/final/drc_hold.rpt -verbose 0
+  detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $build/final/round2.drc.rpt -verbose 0
+  run_hook finish_wiring
   global_connect
+  incr padded [dict size $fixes]
 }
-puts "final: [expr {[llength $fixes] / 2}] endpoints padded for hold"
+puts "final: $padded endpoints padded for hold"
 
 # Fill
 # Every row is filled, with decap where it fits, as the kit's DRC deck asks.

@@ -17,7 +17,7 @@ TOP_TILE_GDS ?= $(TILE_BUILD)/views/mxu_tile.gds
 TOP_TILE_NETLIST ?= $(TILE_BUILD)/place/mxu_tile.v
 TOP_TILE_VIEWS ?= $(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_TILE_LIB_FF)
 top_tile_files = $(TOP_TILE_LEF) $(wildcard $(TOP_TILE_LIB) $(TOP_TILE_LIB_FF) $(TOP_TILE_NETLIST))
-top_env = BUILD=$(BUILD) TILE_LEF=$(TOP_TILE_LEF) TILE_LIB_SS=$(TOP_TILE_LIB) TILE_LIB_FF=$(TOP_TILE_LIB_FF) \
+top_env = BUILD=$(BUILD) RCX_EXE=$(RCX) TILE_LEF=$(TOP_TILE_LEF) TILE_LIB_SS=$(TOP_TILE_LIB) TILE_LIB_FF=$(TOP_TILE_LIB_FF) \
   TILE_NETLIST=$(TOP_TILE_NETLIST)
 
 # At most four threads, on cores of their own
@@ -110,7 +110,7 @@ top-eco: $(TOP_BUILD)/eco/rodna_mxu.odb
 
 # Insertion on the routed tree, fill, final database, DEF and netlist
 $(TOP_BUILD)/stamps/final: top-stamps-always $(TOP_BUILD)/eco/rodna_mxu.odb
-	$(call top_stamp,$(TOP_BUILD)/eco/rodna_mxu.odb $(TOP_SESSION) $(top_tile_files) flow/rodna_mxu/final.tcl flow/rodna_mxu/tree.tcl flow/rodna_mxu/reroute.txt flow/rodna_mxu/hold_fix.txt,$(pnr_version))
+	$(call top_stamp,$(TOP_BUILD)/eco/rodna_mxu.odb $(TOP_SESSION) $(top_tile_files) flow/rodna_mxu/final.tcl flow/rodna_mxu/tree.tcl flow/rodna_mxu/reroute.txt flow/rcx.tcl flow/rodna_mxu/hold_ends.tcl,$(pnr_version) $(rcx_version))
 
 $(TOP_BUILD)/final/rodna_mxu.odb: $(TOP_BUILD)/stamps/final
 	$(call top_stage,flow/rodna_mxu/final.tcl,$(@D)/final.log)

@@ -12,6 +12,11 @@ set_propagated_clock [all_clocks]
 # channels and strips carry every other layer.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.2
+
+# The clock network, the resets up to their synchronizers and the
+# synchronizers' inputs route at double spacing (specification, section
+# Signal integrity).
+space_glitch_sensitive_nets
 global_route -congestion_report_file $build/route/congestion.rpt
 
 # Repair on the routed estimates

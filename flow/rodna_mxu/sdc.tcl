@@ -4,6 +4,7 @@
 set from_stage final/rodna_mxu
 set ::clock_tree_built 1
 source flow/rodna_mxu/setup.tcl
+run_hook plain_timing
 set_propagated_clock [all_clocks]
 read_spef $build/final/rodna_mxu.spef
 read_constraints $sdc

@@ -9,6 +9,7 @@
 set from_stage final/rodna_mxu
 set ::clock_tree_built 1
 source flow/rodna_mxu/setup.tcl
+run_hook plain_timing
 if {![file exists $tile_lib]} {
   error "views: no timing view of the tile at $corner"
 }
