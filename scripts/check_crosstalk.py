@@ -571,8 +571,13 @@ def main():
         return 1
 
     if failures:
-        print(f"CHECK crosstalk FAIL {len(failures)} misses: " + "; ".join(failures[:8])
-              + ("; ..." if len(failures) > 8 else ""))
+        # One line for each kind of miss, with its count and first instance
+        kinds = collections.OrderedDict()
+        for failure in failures:
+            kind = re.sub(r" net \S+ ", " nets ", failure)
+            kinds.setdefault(kind, []).append(failure)
+        summary = [f"{len(items)} x {kind}" if len(items) > 1 else items[0] for kind, items in kinds.items()]
+        print(f"CHECK crosstalk FAIL {len(failures)} misses: " + "; ".join(summary))
         return 1
     print("CHECK crosstalk PASS no endpoint below 0 ps with coupling at any level or mode, "
           "and every glitch-sensitive net within the bound")
