@@ -9,7 +9,21 @@ set_propagated_clock [all_clocks]
 # Nets routed again
 # The router's short M1 pieces can break rules that its own check misses.
 # Each net that sign-off or the kit's deck found so is listed with its run.
-route_again flow/mxu_tile/reroute.txt M6 $build/final/drc.rpt
+# Every spare group's tie net joins too: the router linked the inputs of the
+# spare AOI21 and OAI21 with M1 pieces that broke V0.M1.AUX.3 at six places
+# in the clean run of release 1.2 (tile_signoff_12), as it had at the top in
+# release 1.0.
+file mkdir $build/final
+set again $build/final/reroute.txt
+file copy -force flow/mxu_tile/reroute.txt $again
+set stream [open $again a]
+foreach net [[ord::get_db_block] getNets] {
+  if {[string match spare_*_low [$net getName]]} {
+    puts $stream "[$net getName]  tie net of a spare group"
+  }
+}
+close $stream
+route_again $again M6 $build/final/drc.rpt
 
 # Fill
 # Every row is filled, with decap where it fits, as the kit's DRC deck asks.
