@@ -44,9 +44,10 @@ FLOOR_PS = 0.0
 # net: for a ramp of duration t on the aggressor and a holding time constant
 # tau on the victim, Cc/Ctotal * tau/t * (1 - exp(-t/tau)), summed over the
 # aggressors. tau is the victim's slowest 10-90 edge over 2.2; t is the
-# aggressor's fastest 10-90 edge over 0.8. Couplings to unnamed nets, and to
-# nets whose driver the session does not time, take the fastest edge of the
-# design; constant nets do not switch.
+# aggressor's fastest 10-90 edge over 0.8. Couplings to shapes of no net
+# (the supply grid, and at the top the tiles' abstract, which stands for the
+# tiles' own wires) and to nets whose driver the session does not time take
+# the fastest edge of the design; constant nets do not switch.
 GLITCH_RULES = ("glitch_space", "CTS_NDR_0")
 GLITCH_PEAK_SHARE = 0.25
 
@@ -549,7 +550,8 @@ def main():
                 by_kind[net["kind"]].append((share, aggressor, peak, net))
                 if peak > GLITCH_PEAK_SHARE:
                     print(f"  OVER {level} {net['kind']} {net['net']}: peak {peak:.3f} of the supply, coupled "
-                          f"{share:.2f} of {total:.2f} fF, strongest {net['aggressor'][0]} {aggressor:.3f}")
+                          f"{share:.2f} of {total:.2f} fF and {net['unnamed'] / total:.2f} to shapes of no net, "
+                          f"strongest {net['aggressor'][0]} {aggressor:.3f}")
                     failures.append(f"{level} {net['kind']} net {net['net']} over the glitch bound")
                 if net["rule"] not in GLITCH_RULES and net["wire"] > 0:
                     print(f"  RULE {level} {net['kind']} {net['net']}: routed with {net['rule']}, not at double spacing")
