@@ -109,6 +109,38 @@ minimum external delay is 0 on every port. With these budgets sign-off found
 (``top_signoff_12``), and flat timing over the whole unit +67.6 ps and
 +8.2 ps (``make checks``).
 
+Signal integrity
+----------------
+
+The macro's layout closes timing with the router's coupling model, and
+``make check-crosstalk`` judges it: with switching neighbours counted, every
+endpoint of the macro, of the tile and of flat timing meets setup at SS and
+hold at FF in both modes, with the port budgets above and the 27 ps and 8 ps
+of uncertainty. The worst slacks with coupling are +25.9 ps setup and
++8.4 ps hold in the macro, +14.2 ps and +14.5 ps in the tile, and +10.1 ps
+and +6.9 ps flat (``make check-crosstalk`` on the layout of release 1.2; the
+run record of release 1.2 gives the figures without coupling and the delta
+delay by class of net). The
+specification's section Signal integrity gives the model, the classes and
+the bound on glitches.
+
+The chip's own analysis must add what the macro's check leaves out:
+
+- crosstalk on the chip's wires to and from the pins, within the external
+  delays of the port budgets; the macro counts none of it;
+- couplings between the chip's wires and the macro's wires at its edges, near
+  the pins on M4 to M7; the LEF blocks every layer over the die, so nothing
+  else of the chip lies beside the macro's wires;
+- glitches on ``clk``, ``pclk``, ``rst_n`` and ``preset_n`` up to the pins.
+  Inside the macro these nets run at double spacing to the synchronizers and
+  registers, and the chip's nets feeding them need the same care, since a
+  glitch on them changes state.
+
+Eight of the macro's 675 clock nets estimate a peak glitch over the
+specification's bound of a quarter of the supply (0.254 to 0.309, with every
+aggressor switching at once and the supply grid counted as one), all upper
+nets of the tree; the release note lists it among the known limits.
+
 Resets and power-up
 -------------------
 

@@ -291,6 +291,15 @@ earliest register loses delay buffers from its chain until it fits. The early
 groups are not delayed instead, because the earliest are the skid buffers,
 whose later clock would take hold margin from the operand inputs.
 
+Every net of the top's clock network routes at double spacing (section
+Signal integrity); the tile's tree keeps the tree builder's double spacing on
+its upper nets. The top's final stage times hold on OpenROAD's extraction of
+the layout, the engine that sign-off uses: the router's own extraction reads
+the long nets of the trunk and of the free-running branch faster at FF, and
+so put the synchronizers' clock up to 20 ps earlier than sign-off does (run
+record of release 1.2). Each endpoint under 6 ps of hold on that extraction
+gets one delay cell.
+
 The requirement gives the 595 ps without a tolerance, so the specification
 derives one. The
 cluster balances its tree to 595 ps at the macro's ``clk`` pin, and the port
@@ -414,10 +423,11 @@ column on M7, dropping into each tile's north pins at the channel above it.
 Each tile's drain lane runs down on M7 over the tiles below it to the south
 strip. The A row buses run east along the channel above each tile row on M4 and
 M6. Repeaters and pipeline registers are placed only in channels and strips.
-Repair buffers a top-level bus only for timing and for the cells' slew and
-load limits. A bus over the tiles gets no sharper edges against switching
-neighbours, because neither the specification nor sign-off sets a noise
-limit, and global placement weights nets by timing without buffering them.
+Repair buffers a top-level bus only for timing, which counts what switching
+neighbours do to it (section Signal integrity), and for the cells' slew and
+load limits. The router's cures, which would give every bus over the tiles
+sharper edges whatever its timing, stay off, and global placement weights
+nets by timing without buffering them.
 A drain lane bit, up to 400 um from a tile in the north row to the south
 strip, then carries 1.6 repeaters on average, against 5.5 in release 1.0.
 The floorplan script places taps in each channel row, because the rows there
@@ -466,6 +476,56 @@ At the top the final stage routes each group's tie net again from M2 up. The
 router had joined the three inputs of the AOI21 and OAI21 spares with short
 M1 pieces, which broke the PDK's V0.M1.AUX.3 rule in 17 of the 45 groups of
 release 1.0. The tile's groups do not show it.
+
+Signal integrity
+----------------
+
+Crosstalk on timing
+~~~~~~~~~~~~~~~~~~~
+
+Every layout step of both levels times with the router's coupling model: a
+late edge comes later and an early edge sooner by each net's share of wire
+and by the neighbours whose timing windows meet it. Repair therefore closes
+setup and hold with what switching neighbours do to them, and the router's
+cures, which give nets sharper edges against neighbours whatever their
+timing, stay off. The views and the hand-off constraints are timed without
+the model, as sign-off times them.
+
+``make check-crosstalk`` judges the routed tile, the top and flat timing at
+SS for setup and at FF for hold, in the func and shift modes, with the model
+and, on the same extraction, without it. The floor is 0 ps of slack with the
+model and the requirement's uncertainty (27 ps setup, 8 ps hold), at each
+level and flat, in both modes. Sign-off's own figures, timed without
+switching neighbours, keep their floors of +30 ps setup and +5 ps hold. The
+check leaves out couplings from the top's wires to the tiles' own wires (the
+top is extracted over the tiles' abstract), couplings at the ports from the
+integrator's wires, and the TT corner.
+
+Glitch-sensitive nets
+~~~~~~~~~~~~~~~~~~~~~
+
+A glitch alone changes state on three kinds of net: the clock network, from
+the ports through the repeaters and clock gates to the registers' clock
+pins; the asynchronous resets ``rst_n`` and ``preset_n`` from their ports up
+to the synchronizers; and the synchronizers' inputs. The top routes each of
+them at double spacing: the tree builder's rule on the tree's upper nets, and
+a rule of the layer's own width at twice its spacing on the others. In the
+tile only the tree's upper nets have double spacing, and its leaf clock nets
+keep the default spacing (release note, known limits of release 1.2). Double
+spacing roughly halves the capacitance to a parallel neighbour on the same
+layer; it leaves the couplings to the wires that cross a net on the layers
+above and below.
+
+The bound is on the peak of a glitch at FF, where edges are fastest: at most
+a quarter of the supply, with every aggressor of the net switching at once in
+the same direction. A CMOS input switches near half the supply; the quarter
+leaves the other half for the error of the estimate and for supply drop. The
+estimate is first order: a coupling Cc into a net of total capacitance C
+(wire and pins), held by its driver with the time constant tau, lifts it by
+Cc/C x tau/t x (1 - exp(-t/tau)) for an aggressor ramp of duration t. tau is
+the victim's slowest 10-90% edge over 2.2, t the aggressor's fastest 10-90%
+edge over 0.8, and constant nets do not switch. The estimate is summed over
+all the net's aggressors.
 
 Budgets
 -------
@@ -519,43 +579,44 @@ The first synthesis of the tile at ``MAC_COLS`` = 4 gave 12,866 cells, so
 ``MAC_COLS`` is 5, the largest value of the range, and the unit is an 8 by 20
 array. No logic is added to reach the planned size.
 
-The layout of release 1.1 (runs ``tile_signoff_10`` and ``top_signoff_12``,
-in ``runs/top_repeaters.rst``) measured these counts. The tile is the same as
-in release 1.0.
+The layout of release 1.2 (runs ``tile_signoff_14`` and ``top_signoff_15``,
+in ``runs/top_crosstalk.rst``) measured these counts with ``make sizes``.
 
 ==============================  ===========  ========
 count                           synthesized  placed
 ==============================  ===========  ========
-mxu_tile                        16,490       18,211
-rodna_mxu, own cells            19,845       32,326
-unit (16 tiles and the top)     283,685      323,702
+mxu_tile                        16,490       18,820
+rodna_mxu, own cells            19,842       36,035
+unit (16 tiles and the top)     283,682      337,155
 ==============================  ===========  ========
 
-The unit is therefore about 25% below the requirement's estimate. The planned
-size of the unit is now about 324,000 placed cells, made up of 16 tiles of
-about 18,200 and a top of about 32,000.
+The unit is therefore about 22% below the requirement's estimate. The planned
+size of the unit is now about 337,000 placed cells, made up of 16 tiles of
+about 18,800 and a top of about 36,000. Timing with switching neighbours
+added about 3,700 cells to release 1.1's layout, most of them hold buffers,
+since the model puts early edges sooner.
 
-In the tile, placement adds little to synthesis. Of its 18,211 placed cells,
-16,470 come from the synthesized netlist (20 fewer than it held), and the
-rest are 731 hold buffers, 333 repeaters, 302 port buffers, a clock tree of
-183 buffers and the 192 spares.
-At the top the layout adds about 60% to the synthesized cells, because the
-top-level nets run across the whole die between the tiles and the strips.
+In the tile, placement adds little to synthesis. Of its 18,820 placed cells,
+16,472 come from the synthesized netlist, and the rest are 1,189 hold
+buffers, 441 repeaters, 302 port buffers, a clock tree of 224 buffers and the
+192 spares. At the top the layout adds about 80% to the synthesized cells,
+because the top-level nets run across the whole die between the tiles and
+the strips.
 
 ==============================================  ========
 top cells by kind                               placed
 ==============================================  ========
-synthesized logic (scan flops included)         19,830
-repeaters, tile outputs to the drain lanes      2,067
-repeaters, drain lanes to the drain normalize   995
-repeaters, B column registers to the tiles      878
-repeaters, issue to the B column registers      453
-repeaters, normalize to the output FIFO         104
+synthesized logic (scan flops included)         19,827
+repeaters, tile outputs to the drain lanes      2,597
+repeaters, drain lanes to the drain normalize   1,004
+repeaters, B column registers to the tiles      887
+repeaters, issue to the B column registers      465
+repeaters, normalize to the output FIFO         144
 repeaters, A row registers to the tiles         388
-repeaters, other nets                           948
-hold buffers (operand inputs 1,042)             4,441
+repeaters, other nets                           997
+hold buffers (operand inputs 1,042)             7,468
 port buffers                                    1,250
-clock tree                                      612
+clock tree                                      648
 spare cells                                     360
 ==============================================  ========
 

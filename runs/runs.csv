@@ -74,3 +74,14 @@ tile_signoff_11,2026-12-21,b695754,mxu_tile,sign-off,69.1,0.0,13.3,0,0,2683.1,18
 top_signoff_13,2026-12-21,b695754,rodna_mxu,sign-off,105.2,0.0,9.6,0,0,5112.8,32326,release 1.1 again on a new machine (same make as tile_signoff_11): SIGNOFF PASS (29 checks; lock not applicable); DRC 0 beyond 116435 stock markers in 288 windows; GDS and every view equal to release 1.1's; own checks and check-views pass; 1 h 2 min 52 s for the whole make (top_repeaters.rst)
 tile_release_r11b,2026-12-21,b695754,mxu_tile,sign-off (--release),69.1,0.0,13.3,0,0,2683.1,18211,release bars in the clean build of tile_signoff_11 on the new machine (lock folder linked beside the clone): SIGNOFF PASS (29 checks; lock and record passed); 24 min 40 s on four cores (top_repeaters.rst)
 top_release_r11b,2026-12-21,b695754,rodna_mxu,sign-off (--release),105.2,0.0,9.6,0,0,5112.8,32326,release bars in the same build as top_signoff_13: SIGNOFF PASS (31 checks; lock and record passed, 19 figures compared); DRC 0 beyond the stock rules in the default draw; 39 min 37 s on ten cores beside the tile's (top_repeaters.rst)
+top11_crosstalk,2026-12-21,389cc4e,rodna_mxu,make check-crosstalk,-71.8,,-8.8,,,,,release 1.1 layout (tile_signoff_11 and top_signoff_13) with the coupling model: tile -5.7/-5.1 ps, top -71.8/-8.8 ps, flat -60.7/-3.7 ps (setup SS/hold FF); check-crosstalk-fail seen failing on a 700 ps clock and a missing session (top_crosstalk.rst)
+top_xt1,2026-12-21,e36438f,rodna_mxu,final (trial),91.6,0.0,2.8,,,,,coupling model at every layout step; check-crosstalk tile +14.2/+14.5 top +91.6/+2.8 flat +7.7/+4.7 ps (top_crosstalk.rst)
+top_xt2,2026-12-21,e36438f,rodna_mxu,final (trial),-7.2,,6.5,,,,,xt1 with glitch-sensitive nets at double spacing at both levels; res_ready to the output FIFO's head gate enable -7.2 ps with coupling, flat -8.3 ps (top_crosstalk.rst)
+top_xt4,2026-12-21,e36438f,rodna_mxu,sign-off (--only slack,electrical),31.4,0.0,12.4,,,,,xt2 with ECO aiming 25 ps and rounds kept for any gain: same -7.2 ps path with coupling; sign-off +31.4/+12.4 ps top and +72.0/+15.0 ps tile (top_crosstalk.rst)
+top_xt6,2026-12-21,e36438f,rodna_mxu,clock (trial; stopped),-300.5,,,,,,,xt4 with clock gates timed 240 ps early in placement: the same path -300.5 ps at the clock stage (top_crosstalk.rst)
+top_xt7,2026-12-21,e36438f,rodna_mxu,sign-off (--only slack,electrical),115.2,0.0,4.6,,,,,xt1 flow with final-stage hold padding on OpenROAD's extraction and double spacing at the top only: sign-off hold +4.6 ps and 31 scan enable pins over the slew limit (340 ps) (top_crosstalk.rst)
+tile_signoff_12,2026-12-21,c35ec94,mxu_tile,sign-off,,,,,6,,,clean make signoff of c35ec94: SIGNOFF FAIL drc (V0.M1.AUX.3 at six places on the router's M1 pieces; five on spare tie nets); the top did not run (top_crosstalk.rst)
+tile13c_drc,2026-12-21,d7b9f8e,mxu_tile,sign-off (--only drc),,,,,0,,,working build after the tile's spare tie nets and _04310_ were routed again: PASS drc (top_crosstalk.rst)
+top13b_slack,2026-12-21,d7b9f8e,rodna_mxu,sign-off (--only slack,electrical),55.1,0.0,12.2,,,,,working build of the layout that the clean run of d06d614 rebuilt; check-crosstalk top +25.9/+8.4 flat +10.1/+6.9 tile +14.2/+14.5 ps (top_crosstalk.rst)
+tile_signoff_13,2026-12-21,d06d614,mxu_tile,sign-off,54.6,0.0,15.3,0,0,2736.2,18820,clean make signoff of d06d614: SIGNOFF PASS mxu_tile (28 checks) (top_crosstalk.rst)
+top_signoff_14,2026-12-21,d06d614,rodna_mxu,sign-off,,,,,2,,,same make: SIGNOFF FAIL rodna_mxu (29 passed; drc: V0.M1.AUX.3 on nets _06711_ and _21769_); 54 min 26 s for the whole make (top_crosstalk.rst)
