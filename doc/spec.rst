@@ -508,8 +508,9 @@ A glitch alone changes state on three kinds of net: the clock network, from
 the ports through the repeaters and clock gates to the registers' clock
 pins; the asynchronous resets ``rst_n`` and ``preset_n`` from their ports up
 to the synchronizers; and the synchronizers' inputs. The top routes each of
-them at double spacing: the tree builder's rule on the tree's upper nets, and
-a rule of the layer's own width at twice its spacing on the others. In the
+them at double spacing, the layer's own width at twice its spacing: the tree
+builder's rule on the tree's upper nets, and a rule of the same form on the
+others. In the
 tile only the tree's upper nets have double spacing, and its leaf clock nets
 keep the default spacing (release note, known limits of release 1.2). Double
 spacing roughly halves the capacitance to a parallel neighbour on the same
@@ -524,8 +525,10 @@ estimate is first order: a coupling Cc into a net of total capacitance C
 (wire and pins), held by its driver with the time constant tau, lifts it by
 Cc/C x tau/t x (1 - exp(-t/tau)) for an aggressor ramp of duration t. tau is
 the victim's slowest 10-90% edge over 2.2, t the aggressor's fastest 10-90%
-edge over 0.8, and constant nets do not switch. The estimate is summed over
-all the net's aggressors.
+edge over 0.8, and constant nets do not switch. Couplings to shapes of no
+net (the supply grid, and at the top the tiles' abstract, which stands for
+the tiles' own wires) count as switching with the design's fastest edge. The
+estimate is summed over all the net's aggressors.
 
 Budgets
 -------
@@ -552,8 +555,8 @@ distribution registers, up to 400 um away. The top keeps 60% of the period
 registers, get the rest. Its outputs go to the lane registers in the south
 strip, up to 300 um away. The top keeps 55% (559 ps) for them, and the tile's
 R1b registers drive the pins with the rest. The routed tile's clock tree came
-to 141 ps at SS, against the 180 ps planned, and the top's tree supplies the
-difference toward the 595 ps mean.
+to 145 ps at SS in release 1.2 (141 ps in 1.0), against the 180 ps planned,
+and the top's tree supplies the difference toward the 595 ps mean.
 
 The operand inputs have a hold budget too. Their minimum input delay is 0
 from the port budgets' reference, the register nearest the mean clock

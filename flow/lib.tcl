@@ -342,9 +342,9 @@ proc glitch_sensitive_nets {} {
 
 proc space_glitch_sensitive_nets {} {
   set nets [glitch_sensitive_nets]
-  # Double spacing at the layer's own width. A wider wire would couple more
-  # to the wires that cross it; the tree's upper nets keep the tree
-  # builder's double-width rule.
+  # Double spacing at the layer's own width, the form of the tree builder's
+  # own rule, which the tree's upper nets keep. A wider wire would couple
+  # more to the wires that cross it.
   create_ndr -name glitch_space -spacing *2
   set spaced 0
   foreach net $nets {

@@ -37,9 +37,9 @@ FLOOR_PS = 0.0
 
 # Specification, section Signal integrity: a glitch-sensitive net is routed
 # at double spacing, by the layout's own rule (glitch_space) or by the clock
-# tree's double-width rule on the tree's upper nets, and its estimated
-# peak glitch at FF stays at or under a quarter of the supply with every
-# aggressor switching at once in the same direction. The estimate is the
+# tree builder's rule of the same form on the tree's upper nets, and its
+# estimated peak glitch at FF stays at or under a quarter of the supply with
+# every aggressor switching at once in the same direction. The estimate is the
 # charge shared through each coupling while the victim's driver holds the
 # net: for a ramp of duration t on the aggressor and a holding time constant
 # tau on the victim, Cc/Ctotal * tau/t * (1 - exp(-t/tau)), summed over the
