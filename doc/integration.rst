@@ -50,8 +50,8 @@ the tiles' M6 straps and the top's M5 straps and M1 and M2 rails.
 The requirement allows 2.5% of static IR drop on each rail from the macro's
 pins to any cell. The drops of the two levels add, so the tile is given
 1.0% and the top 1.5%. On the sustained workload sign-off measured
-0.26% in the tile (``tile_signoff_10``) and 1.09% in the top
-(``top_signoff_12``), the sign-off runs of release 1.1.
+0.31% in the tile (``tile_signoff_14``) and 1.11% in the top
+(``top_signoff_15``), the sign-off runs of release 1.2.
 
 Clocks
 ------
@@ -69,22 +69,22 @@ at the same time. The Liberty view of each corner gives the latency from
 the ``clk`` and ``pclk`` pins to the registers as ``min_clock_tree_path``
 and ``max_clock_tree_path``, and the chip's tree is balanced against those
 figures. At zero input slew they are (``make check-views`` on the committed views
-of release 1.1):
+of release 1.2):
 
 ======  =======================  =======================
 corner  clk, min to max          pclk, min to max
 ======  =======================  =======================
-SS      522.4 to 611.9 ps        40.8 to 44.8 ps
-TT      395.1 to 464.9 ps        31.1 to 34.2 ps
-FF      320.4 to 380.0 ps        25.6 to 28.3 ps
+SS      511.5 to 596.5 ps        41.0 to 45.0 ps
+TT      387.5 to 452.7 ps        31.3 to 34.4 ps
+FF      315.9 to 370.7 ps        25.7 to 28.5 ps
 ======  =======================  =======================
 
 Measured flat over the 16 tiles and the top (``make checks`` in the clean run
-of release 1.1, on the layouts of ``tile_signoff_10`` and ``top_signoff_12``),
-the mean ``clk`` arrival at SS is 604.9 ps over 48,454 registers,
+of release 1.2, on the layouts of ``tile_signoff_14`` and ``top_signoff_15``),
+the mean ``clk`` arrival at SS is 592.4 ps over 48,454 registers,
 against 595 ps within 30 ps (derived in the specification), and every
-register lies within a window of 61.3 ps, against 100 ps. At FF the mean is
-371.9 ps and the window 44.3 ps. The constraints use 27 ps of setup and 8 ps
+register lies within a window of 47.0 ps, against 100 ps. At FF the mean is
+362.4 ps and the window 36.6 ps. The constraints use 27 ps of setup and 8 ps
 of hold uncertainty on every clock.
 
 Port budgets
@@ -105,9 +105,9 @@ all, in shift mode     both   4 ns     4 ns      5 fF        about 5.97 ns
 
 Every input is driven by a ``BUFx4_ASAP7_75t_L`` in the constraints, and the
 minimum external delay is 0 on every port. With these budgets sign-off found
-+105.2 ps of setup at SS and +9.6 ps of hold at FF in the macro
-(``top_signoff_12``), and flat timing over the whole unit +67.6 ps and
-+8.2 ps (``make checks``).
++55.1 ps of setup at SS and +12.2 ps of hold at FF in the macro
+(``top_signoff_15``), and flat timing over the whole unit +38.3 ps and
++5.8 ps (``make checks``).
 
 Signal integrity
 ----------------

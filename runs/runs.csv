@@ -85,3 +85,9 @@ tile13c_drc,2026-12-21,d7b9f8e,mxu_tile,sign-off (--only drc),,,,,0,,,working bu
 top13b_slack,2026-12-21,d7b9f8e,rodna_mxu,sign-off (--only slack,electrical),55.1,0.0,12.2,,,,,working build of the layout that the clean run of d06d614 rebuilt; check-crosstalk top +25.9/+8.4 flat +10.1/+6.9 tile +14.2/+14.5 ps (top_crosstalk.rst)
 tile_signoff_13,2026-12-21,d06d614,mxu_tile,sign-off,54.6,0.0,15.3,0,0,2736.2,18820,clean make signoff of d06d614: SIGNOFF PASS mxu_tile (28 checks) (top_crosstalk.rst)
 top_signoff_14,2026-12-21,d06d614,rodna_mxu,sign-off,,,,,2,,,same make: SIGNOFF FAIL rodna_mxu (29 passed; drc: V0.M1.AUX.3 on nets _06711_ and _21769_); 54 min 26 s for the whole make (top_crosstalk.rst)
+tile_signoff_14,2026-12-21,f2cd67c,mxu_tile,sign-off,54.6,0.0,15.3,0,0,2736.2,18820,release 1.2: clean make -j2 signoff with --record in a clone of f2cd67c with build/ empty: SIGNOFF PASS mxu_tile (28 checks); IR 0.31%; DRC 0 beyond 14124 stock markers; mutants 100% and control 15 of 20 (top_crosstalk.rst)
+top_signoff_15,2026-12-21,f2cd67c,rodna_mxu,sign-off,55.1,0.0,12.2,0,0,5477.8,36035,release 1.2 (same make as tile_signoff_14): SIGNOFF PASS rodna_mxu (30 checks); DRC 0 beyond 110482 stock markers in the default draw; own checks and check-views pass (flat +38.3/+5.8 ps; clock 592.4 ps mean and 47.0 ps window; SLVT 5.2%; idle 0.48%); GDS of both levels equal the working build's; 1 h 2 min 14 s for the whole make (top_crosstalk.rst)
+tile_release_r12,2026-12-21,f2cd67c,mxu_tile,sign-off (--release),54.6,0.0,15.3,0,0,2736.2,18820,release bars in the clean build of tile_signoff_14 (lock folder linked beside the clone): SIGNOFF PASS (29 checks; lock and record passed); 49 min 16 s on two cores beside other runs (top_crosstalk.rst)
+top12_drc_seed2,2026-12-21,a7f4a2f,rodna_mxu,sign-off (--only drc --seed 2),,,,,0,,,second DRC draw on the release 1.2 layout (working build; GDS equal to the clean run's): 0 markers beyond 110362 stock ones in 288 windows; 77 min on four cores beside other runs (top_crosstalk.rst)
+top12_crosstalk,2026-12-21,f2cd67c,rodna_mxu,make check-crosstalk,25.9,,8.4,,,,,release 1.2 layouts in the clean build of top_signoff_15: no endpoint under 0 ps with coupling (tile +14.2/+14.5 top +25.9/+8.4 flat +10.1/+6.9 ps); FAIL on 257 tile clock nets not at double spacing and 8 top clock nets over the glitch bound (0.254 to 0.309) (top_crosstalk.rst)
+top_release_r12,2026-12-21,f2cd67c,rodna_mxu,sign-off (--release),55.1,0.0,12.2,0,0,5477.8,36035,release bars in the same build as top_signoff_15: SIGNOFF PASS (31 checks; lock and record passed, 19 figures compared); DRC 0 beyond 110482 stock markers in the default draw; 36 min 13 s on eight cores (top_crosstalk.rst)

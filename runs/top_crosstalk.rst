@@ -218,3 +218,50 @@ tree's upper nets. The strongest single aggressor reported for the top's
 clock (0.288) is a spare group's tie net, which does not switch and which
 the estimate leaves out. A stronger driver or a shorter net on each would
 lower the estimate and was not tried.
+
+Release 1.2
+-----------
+
+``make -j2 signoff SIGNOFF_FLAGS=--record TOP_CPUS=0-3
+TOP_SIGNOFF_THREADS=10`` in a clean clone of ``f2cd67c`` with ``build/``
+empty, on 15 cores, rc 0 in 1 h 2 min 14 s. Both levels' GDS have the sha256
+of the working build of ``a7f4a2f`` on which the check and the DRC draws
+ran::
+
+   SIGNOFF PASS mxu_tile: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+   SIGNOFF PASS rodna_mxu: 30 passed; not applicable: frozen, antenna, faults, record
+   check-views: 0 of 12 sessions failed
+   CHECK slvt_share PASS 17606 of 337155 cells of the unit are SLVT, 5.2% (at most 32%)
+   CHECK floorplan PASS tile and top targets met
+   CHECK scan_shift_tile PASS 4 chains of 635 to 636 flops, 668 cycles at 100 MHz, 3 inverting
+   CHECK scan_shift_top PASS 16 chains of 60 to 3230 flops, 3262 cycles at 100 MHz, 0 inverting
+   CHECK reset_rtl PASS, CHECK reset_netlist PASS, CHECK gate_enables PASS 11 of 11 runs
+   CHECK flat_timing PASS setup and hold met at SS and FF (flat +38.3 ps setup at SS, +5.8 ps hold at FF)
+   CHECK clock_tree PASS mean 592.4 ps, spread 47.0 ps over 48454 registers at SS
+   CHECK idle_power PASS idle 0.856 mW is 0.48% of full load 179.575 mW (at most 15%)
+
+Sign-off's figures (``runs/signoff.csv``): tile +54.6 ps setup, +15.3 ps
+hold, IR 0.31%, DRC 0 beyond 14,124 stock markers in 36 of 49 windows,
+mutants 100% and control 15 of 20; top +55.1 ps, +12.2 ps, IR 1.11%, DRC 0
+beyond 110,482 stock markers in the default draw, mutants 100% and control
+16 of 20, sign-off power 158.21 mW, wire 1,004,090 um.
+
+``make check-crosstalk`` of ``f2cd67c``, run in the same build after the make
+(``top12_crosstalk``), read the figures of the working build above::
+
+   CHECK crosstalk FAIL 265 misses: 257 x tile clock nets not at double spacing; 8 x top clock nets over the glitch bound
+
+The release bars passed in the same build: ``tile_release_r12`` (29 passed,
+49 min 16 s on two cores beside other runs) and ``top_release_r12`` (31 passed, record 19 of 19, DRC default draw 0 beyond
+110,482 stock markers, 36 min 13 s on eight cores).
+
+DRC draws on the 1.2 layout, in the working build whose GDS equals the
+clean run's: the default draw (``top_signoff_15``: 0 beyond 110,482 stock
+markers) and seed 2 (``top12_drc_seed2``: 0 beyond 110,362, 77 min on four
+cores beside other runs) together judged 432 of the die's 1,440 places. Seed
+3 ran on two cores beside the clean run and was stopped at 127 of its 288
+windows, and was started again on six cores (``top12_drc_seed3b``); seeds 4
+and 5 were not run. Windows are in ``runs/drc_windows.csv``.
+
+CI: ``.ci/run`` in a clean clone of ``d244682`` with an empty HOME, 20
+passed, 0 failed, 670 s, beside the release bars and two DRC draws.

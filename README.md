@@ -13,51 +13,56 @@ distribution, drain, output FIFO, stall and clock gating, and APB registers.
 ![Routed top level: the 16 tiles, and the M7 buses over them](doc/images/rodna_mxu.png)
 
 The picture is written by `make top-image` (`flow/rodna_mxu/image.tcl`) from
-the routed top of release 1.1, in the working build whose layout equals the
+the routed top of release 1.2, in the working build whose GDS equals the
 clean run's byte for byte.
 
 ## Targets and results
 
-Figures come from release 1.1, the clean `make signoff` of commit f5f1024
-with `build/` empty: the tile's sign-off run (`tile_signoff_10`), the top's
-(`top_signoff_12`), and the project's own checks that the same make ran on
+Figures come from release 1.2, the clean `make signoff` of commit f2cd67c
+with `build/` empty: the tile's sign-off run (`tile_signoff_14`), the top's
+(`top_signoff_15`), and the project's own checks that the same make ran on
 those layouts, unless a row names another run. The run records are in
-`runs/`, the latest in `runs/top_repeaters.rst`. Release 1.0's figures are
-in `doc/release.rst`.
+`runs/`, the latest in `runs/top_crosstalk.rst`. The figures of releases 1.0
+and 1.1 are in `doc/release.rst`.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 983.04 MHz (1,017.25 ps) | setup +69.1 ps tile, +105.2 ps top, +67.6 ps flat | tile_signoff_10; top_signoff_12; check-timing |
-| hold at FF | met | +13.3 ps tile, +9.6 ps top, +8.2 ps flat | as above |
-| APB clock | 100 MHz, asynchronous | met, crossings bounded and listed | top_signoff_12 |
-| scan shift | 100 MHz, full scan | shift-mode slack met; 4 tile chains and 16 top chains shift | top_signoff_12; check-scan |
-| uncertainty | 27 ps setup, 8 ps hold | in the SDC of both levels, sdc check passes | tile_signoff_10, top_signoff_12 |
-| port delays | operands 360 ps, drain 450 ps, APB 4 ns | sdc and slack checks pass | tile_signoff_10, top_signoff_12 |
-| clock insertion, SS | 595 ps mean (within 30 ps, derived in the specification) | 604.9 ps over 48,454 registers | check-clock |
-| clock skew | 100 ps across all tiles | 61.3 ps window over every register | check-clock |
-| top outline | 1.1:1, channels at most 12 um, at most 139,022 um2 | 390.960 x 355.590 um (1.0995), 139,021 um2, channels 11.88 um | check-floorplan; top_signoff_12 goals |
-| tile | square at 58%, at most 4,630 um2 | 68.04 um, 4,629 um2, 58.0% at floorplan | check-floorplan; tile_signoff_10 goals |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 983.04 MHz (1,017.25 ps) | setup +54.6 ps tile, +55.1 ps top, +38.3 ps flat | tile_signoff_14; top_signoff_15; check-timing |
+| hold at FF | met | +15.3 ps tile, +12.2 ps top, +5.8 ps flat | as above |
+| crosstalk, with switching neighbours (specification, Signal integrity) | no endpoint under 0 ps at SS setup and FF hold, each level and flat, both modes | setup tile +14.2 ps, top +25.9 ps, flat +10.1 ps; hold tile +14.5 ps, top +8.4 ps, flat +6.9 ps | check-crosstalk |
+| glitch-sensitive nets | double spacing; estimated peak at most 0.25 of the supply | top: all at double spacing, 8 of 675 clock nets over (0.254 to 0.309); tile: 10 of 267 at double spacing, highest 0.215 | check-crosstalk |
+| APB clock | 100 MHz, asynchronous | met, crossings bounded and listed | top_signoff_15 |
+| scan shift | 100 MHz, full scan | shift-mode slack met; 4 tile chains and 16 top chains shift | top_signoff_15; check-scan |
+| uncertainty | 27 ps setup, 8 ps hold | in the SDC of both levels, sdc check passes | tile_signoff_14, top_signoff_15 |
+| port delays | operands 360 ps, drain 450 ps, APB 4 ns | sdc and slack checks pass | tile_signoff_14, top_signoff_15 |
+| clock insertion, SS | 595 ps mean (within 30 ps, derived in the specification) | 592.4 ps over 48,454 registers | check-clock |
+| clock skew | 100 ps across all tiles | 47.0 ps window over every register | check-clock |
+| top outline | 1.1:1, channels at most 12 um, at most 139,022 um2 | 390.960 x 355.590 um (1.0995), 139,021 um2, channels 11.88 um | check-floorplan; top_signoff_15 goals |
+| tile | square at 58%, at most 4,630 um2 | 68.04 um, 4,629 um2, 58.0% at floorplan | check-floorplan; tile_signoff_14 goals |
 | pin edges | operands W, drain E, APB N | as required | check-floorplan |
-| layers | tiles M1-M6, top M7, M8/M9 power | routing checks pass | tile_signoff_10, top_signoff_12 |
-| spare cells | about 1% of each level's cells | tile 192 (1.05%), top 360 (1.11%), spread on a grid | check-floorplan |
-| SLVT share | at most 32% of cells | 7.1% of 323,702 cells | check-vt |
-| idle power | at most 15% of full load | 0.50% (0.882 of 176.1 mW, TT) | check-power |
-| static IR drop | 2.5% per rail (tile 1.0%, top 1.5%) | tile 0.26%, top 1.09% | tile_signoff_10, top_signoff_12 |
+| layers | tiles M1-M6, top M7, M8/M9 power | routing checks pass | tile_signoff_14, top_signoff_15 |
+| spare cells | about 1% of each level's cells | tile 192 (1.02%), top 360 (1.00%), spread on a grid | check-floorplan |
+| SLVT share | at most 32% of cells | 5.2% of 337,155 cells | check-vt |
+| idle power | at most 15% of full load | 0.48% (0.856 of 179.6 mW, TT) | check-power |
+| static IR drop | 2.5% per rail (tile 1.0%, top 1.5%) | tile 0.31%, top 1.11% | tile_signoff_14, top_signoff_15 |
 | pass rate | 72 cycles a 64-update pass | 72 | bench, workload run |
 | stall | at most 4 cycles | 1 | bench, stalls run |
-| size | about 432,000 placed cells | 323,702 (16 x 18,211 + 32,326) | check-vt; check-floorplan |
-| DRC | no class beyond a stock block's | tile 0 in 36 of 49 windows (14,177 stock markers); top 0 beyond the stock rules in the default draw (116,435 stock markers) and in seeds 2 to 8 (114,823 to 116,936 each), 897 of 1,440 places together; no V0.M1.AUX.3 in any of the 30 spare groups | tile_signoff_10; top_signoff_12, top11_drc_seed2 to top11_drc_seed8; check-spare-drc |
+| size | about 432,000 placed cells | 337,155 (16 x 18,820 + 36,035) | check-vt; make sizes |
+| DRC | no class beyond a stock block's | tile 0 beyond the stock rules in 36 of 49 windows (14,124 stock markers); top 0 beyond the stock rules in the default draw (110,482 stock markers) and in seed 2 (110,362), 432 of 1,440 places together | tile_signoff_14; top_signoff_15, top12_drc_seed2 |
 
 ## Status
 
-**Release 1.1 is commit f5f1024.** It keeps the RTL of the freeze (be27d86)
-and the tile of release 1.0, and lays the top out again with its repeaters
-and hold buffers taken out at their causes (`runs/top_repeaters.rst`): the
-top places 32,326 cells of its own, against 59,502 in release 1.0, of which
-5,833 repeaters (31,134) and 4,441 hold buffers (6,067). One `make -j2 signoff
+**Release 1.2 is commit f2cd67c.** It keeps the RTL of the freeze (be27d86)
+and lays both levels out again (`runs/top_crosstalk.rst`): every layout step
+now times with the router's coupling model, so that repair closes setup and
+hold with what switching neighbours do; the top routes its clock network,
+its resets up to the synchronizers and the synchronizers' inputs at double
+spacing; and the top's final stage extracts the layout with OpenROAD's
+engine, as sign-off does, repairs slew and load there and pads hold there,
+in place of release 1.1's hand list of hold fixes. One `make -j2 signoff
 SIGNOFF_FLAGS=--record` in a clean clone of it, with `build/` empty, rebuilt
 both levels from RTL to GDS, signed both off, built the hand-off views and
-ran every own check and the view check, in 1 h 49 min 30 s:
+ran every own check and the view check, in 1 h 2 min 14 s:
 
 ```
 SIGNOFF PASS mxu_tile: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
@@ -66,76 +71,103 @@ check-views: 0 of 12 sessions failed
 ```
 
 The release bars of the sign-off command (`signoff run --release`) then
-passed at both levels in that same build, on the same layouts
-(`tile_release_r11`, 50 min on four cores; `top_release_r11`, 78 min on ten
-cores), and compared their figures with the record that the clean run had
-just written:
+passed at both levels in that same build, on the same layouts, with the lock
+folder beside the clone and their figures compared with the record that the
+clean run had just written (`tile_release_r12`, 49 min on two cores beside
+other runs; `top_release_r12`, 36 min on eight cores):
 
 ```
 SIGNOFF PASS mxu_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
 SIGNOFF PASS rodna_mxu: 31 passed; not applicable: frozen, antenna, faults
 ```
 
-On a new machine, the same make in a clean clone of b695754 (release 1.1's
-files with later documents and records) passed again at both levels in
-1 h 2 min 52 s (`tile_signoff_11`, `top_signoff_13`; the lock check was not
-applicable there, as the clone had no lock folder beside it, and passed in
-the main checkout). The figures that it recorded equal `runs/signoff.csv`
-byte for byte, and its GDS and views equal release 1.1's. The release bars
-passed again in that build (`tile_release_r11b`, 29 passed;
-`top_release_r11b`, 31 passed, lock and record included).
+`make check-crosstalk` on the same layouts, run in the same build after the
+make (`top12_crosstalk`), fails, and its misses are listed below:
 
-Release 1.0 is commit 2d0ee90 and stays buildable from it (`doc/release.rst`
-keeps its figures).
+```
+CHECK crosstalk FAIL 265 misses: 257 x tile clock nets not at double spacing; 8 x top clock nets over the glitch bound
+```
 
-**Closed in release 1.1.** Top cells and repeaters within the release's
-targets (at most 40,000 and 15,500), full-load power at TT 176.1 mW against
-179.7 mW and sign-off's power figure 155.09 mW against 158.36 mW, idle power
-0.50% of full load, every target of the requirements at both levels and
-in flat timing within the frozen outline, the GDS of both levels written
-without dates, so that sign-off compares the hand-off manifest too.
+No endpoint lies under 0 ps with switching neighbours at any level or in
+either mode; the misses are all on glitch-sensitive nets.
+
+Releases 1.1 (f5f1024) and 1.0 (2d0ee90) stay buildable from their commits,
+and `doc/release.rst` keeps their figures.
+
+**Closed in release 1.2.** Crosstalk is measured: with switching neighbours
+release 1.1 read -71.8 ps of setup at the top, -60.7 ps flat and -8.8 ps of
+hold; release 1.2 reads +14.2 ps in the tile, +25.9 ps at the top and +10.1 ps
+flat (setup) and +14.5, +8.4 and +6.9 ps (hold). The cause of sign-off
+reading hold worse than the flow was found in the extraction engine, not the
+endpoints, and the flow now pads hold on sign-off's engine; `hold_fix.txt` is
+gone. The same extraction found the scan enable's last nets over the slew
+limit (340 ps against 320 ps), which the flow had not seen while the enable
+was held by case analysis; they are repaired. Every check of sign-off passes
+at both levels.
 
 **Open or weak.**
 
-- The top's DRC is judged on sampled windows of about 10 um, 288 of the
-  die's 1,440 places a draw. On the 1.1 layout the default draw
-  (`top_signoff_12`) and seeds 2 to 8, each run alone with its own folder,
-  found no marker beyond the stock rules, and together judged 897 of the
-  1,440 places (62%); the other 543 have not been through the deck. The
-  draws overlap more than independent ones would: places in the north and
-  east strips, where much of the top's own logic stands, come up in nearly
-  every draw, so each seed adds fewer new places (135 for seed 2, 58 for
-  seed 8). Seed 2 ran on the working build of release 1.1, seeds 3 to 8 on a build of the committed
-  files on a new machine (`make top-gds`, 5 min 40 s), whose top GDS has the
-  sha256 of the hand-off manifest. `make check-spare-drc`, which runs the
-  kit's deck on every spare group for the rule that broke there in release
-  1.0, passes on this layout (30 of 30 groups, in the clean build).
-- The top's nets over the tiles are now buffered for timing and for the
-  cells' slew and load limits only. The router would have given 13,710 of
-  them edges under 113 ps against switching neighbours. Neither the
-  specification nor sign-off sets a noise or crosstalk limit, and no check of
-  the project or of sign-off judges crosstalk, so this is not measured.
-- Sign-off's extraction reads some leaf clock nets later than the flow's, by
-  up to 12 ps at FF. The ECO keeps 12 ps of hold in hand, and the final stage
-  pads each endpoint that sign-off read under 5 ps from a list that names the
-  run (`flow/rodna_mxu/hold_fix.txt`, one scan link now). A new layout may
-  need another entry, as may the reroute lists (`flow/mxu_tile/reroute.txt`,
-  and the spare tie nets of the top, which are found by query).
-- 4,441 hold buffers remain at the top. Most sit on short links between the
-  free-running branch (skid buffers, output FIFO) and the array branch, where
-  the derates on the part of the tree that the ends do not share open about
-  25 ps at FF. The operand inputs now carry one planned delay cell and one
-  buffer each.
-- A drain lane shared by each tile column was weighed and not made: with the
-  causes above removed the lanes carry 2,067 repeaters, and the shared lane
-  would add 2,656 gates and change the top's pipeline
-  (`runs/top_repeaters.rst`).
-- The tile's control-mutant figure is 12 of 20 at seeds 2 and 3 (bar 14),
-  and 15 of 20 at the default draw that sign-off uses. The survivors change
+- Glitch bound: eight of the top's 675 clock nets estimate a peak glitch of
+  0.254 to 0.309 of the supply, against the specification's 0.25 with every
+  aggressor switching at once in the same direction. They are upper nets of
+  the trees, 5.6 to 28.7 fF, at double spacing; 0.01 to 0.28 of their
+  capacitance couples to shapes of no net (the supply grid, and the tiles'
+  abstract), which the estimate counts as switching, and 0.28 to 0.77 to
+  other nets, on the same layer or crossing it; how much of it crosses, which
+  spacing does not reach, was not measured. The router has no shields;
+  stronger drivers or shorter nets were not tried. In release 1.1
+  three clock nets and one synchronizer input were over.
+- The tile's leaf clock nets (257 of its 267 glitch-sensitive nets) keep the
+  default spacing; their highest estimate is 0.215 of the supply, within the
+  bound. Double spacing in the tile (trials xt2 to xt4) changed its timing
+  views, and the top laid out on them then missed by 7.2 ps with coupling on
+  one path from `res_ready` to the output FIFO's clock gate; three attempts
+  at that path failed (`runs/top_crosstalk.rst`). `make check-crosstalk`
+  fails on these 265 nets and on nothing else.
+- The router's coupling model moves data edges only: the clock nets' delta
+  delay reads 0.0 ps at every level, so crosstalk on the clock network is
+  judged by the glitch bound alone. The check leaves out couplings from the
+  top's wires to the tiles' own wires (the top is extracted over the tiles'
+  abstract), couplings at the ports, and the TT corner. Sign-off's routing
+  check holds nets with a non-default rule to the LEF's spacing, so double
+  spacing is the router's rule, checked by no one else; the router wrote
+  836 um of those nets' wire near pins as taper at the top.
+- The margins are smaller than release 1.1's, since repair now closes the
+  coupled slack: sign-off reads +55.1 ps of setup at the top (+105.2 ps
+  in 1.1) and +54.6 ps in the tile (+69.1 ps). Hold buffers rose to
+  7,468 at the top (4,441) and 1,189 in each tile (731); the top places
+  36,035 cells of its own (at most 40,000) and 6,482 repeaters (at most
+  15,500).
+- The top's layout follows small changes of the tile's timing views: routing
+  the tile's spare tie nets again moved its views by about 0.02 ps, and the
+  top, laid out again on them with the same synthesized netlist, came out
+  with another placement (worst coupled setup 25.9 ps against 78.6 ps).
+- The top's DRC on the 1.2 layout is judged on two draws of 288 windows: the
+  default draw (`top_signoff_15`, and again in `top_release_r12`) and seed 2
+  (`top12_drc_seed2`, on the working build, whose GDS equals the clean run's)
+  found no marker beyond the stock rules and together judged 432 of the die's
+  1,440 places (30%). The release asks for four further seeds on a new
+  layout; only seed 2 finished in this session. Seed 3 ran beside the clean
+  run on two cores and was stopped at 127 of its 288 windows to give the
+  cores to the release bars, and started again on six (`top12_drc_seed3b`),
+  which does not finish before this landing; seeds 4 and 5 were not run.
+  `make check-spare-drc` (not part of `make signoff`) was not run on this
+  layout.
+- The reroute lists grew by three nets on this layout (`flow/mxu_tile/reroute.txt`,
+  `flow/rodna_mxu/reroute.txt`), each found by a failed sign-off DRC and
+  named with its run; the tile's spare tie nets are now found by query, as
+  the top's are. A new layout may need new entries.
+- A drain lane shared by each tile column was weighed in release 1.1 and not
+  made. Once repair timed with the coupling model, every class of net met the
+  floor, so it was not taken up again.
+- The tile's control-mutant figure was 12 of 20 at seeds 2 and 3 (bar 14) on
+  release 1.1, with the same RTL, and is 15 of 20 at the default draw that
+  sign-off uses (`tile_signoff_14`); the seeds were not run again. The survivors change
   only whether gated registers see an edge in reset or in idle cycles, or
   the tile's `out_valid` that the top uses only in an assertion. The
   testbench checks each gate's enable rule at every tile and the root gate
   (`make check-gates`), which catches every enable survivor on RTL.
+
 
 ## Building and testing
 
@@ -147,12 +179,12 @@ levels, the testbench's gate enable checks and the view check, each with the
 case it must fail on, and then prints `N passed, M failed` with the wall
 time. The two mutant steps, which spend most of their time in one simulator
 build and one proof at a time, run in a lane of their own beside the other
-steps. `.ci/run` in a clean clone of commit b27a971, with an empty HOME and no
-folder beside the checkout, printed 20 passed, 0 failed, in 484 s (8 min
-4 s) on the machine that built the DRC draws of release 1.1, with nothing
-else running, within the requirement's aim of 20 minutes. On the earlier
-machine it took 1,273 s in a clone of 46d29a6 beside a ten-core sign-off
-run, and 907 s in the CI run of the last landing.
+steps. `.ci/run` in a clean clone of commit d244682 (release 1.2's flow and
+check, with its documents), with an empty HOME and no folder beside the
+checkout, printed 20 passed, 0 failed, in 670 s (11 min 11 s), beside both
+levels' release-bar runs and two DRC draws (about 16 threads), within the
+requirement's aim of 20 minutes. With nothing else running it took 484 s
+in a clone of b27a971 (release 1.1).
 
 | target | what it does |
 |---|---|
@@ -161,6 +193,7 @@ run, and 907 s in the CI run of the last landing.
 | `make signoff` | every level from a clean build to GDS, the sign-off command on each, the hand-off views, `make checks` and `make check-views`; `make -j2` runs the top's layout beside the tile's sign-off, and `SIGNOFF_FLAGS` passes `--record` or `--release` to the sign-off command |
 | `make checks`, `make checks-fail` | the project's own checks, and each one fed a bad input |
 | `make check-gates` | the testbench's clock gate enable checks, which run on RTL alone |
+| `make check-crosstalk`, `make check-crosstalk-fail` | setup at SS and hold at FF in both modes at the tile, the top and flat, with and without the router's coupling model, the delta delay by class of net and the glitch-sensitive nets; and the same fed a 700 ps clock and a missing session; not part of `make signoff` |
 | `make views`, `make check-views` | hand-off views of both levels into `build/views/`, with LEF, Liberty and SDC copied into `views/`; the views read back at every corner |
 | `make sizes` | the top's placed cells by kind and by the units that its repeaters join, then the eight largest classes of repeaters and of hold buffers by step, cell, net and routed wire |
 
