@@ -90,15 +90,14 @@ Known limits of release 1.2:
   the tile's spare tie nets again moved its views by about 0.02 ps, and the
   top, laid out again on them with the same synthesized netlist, came out
   with another placement (worst coupled setup 25.9 ps against 78.6 ps).
-- The top's DRC on the 1.2 layout is judged on two draws of 288 windows: the
-  default draw (``top_signoff_15``, and again in ``top_release_r12``) and seed 2
-  (``top12_drc_seed2``, on the working build, whose GDS equals the clean run's)
-  found no marker beyond the stock rules and together judged 432 of the die's
-  1,440 places (30%). The release asks for four further seeds on a new
-  layout; only seed 2 finished in this session. Seed 3 ran beside the clean
-  run on two cores and was stopped at 127 of its 288 windows to give the
-  cores to the release bars, and started again on six (``top12_drc_seed3b``),
-  which does not finish before this landing; seeds 4 and 5 were not run.
+- The top's DRC on the 1.2 layout is judged on three draws of 288 windows:
+  the default draw (``top_signoff_15``, and again in ``top_release_r12``), seed 2
+  (``top12_drc_seed2``) and seed 3 (``top12_drc_seed3b``), the seeds on the working
+  build, whose GDS equals the clean run's. They found no marker beyond the
+  stock rules and together judged 549 of the die's 1,440 places (38%). The
+  release asks for four further seeds on a new layout; seeds 4 and 5 were
+  not run in this session (a first run of seed 3 on two cores beside the
+  clean run was stopped at 127 of its 288 windows and run again on six).
   ``make check-spare-drc`` (not part of ``make signoff``) was not run on this
   layout.
 - The reroute lists grew by three nets on this layout (``flow/mxu_tile/reroute.txt``,

@@ -91,3 +91,4 @@ tile_release_r12,2026-12-21,f2cd67c,mxu_tile,sign-off (--release),54.6,0.0,15.3,
 top12_drc_seed2,2026-12-21,a7f4a2f,rodna_mxu,sign-off (--only drc --seed 2),,,,,0,,,second DRC draw on the release 1.2 layout (working build; GDS equal to the clean run's): 0 markers beyond 110362 stock ones in 288 windows; 77 min on four cores beside other runs (top_crosstalk.rst)
 top12_crosstalk,2026-12-21,f2cd67c,rodna_mxu,make check-crosstalk,25.9,,8.4,,,,,release 1.2 layouts in the clean build of top_signoff_15: no endpoint under 0 ps with coupling (tile +14.2/+14.5 top +25.9/+8.4 flat +10.1/+6.9 ps); FAIL on 257 tile clock nets not at double spacing and 8 top clock nets over the glitch bound (0.254 to 0.309) (top_crosstalk.rst)
 top_release_r12,2026-12-21,f2cd67c,rodna_mxu,sign-off (--release),55.1,0.0,12.2,0,0,5477.8,36035,release bars in the same build as top_signoff_15: SIGNOFF PASS (31 checks; lock and record passed, 19 figures compared); DRC 0 beyond 110482 stock markers in the default draw; 36 min 13 s on eight cores (top_crosstalk.rst)
+top12_drc_seed3b,2026-12-21,a7f4a2f,rodna_mxu,sign-off (--only drc --seed 3),,,,,0,,,third DRC draw on the release 1.2 layout (working build; GDS equal to the clean run's): 0 markers beyond 110567 stock ones in 288 windows; with the default draw and seed 2, 549 of 1440 places; 32 min on six cores; a first run on two cores was stopped at 127 windows (top_crosstalk.rst)

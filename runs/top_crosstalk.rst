@@ -257,11 +257,12 @@ The release bars passed in the same build: ``tile_release_r12`` (29 passed,
 
 DRC draws on the 1.2 layout, in the working build whose GDS equals the
 clean run's: the default draw (``top_signoff_15``: 0 beyond 110,482 stock
-markers) and seed 2 (``top12_drc_seed2``: 0 beyond 110,362, 77 min on four
-cores beside other runs) together judged 432 of the die's 1,440 places. Seed
-3 ran on two cores beside the clean run and was stopped at 127 of its 288
-windows, and was started again on six cores (``top12_drc_seed3b``); seeds 4
-and 5 were not run. Windows are in ``runs/drc_windows.csv``.
+markers), seed 2 (``top12_drc_seed2``: 0 beyond 110,362, 77 min on four
+cores beside other runs) and seed 3 (``top12_drc_seed3b``: 0 beyond 110,567,
+32 min on six cores) together judged 549 of the die's 1,440 places (seed 3
+added 117). A first run of seed 3 on two cores beside the clean run was
+stopped at 127 of its 288 windows. Seeds 4 and 5 were not run. Windows are
+in ``runs/drc_windows.csv``.
 
 CI: ``.ci/run`` in a clean clone of ``d244682`` with an empty HOME, 20
 passed, 0 failed, 670 s, beside the release bars and two DRC draws.

@@ -48,7 +48,7 @@ and 1.1 are in `doc/release.rst`.
 | pass rate | 72 cycles a 64-update pass | 72 | bench, workload run |
 | stall | at most 4 cycles | 1 | bench, stalls run |
 | size | about 432,000 placed cells | 337,155 (16 x 18,820 + 36,035) | check-vt; make sizes |
-| DRC | no class beyond a stock block's | tile 0 beyond the stock rules in 36 of 49 windows (14,124 stock markers); top 0 beyond the stock rules in the default draw (110,482 stock markers) and in seed 2 (110,362), 432 of 1,440 places together | tile_signoff_14; top_signoff_15, top12_drc_seed2 |
+| DRC | no class beyond a stock block's | tile 0 beyond the stock rules in 36 of 49 windows (14,124 stock markers); top 0 beyond the stock rules in the default draw (110,482 stock markers) and in seeds 2 and 3 (110,362 and 110,567), 549 of 1,440 places together | tile_signoff_14; top_signoff_15, top12_drc_seed2, top12_drc_seed3b |
 
 ## Status
 
@@ -91,8 +91,10 @@ CHECK crosstalk FAIL 265 misses: 257 x tile clock nets not at double spacing; 8 
 No endpoint lies under 0 ps with switching neighbours at any level or in
 either mode; the misses are all on glitch-sensitive nets.
 
-Releases 1.1 (f5f1024) and 1.0 (2d0ee90) stay buildable from their commits,
-and `doc/release.rst` keeps their figures.
+Releases 1.1 (f5f1024) and 1.0 (2d0ee90) stay buildable from their commits
+(release 1.1 was last rebuilt from its files on this machine, GDS and views
+byte for byte, in `tile_signoff_11` and `top_signoff_13`), and
+`doc/release.rst` keeps their figures.
 
 **Closed in release 1.2.** Crosstalk is measured: with switching neighbours
 release 1.1 read -71.8 ps of setup at the top, -60.7 ps flat and -8.8 ps of
@@ -142,15 +144,14 @@ at both levels.
   the tile's spare tie nets again moved its views by about 0.02 ps, and the
   top, laid out again on them with the same synthesized netlist, came out
   with another placement (worst coupled setup 25.9 ps against 78.6 ps).
-- The top's DRC on the 1.2 layout is judged on two draws of 288 windows: the
-  default draw (`top_signoff_15`, and again in `top_release_r12`) and seed 2
-  (`top12_drc_seed2`, on the working build, whose GDS equals the clean run's)
-  found no marker beyond the stock rules and together judged 432 of the die's
-  1,440 places (30%). The release asks for four further seeds on a new
-  layout; only seed 2 finished in this session. Seed 3 ran beside the clean
-  run on two cores and was stopped at 127 of its 288 windows to give the
-  cores to the release bars, and started again on six (`top12_drc_seed3b`),
-  which does not finish before this landing; seeds 4 and 5 were not run.
+- The top's DRC on the 1.2 layout is judged on three draws of 288 windows:
+  the default draw (`top_signoff_15`, and again in `top_release_r12`), seed 2
+  (`top12_drc_seed2`) and seed 3 (`top12_drc_seed3b`), the seeds on the working
+  build, whose GDS equals the clean run's. They found no marker beyond the
+  stock rules and together judged 549 of the die's 1,440 places (38%). The
+  release asks for four further seeds on a new layout; seeds 4 and 5 were
+  not run in this session (a first run of seed 3 on two cores beside the
+  clean run was stopped at 127 of its 288 windows and run again on six).
   `make check-spare-drc` (not part of `make signoff`) was not run on this
   layout.
 - The reroute lists grew by three nets on this layout (`flow/mxu_tile/reroute.txt`,
