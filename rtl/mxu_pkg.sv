@@ -3,7 +3,7 @@
 package mxu_pkg;
 
   // array shape
-  localparam int MAC_COLS = 5;
+  localparam int MAC_COLS = 4;
   localparam int TILE_ROWS = 4;
   localparam int TILE_COLS = 4;
   localparam int ROWS = 2 * TILE_ROWS;

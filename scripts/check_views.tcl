@@ -25,8 +25,8 @@ proc finish {} {
 set ports(rodna_mxu) {
   clk in 1 {} rst_n in 1 {}
   opa_valid in 1 clk opa_data in 168 clk opa_ready out 1 clk
-  opb_valid in 1 clk opb_data in 325 clk opb_ready out 1 clk
-  res_valid out 1 clk res_data out 646 clk res_ready in 1 clk
+  opb_valid in 1 clk opb_data in 261 clk opb_ready out 1 clk
+  res_valid out 1 clk res_data out 518 clk res_ready in 1 clk
   pclk in 1 {} preset_n in 1 {}
   apb_psel in 1 pclk apb_penable in 1 pclk apb_pwrite in 1 pclk apb_paddr in 12 pclk
   apb_pwdata in 32 pclk apb_prdata out 32 pclk apb_pready out 1 pclk apb_pslverr out 1 pclk
@@ -34,9 +34,9 @@ set ports(rodna_mxu) {
 }
 set ports(mxu_tile) {
   clk in 1 {} rst_n in 1 clk
-  upd_valid in 1 clk upd_shift in 10 clk a_mant in 32 clk b_mant in 80 clk
+  upd_valid in 1 clk upd_shift in 10 clk a_mant in 32 clk b_mant in 64 clk
   drain_valid in 1 clk drain_row in 1 clk
-  out_valid out 1 clk out_mant out 160 clk out_lsc out 5 clk out_sat out 1 clk
+  out_valid out 1 clk out_mant out 128 clk out_lsc out 5 clk out_sat out 1 clk
   scan_en in 1 clk scan_in in 4 clk scan_out out 4 clk
 }
 set groups(rodna_mxu) {opa_ opb_ res_ apb_ scan_}
