@@ -14,6 +14,8 @@ module mxu_cfg_copy
   input  logic reset_n,
   input  logic reset_active,
   input  logic scan_en,
+  input  logic apb_pin_reset_n,
+  input  logic apb_domain_reset_n,
   input  logic request,
   input  logic hold_enable,
   input  logic [6:0] hold_pass_len,
@@ -32,6 +34,10 @@ module mxu_cfg_copy
   logic settling;
   logic copy_sat_clear;
   logic copy_clk;
+  logic apb_reset_seen;
+  logic wait_apb_reset;
+  logic apb_reset_acted;
+  logic quiet;
 
   mxu_sync u_request_sync (
     .clk(clk),
@@ -39,19 +45,35 @@ module mxu_cfg_copy
     .sync_out(request_sync)
   );
 
+  assign apb_reset_seen = !apb_pin_reset_n || !apb_domain_reset_n;
+  assign quiet = apb_reset_seen || wait_apb_reset;
   assign pending = request_sync != acknowledge;
-  assign capture = pending && !taken && !settling;
+  assign capture = pending && !taken && !settling && !quiet;
 
   mxu_clock_gate u_copy_gate (
     .clk(clk),
-    .enable(pending || reset_active),
+    .enable(pending || reset_active || quiet),
     .test_enable(scan_en),
     .gated_clk(copy_clk)
   );
 
+  // wait for the APB domain's reset
+  always_ff @(posedge copy_clk) begin
+    if (!apb_domain_reset_n) begin
+      wait_apb_reset <= 1'b1;
+      apb_reset_acted <= 1'b1;
+    end else if (!apb_pin_reset_n) begin
+      wait_apb_reset <= 1'b1;
+      apb_reset_acted <= 1'b0;
+    end else if (apb_reset_acted) begin
+      wait_apb_reset <= 1'b0;
+      apb_reset_acted <= 1'b0;
+    end
+  end
+
   // handshake
   always_ff @(posedge copy_clk) begin
-    if (!reset_n) begin
+    if (!reset_n || quiet) begin
       acknowledge <= request_sync;
       taken <= 1'b0;
       settling <= 1'b0;
@@ -68,6 +90,10 @@ module mxu_cfg_copy
   always_ff @(posedge copy_clk) begin
     if (!reset_n) begin
       copy_valid <= 1'b0;
+      copy_enable <= 1'b0;
+      copy_pass_len <= 7'(PASS_MAX);
+      copy_sat_clear <= 1'b0;
+    end else if (quiet) begin
       copy_enable <= 1'b0;
       copy_pass_len <= 7'(PASS_MAX);
       copy_sat_clear <= 1'b0;

@@ -39,6 +39,8 @@ module rodna_mxu
   // resets
   logic core_reset_n;
   logic apb_reset_n;
+  logic apb_pin_reset_n;
+  logic apb_domain_reset_n;
   logic reset_active;
 
   // stall and array clock
@@ -131,6 +133,19 @@ module rodna_mxu
     .clk(pclk),
     .async_reset_n(preset_n),
     .reset_n(apb_reset_n)
+  );
+
+  // the APB domain's reset as the core sees it
+  mxu_reset_sync u_apb_pin_reset_sync (
+    .clk(clk),
+    .async_reset_n(preset_n),
+    .reset_n(apb_pin_reset_n)
+  );
+
+  mxu_reset_sync u_apb_domain_reset_sync (
+    .clk(clk),
+    .async_reset_n(apb_reset_n),
+    .reset_n(apb_domain_reset_n)
   );
 
   // stall, array enable and root gate
@@ -384,6 +399,8 @@ module rodna_mxu
     .reset_n(core_reset_n),
     .reset_active(reset_active),
     .scan_en(scan_en),
+    .apb_pin_reset_n(apb_pin_reset_n),
+    .apb_domain_reset_n(apb_domain_reset_n),
     .request(request),
     .hold_enable(hold_enable),
     .hold_pass_len(hold_pass_len),

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Four-state reset check of the control outputs."""
+"""Four-state reset check of the control outputs, and of the unit after power-up."""
 
 import argparse
 import fnmatch
@@ -13,6 +13,7 @@ import netlist  # noqa: E402
 OUTPUTS = ["opa_ready", "opb_ready", "res_valid", "apb_pready", "apb_pslverr", "apb_prdata"]
 FLOPS = ["SDFH*", "DFFHQN*"]
 CONE_DEPTH = 4
+POWERUP_CHECKS = 14
 
 
 def judge(args):
@@ -39,6 +40,31 @@ def judge(args):
         print(f"CHECK reset_{args.name} FAIL unknown after reset: {names} ({watched})")
         return 1
     print(f"CHECK reset_{args.name} PASS {', '.join(OUTPUTS)} known in {watched}")
+    return 0
+
+
+def powerup(args):
+    try:
+        text = open(args.log).read()
+    except OSError as error:
+        print(f"CHECK powerup_{args.name} FAIL no simulation log: {error}")
+        return 1
+    runs = re.findall(r"^powerup: order .*$", text, re.M)
+    failures = re.findall(r"^powerup: FAIL .*$", text, re.M)
+    total = re.search(r"^powerup: (\d+) checks, (\d+) failed$", text, re.M)
+    for line in runs + failures:
+        print(line)
+    if not runs or not total:
+        print(f"CHECK powerup_{args.name} FAIL the simulation did not finish its run ({args.log})")
+        return 1
+    checks, failed = int(total.group(1)), int(total.group(2))
+    if failures or failed:
+        print(f"CHECK powerup_{args.name} FAIL {max(failed, len(failures))} of {checks} checks failed")
+        return 1
+    if checks < POWERUP_CHECKS:
+        print(f"CHECK powerup_{args.name} FAIL {checks} checks ran, {POWERUP_CHECKS} expected")
+        return 1
+    print(f"CHECK powerup_{args.name} PASS {checks} checks")
     return 0
 
 
@@ -109,13 +135,16 @@ def main():
     first = steps.add_parser("judge", help="read the simulation's log")
     first.add_argument("name")
     first.add_argument("log")
-    second = steps.add_parser("unreset", help="copy a netlist whose registers behind a port never leave X")
-    second.add_argument("netlist")
-    second.add_argument("module")
-    second.add_argument("port")
-    second.add_argument("output")
+    second = steps.add_parser("powerup", help="read a power-up run's log")
+    second.add_argument("name")
+    second.add_argument("log")
+    third = steps.add_parser("unreset", help="copy a netlist whose registers behind a port never leave X")
+    third.add_argument("netlist")
+    third.add_argument("module")
+    third.add_argument("port")
+    third.add_argument("output")
     args = parser.parse_args()
-    return judge(args) if args.step == "judge" else unreset(args)
+    return {"judge": judge, "powerup": powerup, "unreset": unreset}[args.step](args)
 
 
 if __name__ == "__main__":

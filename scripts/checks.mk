@@ -226,17 +226,39 @@ check-scan-fail: $(CHECK_CELLS)
 	! { $(call check_scan_run,tile_tied,mxu_tile,$(CHECKS)/fail/tied_tile.v,); } > $(CHECKS)/fail/scan.txt
 	grep "CHECK scan_shift_tile_tied FAIL" $(CHECKS)/fail/scan.txt
 
-# Four-state reset of the RTL and of the synthesized netlists
-# $(call check_reset_run,NAME,SOURCES)
+# Four-state reset of the RTL and of the synthesized netlists, with both resets
+# low from time 0 and in order A (both pins high at power-up and falling
+# together, rst_n released first)
+# $(call check_reset_run,NAME,SOURCES,PLUSARGS)
 check_reset_run = rm -rf $(CHECKS)/reset_$(1); mkdir -p $(CHECKS)/reset_$(1); \
-  printf '%s\n' $(CHECK_PACKAGE) $(CHECK_CELLS) $(2) tests/reset/reset_tb.sv > $(CHECKS)/reset_$(1)/files.f; \
+  printf '%s\n' $(CHECK_PACKAGE) $(CHECK_CELLS) $(2) tests/reset/reset_tb.sv $(3) > $(CHECKS)/reset_$(1)/files.f; \
   $(check_pin) $(call sim_run,$(CHECKS)/reset_$(1)/files.f,reset_tb,1) > $(CHECKS)/reset_$(1)/sim.log 2>&1; \
   python3 scripts/check_reset.py judge $(1) $(CHECKS)/reset_$(1)/sim.log
 
+# The unit after a power-up whose APB side sends its stale configuration, in
+# orders A and B (rst_n pulsed first, preset_n falling later) and with two
+# power-up values of PASS_LEN. It runs on the RTL alone, because it sets
+# registers by their names in the RTL.
+# $(call check_powerup_run,ORDER,PASS_LEN)
+check_powerup_run = rm -rf $(CHECKS)/powerup_$(1)_$(2); mkdir -p $(CHECKS)/powerup_$(1)_$(2); \
+  printf '%s\n' $(CHECK_PACKAGE) $(CHECK_CELLS) $(check_reset_rtl) tests/reset/powerup_tb.sv \
+    +order=$(1) +pass_len=$(2) > $(CHECKS)/powerup_$(1)_$(2)/files.f; \
+  $(check_pin) $(call sim_run,$(CHECKS)/powerup_$(1)_$(2)/files.f,powerup_tb,1) > $(CHECKS)/powerup_$(1)_$(2)/sim.log 2>&1; \
+  python3 scripts/check_reset.py powerup $(1)_$(2) $(CHECKS)/powerup_$(1)_$(2)/sim.log
+
+check_reset_rtl = $(filter-out $(CHECK_PACKAGE),$(TOP_RTL))
+check_reset_netlists = $(CHECK_TOP_SYNTH) $(CHECK_TILE_SYNTH)
+
 check-reset: $(CHECK_CELLS)
-	@$(call check_inputs,$(CHECK_TOP_SYNTH) $(CHECK_TILE_SYNTH),reset)
-	@$(call check_log,{ $(call check_reset_run,rtl,$(filter-out $(CHECK_PACKAGE),$(TOP_RTL))); status=$$?; \
-	  $(call check_reset_run,netlist,$(CHECK_TOP_SYNTH) $(CHECK_TILE_SYNTH)) || status=1; exit $$status; },reset)
+	@$(call check_inputs,$(check_reset_netlists),reset)
+	@$(call check_log,{ status=0; \
+	  $(call check_reset_run,rtl,$(check_reset_rtl),) || status=1; \
+	  $(call check_reset_run,rtl_order_a,$(check_reset_rtl),+order=A) || status=1; \
+	  $(call check_reset_run,netlist,$(check_reset_netlists),) || status=1; \
+	  $(call check_reset_run,netlist_order_a,$(check_reset_netlists),+order=A) || status=1; \
+	  for order in A B; do for length in 10 100; do \
+	    $(call check_powerup_run,$${order},$${length}) || status=1; \
+	  done; done; exit $$status; },reset)
 
 # The netlist whose registers behind res_valid have no reset must fail.
 check-reset-fail: $(CHECK_CELLS)

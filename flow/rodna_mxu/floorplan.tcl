@@ -93,7 +93,7 @@ puts [format "floorplan: strips west %.3f, east %.3f, north %.3f, south %.3f um"
 
 # Scan flops
 # Swapped before the regions are made, since each swap makes a new instance.
-scan_swap scan_en {u_core_reset_sync.* u_apb_reset_sync.*}
+scan_swap scan_en {u_core_reset_sync.* u_apb_reset_sync.* u_apb_pin_reset_sync.* u_apb_domain_reset_sync.*}
 
 # Tiles
 # Instances are found by master and placed by the row and column indices of
@@ -259,7 +259,8 @@ for {set column 0} {$column < 4} {incr column} {
     [list "gen_lane\\\[$column\\\].*"]
 }
 fence control [list [expr {[tile_x 1] + 0.8 * $tile_width}] $north_y0 [expr {[tile_x 2] + 0.2 * $tile_width}] $edge_y1] \
-  {u_apb_regs.* u_status.* u_cfg_copy.* u_array_ctrl.* u_core_reset_sync.* u_apb_reset_sync.*}
+  {u_apb_regs.* u_status.* u_cfg_copy.* u_array_ctrl.* u_core_reset_sync.* u_apb_reset_sync.* u_apb_pin_reset_sync.*
+   u_apb_domain_reset_sync.*}
 
 # Logic of each region
 # Synthesis keeps the unit in the names of registers alone, so each gate is

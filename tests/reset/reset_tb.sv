@@ -12,10 +12,18 @@ module reset_tb;
   localparam int SETTLE_EDGES = 4;
   localparam int WATCH_PCLKS = 100;
 
+  // order A, both pins high at power-up and falling together
+  localparam real A_PINS_FALL = 0.49;
+  localparam real A_CORE_RELEASE = 1.05;
+  localparam real A_APB_RELEASE = 60.0;
+
+  // In order A both pins are high from time 0, with no event at time 0.
+  bit order_a = $test$plusargs("order=A");
+
   logic clk = 1'b0;
   logic pclk = 1'b0;
-  logic rst_n = 1'b0;
-  logic preset_n = 1'b0;
+  logic rst_n = $test$plusargs("order=A") ? 1'b1 : 1'b0;
+  logic preset_n = $test$plusargs("order=A") ? 1'b1 : 1'b0;
 
   wire opa_ready;
   wire opb_ready;
@@ -67,7 +75,9 @@ module reset_tb;
   int pclk_samples = 0;
   int unknown [string];
   realtime first_unknown [string];
-  bit watching = 1'b0;
+  bit watch_ready = 1'b0;
+  bit watch_valid = 1'b0;
+  bit watch_apb = 1'b0;
 
   function automatic void note(string name, logic [31:0] value);
     if ($isunknown(value)) begin
@@ -80,16 +90,18 @@ module reset_tb;
   endfunction
 
   always @(negedge clk) begin
-    if (watching) begin
+    if (watch_ready) begin
       clk_samples++;
       note("opa_ready", opa_ready);
       note("opb_ready", opb_ready);
+    end
+    if (watch_valid) begin
       note("res_valid", res_valid);
     end
   end
 
   always @(negedge pclk) begin
-    if (watching) begin
+    if (watch_apb) begin
       pclk_samples++;
       note("apb_pready", apb_pready);
       note("apb_pslverr", apb_pslverr);
@@ -99,14 +111,52 @@ module reset_tb;
 
   // Resets from time 0, clocks running. Watching starts a few edges of the
   // slower clock into the reset, which covers every output's reset path.
-  initial begin
+  task automatic reset_from_start();
     repeat (SETTLE_EDGES) @(posedge pclk);
-    watching = 1'b1;
+    watch_ready = 1'b1;
+    watch_valid = 1'b1;
+    watch_apb = 1'b1;
     repeat (RESET_PCLKS - SETTLE_EDGES) @(posedge pclk);
     @(negedge clk);
     rst_n = 1'b1;
     @(negedge pclk);
     preset_n = 1'b1;
+  endtask
+
+  // Order A. Each output is watched from the edge after which the interface
+  // has it known, ready from the second clk edge, res_valid from the third
+  // and the APB outputs from the second pclk edge.
+  task automatic reset_after_power_up();
+    fork
+      begin
+        #(A_PINS_FALL);
+        rst_n = 1'b0;
+        preset_n = 1'b0;
+        #(A_CORE_RELEASE - A_PINS_FALL);
+        rst_n = 1'b1;
+        #(A_APB_RELEASE - A_CORE_RELEASE);
+        preset_n = 1'b1;
+      end
+      begin
+        @(negedge rst_n);
+        repeat (2) @(posedge clk);
+        @(negedge clk);
+        watch_ready = 1'b1;
+        @(negedge clk);
+        watch_valid = 1'b1;
+      end
+      begin
+        @(negedge preset_n);
+        repeat (2) @(posedge pclk);
+        @(negedge pclk);
+        watch_apb = 1'b1;
+      end
+    join
+  endtask
+
+  initial begin
+    if (order_a) reset_after_power_up();
+    else reset_from_start();
     $display("reset: released at %0.3f ns", $realtime);
     repeat (WATCH_PCLKS) @(posedge pclk);
     @(negedge pclk);
