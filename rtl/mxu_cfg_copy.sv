@@ -34,9 +34,6 @@ module mxu_cfg_copy
   logic settling;
   logic copy_sat_clear;
   logic copy_clk;
-  logic apb_reset_seen;
-  logic wait_apb_reset;
-  logic apb_reset_acted;
   logic quiet;
 
   mxu_sync u_request_sync (
@@ -45,8 +42,7 @@ module mxu_cfg_copy
     .sync_out(request_sync)
   );
 
-  assign apb_reset_seen = !apb_pin_reset_n || !apb_domain_reset_n;
-  assign quiet = apb_reset_seen || wait_apb_reset;
+  assign quiet = !apb_pin_reset_n || !apb_domain_reset_n;
   assign pending = request_sync != acknowledge;
   assign capture = pending && !taken && !settling && !quiet;
 
@@ -56,20 +52,6 @@ module mxu_cfg_copy
     .test_enable(scan_en),
     .gated_clk(copy_clk)
   );
-
-  // wait for the APB domain's reset
-  always_ff @(posedge copy_clk) begin
-    if (!apb_domain_reset_n) begin
-      wait_apb_reset <= 1'b1;
-      apb_reset_acted <= 1'b1;
-    end else if (!apb_pin_reset_n) begin
-      wait_apb_reset <= 1'b1;
-      apb_reset_acted <= 1'b0;
-    end else if (apb_reset_acted) begin
-      wait_apb_reset <= 1'b0;
-      apb_reset_acted <= 1'b0;
-    end
-  end
 
   // handshake
   always_ff @(posedge copy_clk) begin

@@ -3,16 +3,18 @@
 // The raw reset clears only the two catch flops, so a pulse of any width is
 // held and released through two edges. The two plain flops behind them make the
 // domain's reset a normal synchronous signal in both directions, so the ready
-// outputs that it gates never change between clock edges.
+// outputs that it gates never change between clock edges. The second catch
+// flop is an output too, for a synchronizer in another domain that must see
+// this reset from the pin's fall until it has acted here.
 
 module mxu_reset_sync (
   input  logic clk,
   input  logic async_reset_n,
+  output logic caught_n,
   output logic reset_n
 );
 
   logic first_stage;
-  logic caught_n;
   logic assert_stage;
 
   always_ff @(posedge clk or negedge async_reset_n) begin

@@ -39,6 +39,7 @@ module rodna_mxu
   // resets
   logic core_reset_n;
   logic apb_reset_n;
+  logic apb_reset_caught_n;
   logic apb_pin_reset_n;
   logic apb_domain_reset_n;
   logic reset_active;
@@ -126,25 +127,33 @@ module rodna_mxu
   mxu_reset_sync u_core_reset_sync (
     .clk(clk),
     .async_reset_n(rst_n),
+    .caught_n(),
     .reset_n(core_reset_n)
   );
 
   mxu_reset_sync u_apb_reset_sync (
     .clk(pclk),
     .async_reset_n(preset_n),
+    .caught_n(apb_reset_caught_n),
     .reset_n(apb_reset_n)
   );
 
-  // the APB domain's reset as the core sees it
+  // The APB domain's reset as the core sees it. The first synchronizer follows
+  // the APB synchronizer's catch flop, low from the pin's fall until the second
+  // pclk edge after its rise, and the second follows the APB domain's reset,
+  // low from the second pclk edge after the fall. The two overlap for any
+  // pulse, so together they cover the fall up to the end of the APB reset.
   mxu_reset_sync u_apb_pin_reset_sync (
     .clk(clk),
-    .async_reset_n(preset_n),
+    .async_reset_n(apb_reset_caught_n),
+    .caught_n(),
     .reset_n(apb_pin_reset_n)
   );
 
   mxu_reset_sync u_apb_domain_reset_sync (
     .clk(clk),
     .async_reset_n(apb_reset_n),
+    .caught_n(),
     .reset_n(apb_domain_reset_n)
   );
 

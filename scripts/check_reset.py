@@ -13,7 +13,7 @@ import netlist  # noqa: E402
 OUTPUTS = ["opa_ready", "opb_ready", "res_valid", "apb_pready", "apb_pslverr", "apb_prdata"]
 FLOPS = ["SDFH*", "DFFHQN*"]
 CONE_DEPTH = 4
-POWERUP_CHECKS = 14
+POWERUP_CHECKS = 15
 
 
 def judge(args):

@@ -235,10 +235,12 @@ check_reset_run = rm -rf $(CHECKS)/reset_$(1); mkdir -p $(CHECKS)/reset_$(1); \
   $(check_pin) $(call sim_run,$(CHECKS)/reset_$(1)/files.f,reset_tb,1) > $(CHECKS)/reset_$(1)/sim.log 2>&1; \
   python3 scripts/check_reset.py judge $(1) $(CHECKS)/reset_$(1)/sim.log
 
-# The unit after a power-up whose APB side sends its stale configuration, in
-# orders A and B (rst_n pulsed first, preset_n falling later) and with two
-# power-up values of PASS_LEN. It runs on the RTL alone, because it sets
-# registers by their names in the RTL.
+# The unit after a power-up whose APB side sends its stale configuration,
+# with two power-up values of PASS_LEN and in four orders of the resets. In A
+# both pins fall together, in B a short rst_n pulse comes before preset_n, in C
+# clk stays stopped until the APB reset has ended, and in D rst_n is followed
+# by a preset_n pulse shorter than a pclk period. It runs on the RTL alone,
+# because it sets registers by their names in the RTL.
 # $(call check_powerup_run,ORDER,PASS_LEN)
 check_powerup_run = rm -rf $(CHECKS)/powerup_$(1)_$(2); mkdir -p $(CHECKS)/powerup_$(1)_$(2); \
   printf '%s\n' $(CHECK_PACKAGE) $(CHECK_CELLS) $(check_reset_rtl) tests/reset/powerup_tb.sv \
@@ -256,7 +258,7 @@ check-reset: $(CHECK_CELLS)
 	  $(call check_reset_run,rtl_order_a,$(check_reset_rtl),+order=A) || status=1; \
 	  $(call check_reset_run,netlist,$(check_reset_netlists),) || status=1; \
 	  $(call check_reset_run,netlist_order_a,$(check_reset_netlists),+order=A) || status=1; \
-	  for order in A B; do for length in 10 100; do \
+	  for order in A B C D; do for length in 10 100; do \
 	    $(call check_powerup_run,$${order},$${length}) || status=1; \
 	  done; done; exit $$status; },reset)
 

@@ -24,6 +24,17 @@ module powerup_tb;
   localparam real B_APB_FALL = 80.0;
   localparam real B_APB_RELEASE = 140.0;
 
+  // order C, clk stopped through the APB reset and started with rst_n low
+  localparam real C_APB_RELEASE = 60.0;
+  localparam real C_CLK_START = 100.0;
+  localparam real C_CORE_RELEASE = 110.0;
+
+  // order D, rst_n released first, then a preset_n pulse 1 ns after the pclk
+  // edge at 79.2 ns that ends before the APB domain's reset acts
+  localparam real D_CORE_RELEASE = 5.0;
+  localparam real D_APB_FALL = 80.2;
+  localparam real D_APB_RELEASE = 83.2;
+
   localparam logic [11:0] CTRL = 12'h004;
   localparam logic [11:0] PASS_LEN = 12'h008;
   localparam logic [11:0] STATUS = 12'h00C;
@@ -87,7 +98,12 @@ module powerup_tb;
     .scan_out(scan_out)
   );
 
-  always #(CLK_PERIOD / 2) clk = ~clk;
+  bit clk_running = 1'b0;
+
+  always begin
+    wait (clk_running);
+    #(CLK_PERIOD / 2) clk = ~clk;
+  end
 
   initial begin
     #(PCLK_FIRST_RISE - PCLK_PERIOD / 2);
@@ -116,11 +132,14 @@ module powerup_tb;
   string order;
   int power_up_pass_len;
   bit both_asserted = 1'b0;
-  bit apb_released = 1'b0;
+  bit pins_released = 1'b0;
+  int offer_edge = 3;
 
   initial begin
     if (!$value$plusargs("order=%s", order)) order = "A";
     if (!$value$plusargs("pass_len=%d", power_up_pass_len)) power_up_pass_len = 10;
+    if (order == "C" || order == "D") offer_edge = 4;
+    clk_running = order != "C";
 
     force dut.u_apb_reset_sync.first_stage = 1'b1;
     force dut.u_apb_reset_sync.caught_n = 1'b1;
@@ -169,26 +188,52 @@ module powerup_tb;
     release dut.u_apb_regs.u_passes_sync.sync_out;
 
     wait_until(PINS_FALL);
-    rst_n = 1'b0;
-    if (order == "B") begin
-      wait_until(B_CORE_RELEASE);
-      rst_n = 1'b1;
-      wait_until(B_APB_FALL);
-      preset_n = 1'b0;
-      both_asserted = 1'b1;
-      wait_until(B_APB_RELEASE);
-    end else begin
-      preset_n = 1'b0;
-      both_asserted = 1'b1;
-      wait_until(A_CORE_RELEASE);
-      rst_n = 1'b1;
-      wait_until(A_APB_RELEASE);
-    end
-    preset_n = 1'b1;
-    apb_released = 1'b1;
+    case (order)
+      "B": begin
+        rst_n = 1'b0;
+        wait_until(B_CORE_RELEASE);
+        rst_n = 1'b1;
+        wait_until(B_APB_FALL);
+        preset_n = 1'b0;
+        both_asserted = 1'b1;
+        wait_until(B_APB_RELEASE);
+        preset_n = 1'b1;
+      end
+      "C": begin
+        preset_n = 1'b0;
+        wait_until(C_APB_RELEASE);
+        preset_n = 1'b1;
+        wait_until(C_CLK_START);
+        clk_running = 1'b1;
+        rst_n = 1'b0;
+        both_asserted = 1'b1;
+        wait_until(C_CORE_RELEASE);
+        rst_n = 1'b1;
+      end
+      "D": begin
+        rst_n = 1'b0;
+        wait_until(D_CORE_RELEASE);
+        rst_n = 1'b1;
+        wait_until(D_APB_FALL);
+        preset_n = 1'b0;
+        both_asserted = 1'b1;
+        wait_until(D_APB_RELEASE);
+        preset_n = 1'b1;
+      end
+      default: begin
+        rst_n = 1'b0;
+        preset_n = 1'b0;
+        both_asserted = 1'b1;
+        wait_until(A_CORE_RELEASE);
+        rst_n = 1'b1;
+        wait_until(A_APB_RELEASE);
+        preset_n = 1'b1;
+      end
+    endcase
+    pins_released = 1'b1;
   end
 
-  // Core side of the APB reset at power-up, released and not waiting
+  // Core side of the APB reset at power-up, released
   initial begin
     force dut.u_apb_pin_reset_sync.first_stage = 1'b1;
     force dut.u_apb_pin_reset_sync.caught_n = 1'b1;
@@ -198,8 +243,6 @@ module powerup_tb;
     force dut.u_apb_domain_reset_sync.caught_n = 1'b1;
     force dut.u_apb_domain_reset_sync.assert_stage = 1'b1;
     force dut.u_apb_domain_reset_sync.reset_n = 1'b1;
-    force dut.u_cfg_copy.wait_apb_reset = 1'b0;
-    force dut.u_cfg_copy.apb_reset_acted = 1'b0;
 
     release dut.u_apb_pin_reset_sync.first_stage;
     release dut.u_apb_pin_reset_sync.caught_n;
@@ -209,11 +252,11 @@ module powerup_tb;
     release dut.u_apb_domain_reset_sync.caught_n;
     release dut.u_apb_domain_reset_sync.assert_stage;
     release dut.u_apb_domain_reset_sync.reset_n;
-    release dut.u_cfg_copy.wait_apb_reset;
-    release dut.u_cfg_copy.apb_reset_acted;
   end
 
-  // Operand beats, from the third clk edge after both pins have been low
+  // Operand beats. Orders C and D offer the first one at the fourth clk edge
+  // after both pins have been low, the earliest the chip allows. Orders A and
+  // B offer it one edge earlier than that, where the design still holds.
   bit offering = 1'b0;
   int beat_limit = 1 << 30;
   int a_accepted = 0;
@@ -222,8 +265,7 @@ module powerup_tb;
 
   initial begin
     wait (both_asserted);
-    repeat (2) @(posedge clk);
-    @(negedge clk);
+    repeat (offer_edge - 1) @(posedge clk);
     offering = 1'b1;
   end
 
@@ -247,6 +289,8 @@ module powerup_tb;
   int rows = 0;
   int early_rows = 0;
   realtime first_row = 0;
+  int a_ready_edges = 0;
+  int b_ready_edges = 0;
   int unknown_samples = 0;
   realtime first_unknown = 0;
   string unknown_name = "";
@@ -275,6 +319,10 @@ module powerup_tb;
         if (a_accepted < NEW_PASS_LEN || b_accepted < NEW_PASS_LEN) early_rows++;
         rows++;
       end
+    end
+    if (pins_released) begin
+      if (opa_ready === 1'b1) a_ready_edges++;
+      if (opb_ready === 1'b1) b_ready_edges++;
     end
     if (opa_valid) begin
       if ($isunknown(opa_ready)) note_unknown("opa_ready");
@@ -341,7 +389,7 @@ module powerup_tb;
     int held_rows;
     int passes;
 
-    wait (apb_released);
+    wait (pins_released);
     #(IDLE_WATCH);
 
     // nothing runs before software enables the unit
@@ -393,6 +441,9 @@ module powerup_tb;
       counted = passes == 1;
     end
     check(counted, $sformatf("STATUS.PASSES reads %0d, expected 1", passes));
+    check(a_ready_edges > 0 && b_ready_edges > 0,
+          $sformatf("opa_ready high at %0d and opb_ready high at %0d clk edges after both pins rose",
+                    a_ready_edges, b_ready_edges));
     check(unknown_samples == 0,
           $sformatf("%0d unknown samples of ready or res_valid, the first of %s at %0.3f ns",
                     unknown_samples, unknown_name, first_unknown));
