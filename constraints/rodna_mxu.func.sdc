@@ -71,15 +71,14 @@ set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[15]}]
 
 # Asynchronous resets
 # rst_n and preset_n assert at any time and reach only the clears of the two
-# catch flops of their synchronizers. preset_n has one synchronizer in each
-# domain, since the core follows the APB domain's reset too. Each path is
-# bounded by one period of the synchronizer's clock, so a release is seen at
-# the next edge. Hold has no meaning for an edge that comes with no clock. The
-# ready outputs take the synchronized reset, a register, so they are timed as
-# normal outputs.
+# catch flops of their synchronizers. Each is bounded by one period of its own
+# clock, so a release is seen at the next edge. Hold has no meaning for an edge
+# that comes with no clock. The ready outputs take the synchronized reset, a
+# register, so they are timed as normal outputs. The core's two views of the
+# APB reset start at registers of the APB synchronizer and are bounded with
+# the other crossings below.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay $pclk_period -ignore_clock_latency -from [get_ports preset_n]
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports preset_n] -to [get_clocks clk]
 set_false_path -hold -from [get_ports {rst_n preset_n}]
 
 # Crossings between clk and pclk

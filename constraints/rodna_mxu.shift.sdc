@@ -48,9 +48,9 @@ set_output_delay {*}$apb -min 0.0 $apb_outputs
 
 # Asynchronous resets
 # rst_n and preset_n assert at any time and reach only the clears of the two
-# catch flops of their synchronizers (preset_n has one in each domain). Each
-# is bounded by one period of its own clock, which in this mode is the shift
-# period. Hold has no meaning for an edge that comes with no clock.
+# catch flops of their synchronizers. Each is bounded by one period of its own
+# clock, which in this mode is the shift period. Hold has no
+# meaning for an edge that comes with no clock.
 set_max_delay $shift_period -ignore_clock_latency -from [get_ports {rst_n preset_n}]
 set_false_path -hold -from [get_ports {rst_n preset_n}]
 

@@ -45,12 +45,12 @@ from = ["rst_n", "preset_n"]
 modes = ["shift"]
 reason = "no reset bypass: in shift mode the resets reach the same synchronizers"
 
-# The APB domain's synchronized reset, followed by the core
+# The APB domain's reset, followed by the core
 [[crossing]]
 scheme = "reset"
-from = ["u_apb_reset_sync.reset_n"]
-to = ["u_apb_domain_reset_sync.*"]
-reason = "the core waits for the APB domain's reset to act before it takes a configuration; it reaches only the catch flops of the core's synchronizer"
+from = ["u_apb_reset_sync.caught_n", "u_apb_reset_sync.reset_n"]
+to = ["u_apb_pin_reset_sync.*", "u_apb_domain_reset_sync.*"]
+reason = "the core takes no configuration while either is asserted; each reaches only the catch flops of one of the core's synchronizers"
 
 # Configuration, pclk to clk
 [[crossing]]
