@@ -226,5 +226,70 @@ settles.
        ahead of B, in mid-pass with equal streams and in mid-drain, each
        followed by a restart at a pass boundary and exact passes.
 
+Review of the core's view of the APB reset
+------------------------------------------
+
+At power-up the APB side could send its power-up contents of ENABLE and
+PASS_LEN before its own reset acted, and a core whose reset had ended took
+them. The plan was changed so that the core follows the APB domain's reset and
+takes no configuration from the third clk edge after ``preset_n`` falls until
+that reset has ended. This change was reviewed by reading, on the
+requirements and the specification alone, with the cases below. C1 and C2
+were found on its first version, and their fix is the design described in
+:doc:`the specification <spec>` (Resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Cover
+   * - C1
+     - The first version kept a record that the APB reset had asserted and
+       ended. A record that counts only an assertion seen after the pin's
+       fall hangs when clk is not yet running while ``preset_n`` pulses at
+       power-up, because both views then assert on the same clk edges, and
+       ready never rises. The version built counted an earlier assertion
+       too, so a second short pulse that comes while the first APB reset is
+       still seen ended the wait before the second reset acted, and a CTRL
+       write just before that pulse was taken and then undone by it.
+     - serious
+     - The core keeps no record. Its first view takes the APB synchronizer's
+       second catch flop, low from the pin's fall to the second pclk edge
+       after the rise, and its second view the APB domain's reset. The two
+       overlap for any pulse, and the core takes no transfer while either is
+       asserted.
+     - ``make check-reset``, power-up run in order C (clk stopped while
+       ``preset_n`` pulses), which fails on a copy with the record and
+       catch flops clocked by clk. The second pulse case was not simulated.
+   * - C2
+     - A ``preset_n`` pulse at the cells' minimum width is caught by one of
+       two catch pairs on the pin and not by the other. With only the
+       core's pair the core waits for an APB reset that never acts; with
+       only the APB pair a copy from power-up contents stays in use.
+     - moderate
+     - Fixed with C1, since one catch pair decides for both domains.
+     - By construction. No simulation can show a pulse at the cells' limit.
+   * - C3
+     - A W1C of SAT ends at the last pclk edge before ``preset_n`` falls. Its
+       transfer starts in the first pclk cycle of the reset, the core does not
+       take it, and the APB reset clears it, so SAT reads 1 after SYNC returns
+       to 0.
+     - minor
+     - Not changed, because at power-up such a transfer cannot be told from
+       one of power-up contents. The interface states the case and that
+       software repeats the W1C after an APB reset.
+     - Stated in :doc:`interface` (Requests that meet). Not simulated.
+   * - C4
+     - ``preset_n`` is held low for microseconds while ``rst_n`` pulses. Ready
+       stays low until the APB reset ends, not for a few pclk cycles.
+     - minor
+     - The interface's row for the release of ``rst_n`` adds that ready waits
+       for the end of the APB domain's reset.
+     - Stated in :doc:`interface` (Resets). Not simulated.
+
 Later work that changes the architecture goes through the same review before
 it is built.

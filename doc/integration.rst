@@ -147,8 +147,14 @@ Resets and power-up
 ``rst_n`` and ``preset_n`` are asynchronous and active low, and each domain
 must see its clock running while its reset is asserted. At power-up every
 register starts unknown, so the chip asserts both resets before it offers a
-beat or an access. A reset of any length resets its domain for at least two
-clock edges. The ready outputs are synchronous at all times, and the
+beat or an access, and offers the first operand beat no earlier than the
+fourth clk edge after both are asserted. The order and length of the two
+resets are free. With a core reset that ends before ``preset_n`` falls, the
+operand ready outputs can rise on a configuration that the APB domain sent
+from its power-up contents, and the core replaces it only at the third clk
+edge after ``preset_n`` falls, so an operand source on ``rst_n`` alone must
+also wait for ``preset_n``. A reset of any length resets its domain for at
+least two clock edges. The ready outputs are synchronous at all times, and the
 interface's reset section gives what each reset clears and when a source
 may restart.
 

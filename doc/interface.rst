@@ -3,7 +3,7 @@ Rodna-MXU interface
 
 Rodna-MXU takes two operand streams and delivers one result stream on
 ``clk``, and it is configured through APB registers on ``pclk``. Widths are
-given at ``MAC_COLS`` = 5 (20 B elements) at both levels, and the ports of
+given at ``MAC_COLS`` = 4 (16 B elements) at both levels, and the ports of
 the tile are listed under Tile ports. The arithmetic behind the results is in
 :doc:`spec`.
 
@@ -19,10 +19,10 @@ opa_valid           in    1      clk        W     A beat offered
 opa_data            in    168    clk        W     A beat
 opa_ready           out   1      clk        W     A beat accepted when both high
 opb_valid           in    1      clk        W     B beat offered
-opb_data            in    325    clk        W     B beat
+opb_data            in    261    clk        W     B beat
 opb_ready           out   1      clk        W     B beat accepted when both high
 res_valid           out   1      clk        E     result row offered
-res_data            out   646    clk        E     result row
+res_data            out   518    clk        E     result row
 res_ready           in    1      clk        E     the result buffer has room
 pclk                in    1                 N     APB clock, 100 MHz
 preset_n            in    1      async      N     APB reset, active low
@@ -48,12 +48,12 @@ beat          bits               field
 opa_data      21i+7 .. 21i       ``aI`` of element i (i = 0 to 7)
 opa_data      21i+15 .. 21i+8    ``aQ`` of element i
 opa_data      21i+20 .. 21i+16   ``ea_i``
-opb_data      16j+7 .. 16j       ``bI`` of element j (j = 0 to 19)
+opb_data      16j+7 .. 16j       ``bI`` of element j (j = 0 to 15)
 opb_data      16j+15 .. 16j+8    ``bQ`` of element j
-opb_data      324 .. 320         ``eb``
+opb_data      260 .. 256         ``eb``
 res_data      32j+15 .. 32j      ``out`` of the row's element j, I part
 res_data      32j+31 .. 32j+16   ``out`` of the row's element j, Q part
-res_data      645 .. 640         row exponent field ``E``
+res_data      517 .. 512         row exponent field ``E``
 ============  =================  =================================================
 
 Mantissas are two's complement and exponents unsigned.
@@ -80,8 +80,9 @@ Result stream
 
 A row is transferred at a rising edge of ``clk`` where ``res_valid`` and
 ``res_ready`` are both high. Rows leave in order 0 to 7 for every pass, and
-passes leave in the order of their operand beats. ``res_data`` is stable while
-``res_valid`` is high and ``res_ready`` low. While ``res_valid`` is low,
+passes leave in the order of their operand beats. ``res_valid`` and
+``res_data`` hold while ``res_valid`` is high and ``res_ready`` low, except in
+a core reset. While ``res_valid`` is low,
 ``res_data`` has no meaning and can change on any edge, during and after a
 reset too.
 
@@ -121,7 +122,7 @@ Registers
 =======  ========  ======  ==========  =============================================
 offset   name      access  reset       fields
 =======  ========  ======  ==========  =============================================
-0x000    ID        RO      0x524D0105  31:16 0x524D, 15:8 version 0x01,
+0x000    ID        RO      0x524D0104  31:16 0x524D, 15:8 version 0x01,
                                        7:0 MAC_COLS
 0x004    CTRL      RW      0x00000000  0 ENABLE
 0x008    PASS_LEN  RW      0x00000040  6:0 updates per pass, 1 to 64
@@ -129,22 +130,27 @@ offset   name      access  reset       fields
                                        31:16 PASSES
 =======  ========  ======  ==========  =============================================
 
-Bits not listed read 0 and ignore writes.
+Bits not listed read 0 and ignore writes. SYNC is 1 after a reset. BUSY, SAT
+and PASSES show the core's values, which an APB reset alone leaves as they
+were.
 
 ID
   A write ends with ``apb_pslverr`` high and changes nothing.
 
 CTRL.ENABLE
-  1 lets the core start passes. A write takes effect in the core at its next
-  pass boundary, and the pass in progress finishes as it began. Setting it to 0
-  stops the unit after the pass in progress, once that pass has all its beats.
+  1 lets the core start passes. A write takes effect at the first pass that
+  starts after the core has captured it (SYNC back at 0), and the pass in
+  progress finishes as it began. Once the core has captured a 0, the unit
+  stops after the pass then in progress, once that pass has all its beats.
 
 PASS_LEN
   The number of updates in a pass. A write whose whole 32-bit value lies in 1
   to 64 is stored. Any other value (0, 65, or 0x101, for example) ends with
   ``apb_pslverr`` high and leaves the register unchanged. A pass uses the
-  value held in the core's copy when the pass starts, so a write during a pass
-  changes the next pass, not the current one.
+  value held in the core's copy when the pass starts. A write takes effect at
+  the first pass that starts after the core has captured it (SYNC back at 0).
+  Until then, passes start with the old value, several of them if they are
+  short.
 
 STATUS.BUSY
   1 while the core has a pass started, any slot in its pipeline or any row in
@@ -152,11 +158,11 @@ STATUS.BUSY
 
 STATUS.SAT
   Sticky. Set when a row is delivered on the res port whose pass saturated any
-  of that row's accumulators. A write with bit 1 at 0 changes nothing and
-  starts no transfer. Writing 1 clears it. The clear travels to the core with
-  the next configuration transfer, so SAT reads 1 until SYNC returns to 0, and
-  0 after that unless a later delivered row saturated. A core reset
-  clears it too.
+  of that row's accumulators. A write to STATUS ends without
+  ``apb_pslverr``. A write with bit 1 at 0 changes nothing and starts no
+  transfer. Writing 1 clears it. The clear travels to the core with the next
+  configuration transfer. Once SYNC has returned to 0 after the write, SAT
+  reads 0 unless a later delivered row saturated. A core reset clears it too.
 
 STATUS.SYNC
   1 while a register write has not yet reached the core's copy, while a
@@ -181,14 +187,26 @@ case                                          outcome
 two writes to one register                    in APB order, and the core gets
                                               the last value, possibly not the
                                               first
-write to CTRL or PASS_LEN during a pass       applied at the next pass boundary
+write to CTRL or PASS_LEN during a pass       applied from the first pass that
+                                              starts after the core has
+                                              captured it
 write while a transfer is in flight           sent in the next transfer
 W1C of SAT as a saturated row is delivered    order is free: SAT may read 1 or 0
                                               after SYNC returns to 0
-core reset during an APB access               the access ends normally; SYNC
-                                              reads 1 in an access that ends at
-                                              the fourth pclk edge after rst_n
-                                              falls, or later
+core reset during an APB access               the access ends normally. SYNC
+                                              reads 1 while the core has no
+                                              copy, as seen through a two-flop
+                                              synchronizer. When a transfer
+                                              that started during or just
+                                              after the reset brings the copy,
+                                              SYNC can be back at 0 by the
+                                              fourth pclk edge after the fall
+W1C of SAT just before an APB reset           a W1C that ends at the last pclk
+                                              edge before ``preset_n`` falls
+                                              can be lost, so SAT reads 1 after
+                                              SYNC returns to 0. Software
+                                              repeats the W1C after an APB
+                                              reset
 APB reset during a pass                       the pass finishes with its old
                                               configuration; the reset values
                                               apply from the next pass
@@ -205,15 +223,22 @@ event                  what is seen
                        second clk edge (a synchronous output), and
                        ``res_valid`` falls one edge later. All accepted beats
                        and undelivered rows are discarded.
-``rst_n`` released     Ready stays low until the configuration has been
-                       resent (a few pclk cycles). ``res_valid`` stays low
-                       until the first row of a new pass.
+``rst_n`` released     Ready stays low until the core has captured a
+                       transfer that the APB side started after the core's
+                       reset asserted. That is the resend (a few pclk
+                       cycles), or the transfer of a write that started then
+                       (a few clk cycles), and not before the APB domain's
+                       reset has ended. ``res_valid`` stays low until the
+                       first row of a new pass.
 ``preset_n`` asserted  ``apb_pready`` falls just after the second pclk edge,
                        and the registers return to their reset values one
-                       edge later.
+                       edge later. From the third clk edge the core holds
+                       the reset values of ENABLE and PASS_LEN, which apply
+                       at its next pass boundary, and takes no transfer.
 ``preset_n`` released  ``apb_pready`` rises just after the fourth pclk edge.
-                       The reset values reach the core and apply at its next
-                       pass boundary.
+                       The core takes transfers again once it has seen the
+                       APB domain's reset end, and the reset values are sent
+                       to it.
 =====================  =====================================================
 
 Both resets may be asserted at any time and for any length that the cells
@@ -228,6 +253,15 @@ second edge after the pin falls. ``opa_ready``, ``opb_ready`` and
 since it falls one edge after the reset asserts. A neighbour must take no
 transfer from the unit before then. A neighbour on the same reset meets this
 without further measures.
+
+Before its reset acts, the APB domain can send its power-up contents to the
+core. The core therefore follows the APB domain's reset itself, and from the
+third clk edge after ``preset_n`` falls until that reset has asserted and
+ended it takes no transfer and holds the reset values. A copy taken before
+then, when the core's reset ends before ``preset_n`` falls, is replaced at that
+edge. The chip therefore offers no operand beat before the fourth clk edge
+after both resets have been asserted, and with that the unit starts no pass
+until software sets ENABLE, whatever the order and length of the two resets.
 
 After a reset of the core alone, the operand sources and the result sink
 restart at a pass boundary. The first A and B beats offered are beat 0 of a

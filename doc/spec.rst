@@ -1,9 +1,9 @@
 Rodna-MXU specification
 =======================
 
-Rodna-MXU computes an 8 by 20 complex matrix as a sum of rank-1 updates held in
+Rodna-MXU computes an 8 by 16 complex matrix as a sum of rank-1 updates held in
 block floating point. Each update takes one A column of 8 complex elements, each
-with its own exponent, and one B row of 20 complex elements with a shared
+with its own exponent, and one B row of 16 complex elements with a shared
 exponent. It multiplies every pair and adds the products into a 24-bit
 accumulator array that keeps one exponent per row. A pass holds 1 to 64 updates
 and ends by draining the 8 rows, one per cycle, renormalized to 16-bit
@@ -14,9 +14,7 @@ a top level (``rodna_mxu``). Each tile holds 2 accumulator rows by ``MAC_COLS``
 columns of complex MAC cells. The top holds the operand skid buffers, the row
 exponents and issue logic, the distribution registers, the stall and clock
 gating, the drain path with its output FIFO, and the APB registers. At
-``MAC_COLS`` = 5 the unit does 160 complex MACs per cycle at 983.04 MHz. The
-plan's 8 by 16 array at ``MAC_COLS`` = 4 came out at about half the planned
-cell count, so the array was widened to 20 columns (see Sizes).
+``MAC_COLS`` = 4 the unit does 128 complex MACs per cycle at 983.04 MHz.
 
 The ports, registers and protocols are in :doc:`interface`. The faults found in
 the plan and their fixes are in :doc:`design_review`.
@@ -353,12 +351,36 @@ operand sources and the result sink must therefore restart at a pass
 boundary. The first A and B beats offered after the reset are beat 0 of a new
 pass, and the first row delivered is row 0 of that pass. The sources see the
 same reset and have time to restart, because the operand ready outputs stay
-low until a fresh copy of the configuration has arrived from the APB side
-(some pclk cycles). The APB registers keep their values.
+low until the core has captured a transfer that the APB side started after
+the core's reset asserted. That is the resend (a few pclk cycles), or the
+transfer of a write that started then (a few clk cycles). The APB registers
+keep their values.
 
 A reset of the APB domain alone (``preset_n``) returns the registers to their
 reset values and sends them to the core, which applies them at its next pass
 boundary. The pass in progress finishes with the old configuration.
+
+The core follows the APB domain's reset through two reset synchronizers of
+its own. The first takes the second catch flop of the APB domain's
+synchronizer, which is low from the fall of ``preset_n`` until the second pclk
+edge after its rise, and the second takes the APB domain's synchronized reset,
+which is low from the second pclk edge after the fall until the fourth after
+the rise. The two overlap for a pulse of any length, so together they cover
+the fall up to the end of the APB reset, and since one pair of catch flops
+decides for both domains, a pulse that only just meets the cells' minimum
+width is seen by both or by neither. While either is asserted, from the third
+clk edge after ``preset_n`` falls, the core takes no transfer and holds the
+reset values of ENABLE and PASS_LEN. This covers power-up, where the APB side
+can start a transfer from its power-up contents at the pclk edges before its
+reset acts, and a core whose reset ended first would otherwise take it. The
+core keeps no state of its own about the APB reset, so nothing of it is
+unknown after power-up or needs a core reset. A copy that the core took before
+``preset_n`` fell is replaced only at that third edge, which is why the chip
+offers no operand beat before the fourth clk edge after both resets have been
+asserted (:doc:`interface`, Resets). A transfer that the APB side starts in the
+pclk cycle in which ``preset_n`` falls is not taken. For CTRL and PASS_LEN
+that changes nothing, since the reset values follow, but the SAT clear of a
+W1C that ended at the last pclk edge before the fall is lost.
 
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -370,8 +392,11 @@ copy when its synchronized request differs from its acknowledge, and then
 flips the acknowledge. The pass length and the enable are taken from the copy
 when a pass starts.
 
-The APB side starts a transfer when a register changed, or when it sees through
-a synchronized status bit that the core has no copy. That bit is a
+The APB side starts a transfer after every write to CTRL or PASS_LEN that ends
+without error, whether or not it changes the value, and after a STATUS write
+with bit 1 set. A write that ends with ``apb_pslverr`` starts none. It also
+starts one when it sees through a synchronized status bit that the core has
+no copy. That bit is a
 configuration-missing flag, not a copy of the reset. A core reset clears the
 core's copy and raises the flag, and only the capture of a complete copy lowers
 it. However short the core reset, the flag stays raised until the APB side has
