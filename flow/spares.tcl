@@ -96,6 +96,22 @@ proc spare_spot {free width x y box} {
   return $best
 }
 
+# One spot near the middle of each cell of a grid over the core, where a
+# group fits
+proc spare_grid {free width core columns rows pitch_x pitch_y} {
+  set spots {}
+  for {set j 0} {$j < $rows} {incr j} {
+    for {set i 0} {$i < $columns} {incr i} {
+      set x0 [expr {[$core xMin] + $i * $pitch_x}]
+      set y0 [expr {[$core yMin] + $j * $pitch_y}]
+      set box [list $x0 $y0 [expr {min($x0 + $pitch_x, [$core xMax])}] [expr {min($y0 + $pitch_y, [$core yMax])}]]
+      set spot [spare_spot $free $width [expr {$x0 + $pitch_x / 2}] [expr {$y0 + $pitch_y / 2}] $box]
+      if {$spot ne ""} { lappend spots $spot }
+    }
+  }
+  return $spots
+}
+
 # Takes a placed stretch out of the free list
 proc spare_take {free x0 x1 y} {
   set result {}
@@ -112,9 +128,10 @@ proc spare_take {free x0 x1 y} {
 }
 
 # Adds about count groups, one in each square of a grid over the core that
-# has room for one, so that they spread evenly over the free rows. Returns
-# the number of cells added.
-proc insert_spares {count flavour clock_net enable_net} {
+# has room for one, so that they spread evenly over the free rows. With
+# columns given, the grid is that many columns by count / columns rows
+# instead. Returns the number of cells added.
+proc insert_spares {count flavour clock_net enable_net {columns 0}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set masters [lmap kind $::spare_kinds { spare_master $kind $flavour }]
@@ -125,25 +142,25 @@ proc insert_spares {count flavour clock_net enable_net} {
   }
 
   # Grid pitch
-  # The smallest pitch whose squares with room number no more than count
+  # The smallest square pitch whose squares with room number no more than
+  # count, unless the columns are given
   set core [$block getCoreArea]
   set free [spare_free_rows]
-  set pitch [expr {int(sqrt(double([$core dx]) * [$core dy] / $count) / 2)}]
-  while 1 {
-    set columns [expr {int(ceil(double([$core dx]) / $pitch))}]
-    set rows [expr {int(ceil(double([$core dy]) / $pitch))}]
-    set spots {}
-    for {set j 0} {$j < $rows} {incr j} {
-      for {set i 0} {$i < $columns} {incr i} {
-        set x0 [expr {[$core xMin] + $i * $pitch}]
-        set y0 [expr {[$core yMin] + $j * $pitch}]
-        set box [list $x0 $y0 [expr {min($x0 + $pitch, [$core xMax])}] [expr {min($y0 + $pitch, [$core yMax])}]]
-        set spot [spare_spot $free $width [expr {$x0 + $pitch / 2}] [expr {$y0 + $pitch / 2}] $box]
-        if {$spot ne ""} { lappend spots $spot }
-      }
+  if {$columns} {
+    set rows [expr {$count / $columns}]
+    set pitch_x [expr {[$core dx] / $columns}]
+    set pitch_y [expr {[$core dy] / $rows}]
+    set spots [spare_grid $free $width $core $columns $rows $pitch_x $pitch_y]
+    set pitch [expr {min($pitch_x, $pitch_y)}]
+  } else {
+    set pitch [expr {int(sqrt(double([$core dx]) * [$core dy] / $count) / 2)}]
+    while 1 {
+      set columns [expr {int(ceil(double([$core dx]) / $pitch))}]
+      set rows [expr {int(ceil(double([$core dy]) / $pitch))}]
+      set spots [spare_grid $free $width $core $columns $rows $pitch $pitch]
+      if {[llength $spots] <= $count} break
+      set pitch [expr {int($pitch * 1.05)}]
     }
-    if {[llength $spots] <= $count} break
-    set pitch [expr {int($pitch * 1.05)}]
   }
 
   # Groups

@@ -37,7 +37,7 @@ TARGETS = {
             "out": "scan_out",
             "end_avoid": [],
         },
-        "spares": {"groups": (16, 16), "grid": 2, "per_block": 4},
+        "spares": {"groups": (12, 12), "grid": 2, "per_block": 2},
     },
 }
 

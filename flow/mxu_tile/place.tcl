@@ -9,10 +9,11 @@ if {$::env(PLACE_STEP) eq "global"} {
   # The target density leaves room for the scan enable tree and repair.
   global_placement -timing_driven -density 0.70
 
-  # Spares: 16 groups of 12 cells, about 1% of the tile's cells
+  # Spares: 12 groups of 12 cells in a 4 by 3 grid, about 1% of the tile's
+  # cells. A square grid gives 9 or 16 groups, 0.7% or 1.3%.
   source flow/spares.tcl
   set block [ord::get_db_block]
-  insert_spares 16 LVT [[$block findBTerm clk] getNet] [[$block findBTerm scan_en] getNet]
+  insert_spares 12 LVT [[$block findBTerm clk] getNet] [[$block findBTerm scan_en] getNet] 4
 
   scan_stitch [llength [get_ports scan_in*]] scan_in scan_out
 
