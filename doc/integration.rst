@@ -18,8 +18,8 @@ Outline and pins
 ========  ===========================  ==================================
 level     die                          core
 ========  ===========================  ==================================
-macro     390.960 x 355.590 um         388.368 x 353.430 um
-tile      68.040 x 68.040 um           65.880 x 65.880 um
+macro     349.488 x 317.520 um         346.896 x 315.360 um
+tile      60.750 x 60.750 um           58.590 x 58.590 um
 ========  ===========================  ==================================
 
 Pins are grouped by edge to follow the data flow, with the operand sources
@@ -50,8 +50,8 @@ the tiles' M6 straps and the top's M5 straps and M1 and M2 rails.
 The requirement allows 2.5% of static IR drop on each rail from the macro's
 pins to any cell. The drops of the two levels add, so the tile is given
 1.0% and the top 1.5%. On the sustained workload sign-off measured
-0.31% in the tile (``tile_signoff_14``) and 1.11% in the top
-(``top_signoff_15``), the sign-off runs of release 1.2.
+0.29% in the tile (``tile_signoff_18``) and 1.06% in the top
+(``top_signoff_18``), the sign-off runs of release 1.3.
 
 Clocks
 ------
@@ -69,22 +69,22 @@ at the same time. The Liberty view of each corner gives the latency from
 the ``clk`` and ``pclk`` pins to the registers as ``min_clock_tree_path``
 and ``max_clock_tree_path``, and the chip's tree is balanced against those
 figures. At zero input slew they are (``make check-views`` on the committed views
-of release 1.2):
+of release 1.3):
 
 ======  =======================  =======================
 corner  clk, min to max          pclk, min to max
 ======  =======================  =======================
-SS      511.5 to 596.5 ps        41.0 to 45.0 ps
-TT      387.5 to 452.7 ps        31.3 to 34.4 ps
-FF      315.9 to 370.7 ps        25.7 to 28.5 ps
+SS      539.4 to 628.1 ps        43.6 to 47.9 ps
+TT      404.0 to 472.6 ps        33.5 to 36.8 ps
+FF      327.3 to 384.0 ps        27.9 to 30.6 ps
 ======  =======================  =======================
 
 Measured flat over the 16 tiles and the top (``make checks`` in the clean run
-of release 1.2, on the layouts of ``tile_signoff_14`` and ``top_signoff_15``),
-the mean ``clk`` arrival at SS is 592.4 ps over 48,454 registers,
+of release 1.3, on the layouts of ``tile_signoff_18`` and ``top_signoff_18``),
+the mean ``clk`` arrival at SS is 617.3 ps over 39,118 registers,
 against 595 ps within 30 ps (derived in the specification), and every
-register lies within a window of 47.0 ps, against 100 ps. At FF the mean is
-362.4 ps and the window 36.6 ps. The constraints use 27 ps of setup and 8 ps
+register lies within a window of 57.0 ps, against 100 ps. At FF the mean is
+373.1 ps and the window 40.2 ps. The constraints use 27 ps of setup and 8 ps
 of hold uncertainty on every clock.
 
 Port budgets
@@ -105,9 +105,9 @@ all, in shift mode     both   4 ns     4 ns      5 fF        about 5.97 ns
 
 Every input is driven by a ``BUFx4_ASAP7_75t_L`` in the constraints, and the
 minimum external delay is 0 on every port. With these budgets sign-off found
-+55.1 ps of setup at SS and +12.2 ps of hold at FF in the macro
-(``top_signoff_15``), and flat timing over the whole unit +38.3 ps and
-+5.8 ps (``make checks``).
++52.4 ps of setup at SS and +12.5 ps of hold at FF in the macro
+(``top_signoff_18``), and flat timing over the whole unit +34.5 ps and
++8.9 ps (``make checks``).
 
 Signal integrity
 ----------------
@@ -170,7 +170,7 @@ top's own ``clk`` registers assigned to it, which even out the lengths:
 ==========  ====================================================
 chains      flops
 ==========  ====================================================
-0 to 14     3,230, of which four or five tile chains of 635 or 636
+0 to 14     2,607 or 2,608, of which four or five tile chains of 509 or 510
 15          60, all in the top
 ==========  ====================================================
 
@@ -179,14 +179,14 @@ clocks run at 100 MHz. The constraints of that mode are in the view
 ``rodna_mxu.shift.sdc``. The chains are stitched after placement by
 location, so test patterns come from the routed netlist of the views. The
 scan shift check of the project (``make checks``) shifts a pattern through
-every chain of the routed netlists, 3,262 cycles at 100 MHz.
+every chain of the routed netlists, 2,640 cycles at 100 MHz.
 
 Spare cells
 -----------
 
 The macro carries spare cells for metal-only fixes: 30 groups in the top's
-strips and channels and 16 in each tile, 3,432 cells in all. A group is a
-tie-low cell and twelve cells side by side in one row (two INVx1, BUFx2,
+strips and channels and 12 in each tile, 2,664 cells in all. A group is a
+tie-low cell and eleven cells side by side in one row (two INVx1, BUFx2,
 NAND2x1, NOR2x1, AOI21x1, OAI21x1, AOI22x1, OAI22x1, XOR2x2 and the scan flop
 SDFHx1, all LVT), with every input on the tie cell and the outputs open. The
 spare flop sits in a scan chain and takes the clock of the array registers

@@ -31,7 +31,7 @@ Floating-Point Audio DSP Controller Supporting Fast Exponentiation",
 section 3).
 
 An A element ``i`` (0 to 7) has mantissas ``aI``, ``aQ`` (8 bits each) and an
-exponent ``ea_i`` (5 bits). A B element ``j`` (0 to 19) has mantissas ``bI``,
+exponent ``ea_i`` (5 bits). A B element ``j`` (0 to 15) has mantissas ``bI``,
 ``bQ`` and shares the exponent ``eb`` (5 bits) of its beat. An element stands
 for ``(I + jQ) * 2^e``.
 
@@ -71,7 +71,7 @@ first update of a pass                 1       1       0                ``p_i``
 ``p_i <= R_i``, ``d = R_i - p_i``      0       d >= 8  d < 8 ? d : 0    ``R_i``
 =====================================  ======  ======  ===============  ============
 
-Each of the row's 40 accumulators (20 elements, I and Q) then takes
+Each of the row's 32 accumulators (16 elements, I and Q) then takes
 
 .. code-block:: text
 
@@ -453,8 +453,8 @@ neighbours do to it (section Signal integrity), and for the cells' slew and
 load limits. The router's cures, which would give every bus over the tiles
 sharper edges whatever its timing, stay off, and global placement weights
 nets by timing without buffering them.
-A drain lane bit, up to 400 um from a tile in the north row to the south
-strip, then carries 1.6 repeaters on average, against 5.5 in release 1.0.
+The tiles' 2,160 output bits, up to 350 um from a tile in the north row to
+the south strip, carry 1,660 repeaters to the lane registers, 0.8 a bit.
 The floorplan script places taps in each channel row, because the rows there
 are too short for the stock tap insertion. The top's grid is a mesh on M8 and
 M9 with via stacks through M7 to the tiles' M6 pins.
@@ -488,14 +488,15 @@ outside the port registers' window (top_nodrc_14).
 =========  ======  =====  ===========  ===============================
 level      groups  cells  spare flops  where
 =========  ======  =====  ===========  ===============================
-mxu_tile   16      192    16           a 4 by 4 grid over the core
+mxu_tile   12      144    12           a 4 by 3 grid over the core
 rodna_mxu  30      360    30           strips and channels
 =========  ======  =====  ===========  ===============================
 
 The top plans 30 groups, and a grid of 73.8 um squares gives 30 squares with
-room for one. The spares of each level are about 1% of its placed cells
-(1.05% of the tile, 1.11% of the top). The 16 tiles hold 3,072 spare cells
-between them, and the whole unit 3,432.
+room for one. The tile takes a grid of 4 columns by 3 rows, because a square
+grid over its square core gives 9 or 16 groups, 0.7% or 1.3% of its cells.
+The spares of each level are about 1% of its placed cells. The 16 tiles hold
+2,304 spare cells between them, and the whole unit 2,664.
 
 At the top the final stage routes each group's tie net again from M2 up. The
 router had joined the three inputs of the AOI21 and OAI21 spares with short
@@ -580,7 +581,7 @@ distribution registers, up to 400 um away. The top keeps 60% of the period
 registers, get the rest. Its outputs go to the lane registers in the south
 strip, up to 300 um away. The top keeps 55% (559 ps) for them, and the tile's
 R1b registers drive the pins with the rest. The routed tile's clock tree came
-to 145 ps at SS in release 1.2 (141 ps in 1.0), against the 180 ps planned,
+to 138 ps at SS in release 1.3 (145 ps in 1.2), against the 180 ps planned,
 and the top's tree supplies the difference toward the 595 ps mean.
 
 The operand inputs have a hold budget too. Their minimum input delay is 0
@@ -603,48 +604,47 @@ elements, so ``opb_data`` is ``64 * MAC_COLS + 5`` bits and ``res_data`` is
 
 The plan counted about 26,000 cells for the tile at ``MAC_COLS`` = 4 and
 16,000 to 17,000 for the top-level logic, about 432,000 placed cells in all.
-The first synthesis of the tile at ``MAC_COLS`` = 4 gave 12,866 cells, so
-``MAC_COLS`` is 5, the largest value of the range, and the unit is an 8 by 20
-array. No logic is added to reach the planned size.
+These were estimates. ``MAC_COLS`` is 4, as planned, and the tile needs about
+half the estimated cells, because its 24-bit accumulators, align shifters and
+products synthesize smaller than the plan assumed. No logic is added to reach
+a size.
 
-The layout of release 1.2 (runs ``tile_signoff_14`` and ``top_signoff_15``,
-in ``runs/top_crosstalk.rst``) measured these counts with ``make sizes``.
+The layout of release 1.3 (runs ``tile_signoff_18`` and ``top_signoff_18``,
+in ``runs/array_powerup.rst``) measured these counts, synthesized by sign-off's
+size check and placed without fill, taps or decaps.
 
 ==============================  ===========  ========
 count                           synthesized  placed
 ==============================  ===========  ========
-mxu_tile                        16,490       18,820
-rodna_mxu, own cells            19,842       36,035
-unit (16 tiles and the top)     283,682      337,155
+mxu_tile                        12,866       14,681
+rodna_mxu, own cells            16,637       29,197
+unit (16 tiles and the top)     222,493      264,093
 ==============================  ===========  ========
 
-The unit is therefore about 22% below the requirement's estimate. The planned
-size of the unit is now about 337,000 placed cells, made up of 16 tiles of
-about 18,800 and a top of about 36,000. Timing with switching neighbours
-added about 3,700 cells to release 1.1's layout, most of them hold buffers,
-since the model puts early edges sooner.
+The unit is therefore about 39% below the requirement's estimate, and the
+planned size is now about 264,000 placed cells, made up of 16 tiles of about
+14,700 and a top of about 29,000.
 
-In the tile, placement adds little to synthesis. Of its 18,820 placed cells,
-16,472 come from the synthesized netlist, and the rest are 1,189 hold
-buffers, 441 repeaters, 302 port buffers, a clock tree of 224 buffers and the
-192 spares. At the top the layout adds about 80% to the synthesized cells,
+In the tile, placement adds little to synthesis. Of its 14,681 placed cells,
+12,846 come from the synthesized netlist, and the rest are 973 hold buffers,
+311 repeaters, 254 port buffers, a clock tree of 153 buffers and the 144
+spares. At the top the layout adds about 80% to the synthesized cells,
 because the top-level nets run across the whole die between the tiles and
 the strips.
 
 ==============================================  ========
 top cells by kind                               placed
 ==============================================  ========
-synthesized logic (scan flops included)         19,827
-repeaters, tile outputs to the drain lanes      2,597
-repeaters, drain lanes to the drain normalize   1,004
-repeaters, B column registers to the tiles      887
-repeaters, issue to the B column registers      465
-repeaters, normalize to the output FIFO         144
-repeaters, A row registers to the tiles         388
-repeaters, other nets                           997
-hold buffers (operand inputs 1,042)             7,468
-port buffers                                    1,250
-clock tree                                      648
+synthesized logic (scan flops included)         16,640
+repeaters, tile outputs to the drain lanes      1,660
+repeaters, drain lanes to the drain normalize   565
+repeaters, B column registers to the tiles      526
+repeaters, A row registers to the tiles         368
+repeaters, issue to the B column registers      320
+repeaters, other nets                           929
+hold buffers                                    6,201
+port buffers                                    1,058
+clock tree                                      570
 spare cells                                     360
 ==============================================  ========
 
