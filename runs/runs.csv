@@ -92,3 +92,16 @@ top12_drc_seed2,2026-12-21,a7f4a2f,rodna_mxu,sign-off (--only drc --seed 2),,,,,
 top12_crosstalk,2026-12-21,f2cd67c,rodna_mxu,make check-crosstalk,25.9,,8.4,,,,,release 1.2 layouts in the clean build of top_signoff_15: no endpoint under 0 ps with coupling (tile +14.2/+14.5 top +25.9/+8.4 flat +10.1/+6.9 ps); FAIL on 257 tile clock nets not at double spacing and 8 top clock nets over the glitch bound (0.254 to 0.309) (top_crosstalk.rst)
 top_release_r12,2026-12-21,f2cd67c,rodna_mxu,sign-off (--release),55.1,0.0,12.2,0,0,5477.8,36035,release bars in the same build as top_signoff_15: SIGNOFF PASS (31 checks; lock and record passed, 19 figures compared); DRC 0 beyond 110482 stock markers in the default draw; 36 min 13 s on eight cores (top_crosstalk.rst)
 top12_drc_seed3b,2026-12-21,a7f4a2f,rodna_mxu,sign-off (--only drc --seed 3),,,,,0,,,third DRC draw on the release 1.2 layout (working build; GDS equal to the clean run's): 0 markers beyond 110567 stock ones in 288 windows; with the default draw and seed 2, 549 of 1440 places; 32 min on six cores; a first run on two cores was stopped at 127 windows (top_crosstalk.rst)
+top_fn1,2026-12-22,7643526,rodna_mxu,sign-off (--only lock design bench),,,,,,,,MAC_COLS=4 and the first power-up mend on RTL: bench 15 of 15 passed; 72-cycle pass; stall 1 (array_powerup.rst)
+top_clock_13a,2026-12-22,7643526,rodna_mxu,clock tree,-148.3,-470.8,15.0,,,,26150,first mend with the copy's enable masked by the new synchronizers (uncommitted): -412.5 ps before repair on u_apb_domain_reset_sync.reset_n to the root gate's enable (skew -422.4 ps); mask dropped before bb26a9d (array_powerup.rst)
+top_slack_1,2026-12-22,f75acb0,rodna_mxu,sign-off (--only slack electrical crossings clocks),65.4,,11.6,,,,30176,crossings FAIL: u_apb_reset_sync.caught_n to u_apb_pin_reset_sync unlisted; slack and electrical pass (array_powerup.rst)
+tile_slack_2,2026-12-22,f75acb0,mxu_tile,sign-off (--only slack electrical crossings clocks),59.7,,15.0,,,,14756,all four pass (array_powerup.rst)
+top_slack_2,2026-12-22,d3a393c,rodna_mxu,sign-off (--only crossings exceptions sdc constrained slack),65.4,,11.6,,,,30176,all pass with the catch flop's crossing listed (array_powerup.rst)
+tile_signoff_15,2026-12-22,53ed58a,mxu_tile,sign-off (make signoff; clean),59.7,0.0,15.0,,0,2167.0,14756,first clean run of release 1.3: SIGNOFF PASS (28 checks); DRC 0 beyond 10654 stock markers (array_powerup.rst)
+top_signoff_16,2026-12-22,53ed58a,rodna_mxu,sign-off (make signoff; clean),65.4,0.0,11.6,,1,4584.9,30176,SIGNOFF FAIL on DRC alone: one V0.M1.AUX.3 at (324.04 49.55) on a short M1 piece of _05386_; net routed again (431e967) (array_powerup.rst)
+tile_signoff_16,2026-12-22,431e967,mxu_tile,sign-off (make signoff; clean),59.7,0.0,15.0,,0,2167.0,14756,SIGNOFF PASS (28 checks); check-floorplan then FAIL: 192 spare cells = 1.30% of 14756 (target 0.8 to 1.3%); spares 12 groups in a 4 by 3 grid (56f3ea4) (array_powerup.rst)
+top_signoff_17,2026-12-22,431e967,rodna_mxu,sign-off (make signoff; clean),65.4,0.0,11.6,,0,4584.9,30176,SIGNOFF PASS (30 checks); DRC 0 beyond 93090 stock markers; make checks stopped at the tile's spare share (array_powerup.rst)
+tile_signoff_17,2026-12-22,1db0731,mxu_tile,sign-off (make signoff; clean),54.9,0.0,15.2,,1,2159.0,14681,SIGNOFF FAIL on DRC alone: one V0.M1.AUX.3 at (51.38 50.35) on a short M1 piece of _11485_; net routed again (fcf79ca); the top did not run (array_powerup.rst)
+top_slack_3,2026-12-22,fcf79ca,rodna_mxu,sign-off (--only slack electrical),52.4,,12.5,,,,,top laid out again on the tile's new views: both pass (array_powerup.rst)
+tile_signoff_18,2026-12-22,c412ce0,mxu_tile,sign-off (make signoff; clean),54.9,0.0,15.2,,0,2159.0,14681,release 1.3: SIGNOFF PASS (28 checks); DRC 0 beyond 10706 stock markers in 36 of 49 windows; IR 0.29%; control mutants 15/20 (array_powerup.rst)
+top_signoff_18,2026-12-22,c412ce0,rodna_mxu,sign-off (make signoff; clean),52.4,0.0,12.5,0,0,4539.5,29197,release 1.3: SIGNOFF PASS (30 checks); DRC 0 beyond 92866 stock markers in 224 of 1120 windows; every own check and check-views passed; 33 min 26 s for the whole make (array_powerup.rst)
