@@ -113,14 +113,14 @@ Signal integrity
 ----------------
 
 The macro's layout closes timing with the router's coupling model, and
-``make check-crosstalk`` judges it: with switching neighbours counted, every
-endpoint of the macro, of the tile and of flat timing meets setup at SS and
-hold at FF in both modes, with the port budgets above and the 27 ps and 8 ps
-of uncertainty. The worst slacks with coupling are +25.9 ps setup and
-+8.4 ps hold in the macro, +14.2 ps and +14.5 ps in the tile, and +10.1 ps
-and +6.9 ps flat (``make check-crosstalk`` on the layout of release 1.2; the
-run record of release 1.2 gives the figures without coupling and the delta
-delay by class of net). The
+``make check-crosstalk`` judges it against setup at SS and hold at FF in both
+modes, with the port budgets above and the 27 ps and 8 ps of uncertainty.
+With switching neighbours counted, the worst slacks are +10.1 ps setup and
++8.2 ps hold in the macro and +14.2 ps and +14.3 ps in the tile. Flat timing
+reads +6.8 ps of hold and -0.5 ps of setup at one endpoint, from ``res_ready``
+to the output FIFO's count, which the release note lists among the known
+limits (``make check-crosstalk`` on the layout of release 1.3; its run record
+gives the figures without coupling and the delta delay by class of net). The
 specification's section Signal integrity gives the model, the classes and
 the bound on glitches.
 
@@ -136,10 +136,10 @@ The chip's own analysis must add what the macro's check leaves out:
   registers, and the chip's nets feeding them need the same care, since a
   glitch on them changes state.
 
-Eight of the macro's 675 clock nets estimate a peak glitch over the
-specification's bound of a quarter of the supply (0.254 to 0.309, with every
-aggressor switching at once and the supply grid counted as one), all upper
-nets of the tree; the release note lists it among the known limits.
+One of the macro's 597 clock nets estimates a peak glitch of 0.251 of the
+supply, over the specification's bound of a quarter of the supply (with every
+aggressor switching at once and the supply grid counted as one); the release
+note lists it among the known limits.
 
 Resets and power-up
 -------------------

@@ -538,7 +538,7 @@ them at double spacing, the layer's own width at twice its spacing: the tree
 builder's rule on the tree's upper nets, and a rule of the same form on the
 others. In the
 tile only the tree's upper nets have double spacing, and its leaf clock nets
-keep the default spacing (release note, known limits of release 1.2). Double
+keep the default spacing (release note, known limits). Double
 spacing roughly halves the capacitance to a parallel neighbour on the same
 layer; it leaves the couplings to the wires that cross a net on the layers
 above and below.
