@@ -1,6 +1,115 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 of Rodna-MXU is commit c412ce0. It sets ``MAC_COLS`` to 4, the
+8 by 16 array of the requirements with a 261-bit B beat, a 518-bit result row
+and ID 0x524D0104, and mends the configuration crossing at power-up: the core
+now follows the APB domain's reset and takes no configuration from the third
+clk edge after ``preset_n`` falls until that reset has ended, so a transfer
+that the APB side sends from its power-up contents is never used
+(``runs/array_powerup.rst``). Both levels were laid out again. One
+``make signoff`` in a clean clone of that commit, with an empty build folder,
+rebuilt both levels from RTL to GDS, signed both off, built the hand-off views,
+and passed every own check and the view check (``tile_signoff_18``,
+``top_signoff_18``, 33 min 26 s)::
+
+   SIGNOFF PASS mxu_tile: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+   SIGNOFF PASS rodna_mxu: 30 passed; not applicable: frozen, antenna, faults, record
+
+The release bars of the sign-off command then passed at both levels in the
+same build (``tile_release_r13``, ``top_release_r13``)::
+
+   SIGNOFF PASS mxu_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+   SIGNOFF PASS rodna_mxu: 31 passed; not applicable: frozen, antenna, faults
+
+``make check-crosstalk`` on the same layouts fails on one flat endpoint at
+-0.5 ps, one top clock net over the glitch bound and the tile's leaf clock
+nets, listed below.
+
+The interface changes with the array: ``opb_data`` is 261 bits and
+``res_data`` 518, and ID reads 0x524D0104. The first operand beat after
+power-up comes no earlier than the fourth clk edge after both resets are
+asserted, and an APB reset now puts the reset values of ENABLE and PASS_LEN
+into the core while it is asserted, not after it.
+
+==============================  ================  ================  ==================
+figure                          release 1.2       release 1.3       runs
+==============================  ================  ================  ==================
+array                           8 by 20           8 by 16           
+top outline                     390.960 x         349.488 x         top_signoff_15, 18
+                                355.590 um        317.520 um
+tile side                       68.040 um         60.750 um         tile_signoff_14, 18
+top's own placed cells          36,035            29,197            make sizes
+repeaters                       6,482             4,368             make sizes
+hold buffers, top               7,468             6,201             make sizes
+tile's placed cells             18,820            14,681            check-vt
+top power, sign-off at TT       158.21 mW         124.48 mW         top_signoff_15, 18
+full load at TT                 179.6 mW          141.6 mW          check-power
+idle at TT                      0.86 mW (0.48%)   0.83 mW (0.58%)   check-power
+top wire length                 1,004,090 um      753,413 um        top_signoff_15, 18
+top setup at SS                 +55.1 ps          +52.4 ps          top_signoff_15, 18
+top hold at FF                  +12.2 ps          +12.5 ps          top_signoff_15, 18
+tile setup, hold                +54.6, +15.3 ps   +54.9, +15.2 ps   tile_signoff_14, 18
+flat setup at SS, hold at FF    +38.3, +5.8 ps    +34.5, +8.9 ps    check-timing
+with coupling, top              +25.9, +8.4 ps    +10.1, +8.2 ps    check-crosstalk
+with coupling, tile             +14.2, +14.5 ps   +14.2, +14.3 ps   check-crosstalk
+with coupling, flat             +10.1, +6.9 ps    -0.5, +6.8 ps     check-crosstalk
+clock mean at SS, window        592.4, 47.0 ps    617.3, 57.0 ps    check-clock
+IR drop, tile and top           0.31%, 1.11%      0.29%, 1.06%      tile/top sign-off
+SLVT share of the unit          5.2%              6.4%              check-vt
+unit placed cells               337,155           264,093           check-vt
+control mutants, tile and top   15/20, 16/20      15/20, 16/20      tile/top sign-off
+==============================  ================  ================  ==================
+
+Known limits of release 1.3:
+
+- Power-up rule: the chip offers its first operand beat no earlier than the
+  fourth clk edge after both resets are asserted. When the core's reset ends
+  before ``preset_n`` falls, the core can hold a configuration that the APB
+  domain sent from its power-up contents until the third clk edge after
+  ``preset_n`` falls, so an operand source on ``rst_n`` alone must wait for
+  ``preset_n`` too (integration notes). The core cannot tell such a copy from
+  the resend after a core reset alone, which it must take, so the rule stays.
+  The power-up test offers beats one edge earlier still in orders A and B,
+  and passes there.
+- A W1C of SAT that ends at the last pclk edge before ``preset_n`` falls can be
+  lost (interface, Requests that meet); it is stated, not simulated. The
+  review's case of a ``preset_n`` pulse at the cells' minimum width is covered by
+  construction (one pair of catch flops decides for both domains), not by a
+  test.
+- Mutants: at the top, ``u_apb_pin_reset_sync.assert_stage`` stuck at 1 survives
+  the top-level testbench; sign-off's mutant check passes at 16 of 20 control
+  mutants. The project's power-up test kills it in orders A, B and D (run by
+  hand on a copy of the test that holds the flop at 1; not part of CI). The
+  tile's control mutants are 15 of 20 at the default draw; seeds were not run.
+- ``make check-crosstalk`` (not part of ``make signoff``) fails on this layout
+  (``top13_crosstalk``). Flat setup at SS with coupling reads -0.5 ps at one
+  endpoint, ``res_ready`` to the output FIFO's ``count[1]``, against the
+  specification's floor of 0 ps; the top alone reads +10.1 ps and the tile
+  +14.2 ps. The path carries four hold buffers, because its launch reference
+  at the port is clocked 87 ps later than the FIFO register with the derates,
+  and no layout step was run on it. One top clock net
+  (``clknet_3_1_0_clk_array_registers45463``) estimates a peak glitch of 0.251
+  of the supply against 0.25 (eight nets were over in release 1.2), and the
+  tile's 178 leaf clock nets keep the default spacing (highest estimate
+  0.196). The router's coupling model moves no clock edge.
+- DRC on the top of this layout is judged on the default draw alone (224 of
+  the 1,120 windows). Further seeds were not run on the final layout; the
+  seed runs started on earlier layouts of this release were stopped when the
+  layout changed. The two
+  markers found on earlier layouts of this release were single short M1
+  pieces, and other windows may hold more of them.
+- Margins: +52.4 ps of setup at the top and +54.9 ps in the tile (release
+  1.2: +55.1 and +54.6); hold +12.5 and +15.2 ps. The top places 6,201 hold
+  buffers of its 29,197 cells.
+- The top's layout follows small changes of the tile's timing views (the
+  tile's reroute of one net moved the top's placement; ``top_slack_3``).
+- The kit's missing LVS and antenna decks and the single set of extraction
+  rules are as for release 1.0 below.
+
 Release 1.2
 -----------
 

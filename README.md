@@ -3,66 +3,69 @@
 Rodna-MXU is the complex block-floating-point outer-product matrix unit of a
 massive-MIMO baseband cluster, built as an ASAP7 hard macro for 983.04 MHz. A
 pass accumulates 1 to 64 rank-1 updates of an 8-element A column (each element
-with its own exponent) and a 20-element B row (one shared exponent) into an
-8 by 20 array of 24-bit complex accumulators with one exponent per row, and
+with its own exponent) and a 16-element B row (one shared exponent) into an
+8 by 16 array of 24-bit complex accumulators with one exponent per row, and
 drains the rows renormalized to 16-bit mantissas with a 6-bit exponent. The
-unit is 16 hardened tiles (`mxu_tile`, 2 rows by 5 complex MAC cells each) in
+unit is 16 hardened tiles (`mxu_tile`, 2 rows by 4 complex MAC cells each) in
 four rows of four, and a top level (`rodna_mxu`) with the skid buffers, issue,
 distribution, drain, output FIFO, stall and clock gating, and APB registers.
 
 ![Routed top level: the 16 tiles, and the M7 buses over them](doc/images/rodna_mxu.png)
 
 The picture is written by `make top-image` (`flow/rodna_mxu/image.tcl`) from
-the routed top of release 1.2, in the working build whose GDS equals the
+the routed top of release 1.3, in the working build whose GDS equals the
 clean run's byte for byte.
 
 ## Targets and results
 
-Figures come from release 1.2, the clean `make signoff` of commit f2cd67c
-with `build/` empty: the tile's sign-off run (`tile_signoff_14`), the top's
-(`top_signoff_15`), and the project's own checks that the same make ran on
+Figures come from release 1.3, the clean `make signoff` of commit c412ce0
+with `build/` empty: the tile's sign-off run (`tile_signoff_18`), the top's
+(`top_signoff_18`), and the project's own checks that the same make ran on
 those layouts, unless a row names another run. The run records are in
-`runs/`, the latest in `runs/top_crosstalk.rst`. The figures of releases 1.0
-and 1.1 are in `doc/release.rst`.
+`runs/`, the latest in `runs/array_powerup.rst`. The figures of earlier
+releases are in `doc/release.rst`.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 983.04 MHz (1,017.25 ps) | setup +54.6 ps tile, +55.1 ps top, +38.3 ps flat | tile_signoff_14; top_signoff_15; check-timing |
-| hold at FF | met | +15.3 ps tile, +12.2 ps top, +5.8 ps flat | as above |
-| crosstalk, with switching neighbours (specification, Signal integrity) | no endpoint under 0 ps at SS setup and FF hold, each level and flat, both modes | setup tile +14.2 ps, top +25.9 ps, flat +10.1 ps; hold tile +14.5 ps, top +8.4 ps, flat +6.9 ps | check-crosstalk |
-| glitch-sensitive nets | double spacing; estimated peak at most 0.25 of the supply | top: all at double spacing, 8 of 675 clock nets over (0.254 to 0.309); tile: 10 of 267 at double spacing, highest 0.215 | check-crosstalk |
-| APB clock | 100 MHz, asynchronous | met, crossings bounded and listed | top_signoff_15 |
-| scan shift | 100 MHz, full scan | shift-mode slack met; 4 tile chains and 16 top chains shift | top_signoff_15; check-scan |
-| uncertainty | 27 ps setup, 8 ps hold | in the SDC of both levels, sdc check passes | tile_signoff_14, top_signoff_15 |
-| port delays | operands 360 ps, drain 450 ps, APB 4 ns | sdc and slack checks pass | tile_signoff_14, top_signoff_15 |
-| clock insertion, SS | 595 ps mean (within 30 ps, derived in the specification) | 592.4 ps over 48,454 registers | check-clock |
-| clock skew | 100 ps across all tiles | 47.0 ps window over every register | check-clock |
-| top outline | 1.1:1, channels at most 12 um, at most 139,022 um2 | 390.960 x 355.590 um (1.0995), 139,021 um2, channels 11.88 um | check-floorplan; top_signoff_15 goals |
-| tile | square at 58%, at most 4,630 um2 | 68.04 um, 4,629 um2, 58.0% at floorplan | check-floorplan; tile_signoff_14 goals |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 983.04 MHz (1,017.25 ps) | setup +54.9 ps tile, +52.4 ps top, +34.5 ps flat | tile_signoff_18; top_signoff_18; check-timing |
+| hold at FF | met | +15.2 ps tile, +12.5 ps top, +8.9 ps flat | as above |
+| crosstalk, with switching neighbours (specification, Signal integrity) | no endpoint under 0 ps at SS setup and FF hold, each level and flat, both modes | setup tile +14.2 ps, top +10.1 ps, flat -0.5 ps (one endpoint, listed below); hold tile +14.3 ps, top +8.2 ps, flat +6.8 ps | top13_crosstalk |
+| glitch-sensitive nets | double spacing; estimated peak at most 0.25 of the supply | top: all 597 clock nets at double spacing, 1 over (0.251); tile: 10 of 188 at double spacing, highest 0.196 | top13_crosstalk |
+| APB clock | 100 MHz, asynchronous | met, crossings bounded and listed | top_signoff_18 |
+| scan shift | 100 MHz, full scan | shift-mode slack met; 4 tile chains and 16 top chains shift | top_signoff_18; check-scan |
+| uncertainty | 27 ps setup, 8 ps hold | in the SDC of both levels, sdc check passes | tile_signoff_18, top_signoff_18 |
+| port delays | operands 360 ps, drain 450 ps, APB 4 ns | sdc and slack checks pass | tile_signoff_18, top_signoff_18 |
+| clock insertion, SS | 595 ps mean (within 30 ps, derived in the specification) | 617.3 ps over 39,118 registers | check-clock |
+| clock skew | 100 ps across all tiles | 57.0 ps window over every register | check-clock |
+| top outline | 1.1:1, channels at most 12 um, at most 139,022 um2 (frozen outline) | 349.488 x 317.520 um (1.1007), 110,969 um2, channels 11.83 x 11.88 um | check-floorplan; top_signoff_18 goals |
+| tile | square at 58%, at most 4,630 um2 (frozen outline) | 60.750 um, 3,691 um2, 57.6% at floorplan | check-floorplan; tile_signoff_18 goals |
+| array | 8 by 16, B beat 261 bits, result 518 bits | `MAC_COLS` = 4, `opb_data` 261 and `res_data` 518 bits, ID 0x524D0104 | check-views; bench |
 | pin edges | operands W, drain E, APB N | as required | check-floorplan |
-| layers | tiles M1-M6, top M7, M8/M9 power | routing checks pass | tile_signoff_14, top_signoff_15 |
-| spare cells | about 1% of each level's cells | tile 192 (1.02%), top 360 (1.00%), spread on a grid | check-floorplan |
-| SLVT share | at most 32% of cells | 5.2% of 337,155 cells | check-vt |
-| idle power | at most 15% of full load | 0.48% (0.856 of 179.6 mW, TT) | check-power |
-| static IR drop | 2.5% per rail (tile 1.0%, top 1.5%) | tile 0.31%, top 1.11% | tile_signoff_14, top_signoff_15 |
+| layers | tiles M1-M6, top M7, M8/M9 power | routing checks pass | tile_signoff_18, top_signoff_18 |
+| spare cells | about 1% of each level's cells | tile 144 (0.98%), top 360 (1.23%), spread on a grid | check-floorplan |
+| SLVT share | at most 32% of cells | 6.4% of 264,093 cells | check-vt |
+| idle power | at most 15% of full load | 0.58% (0.825 of 141.6 mW, TT) | check-power |
+| static IR drop | 2.5% per rail (tile 1.0%, top 1.5%) | tile 0.29%, top 1.06% | tile_signoff_18, top_signoff_18 |
 | pass rate | 72 cycles a 64-update pass | 72 | bench, workload run |
 | stall | at most 4 cycles | 1 | bench, stalls run |
-| size | about 432,000 placed cells | 337,155 (16 x 18,820 + 36,035) | check-vt; make sizes |
-| DRC | no class beyond a stock block's | tile 0 beyond the stock rules in 36 of 49 windows (14,124 stock markers); top 0 beyond the stock rules in the default draw (110,482 stock markers) and in seeds 2 and 3 (110,362 and 110,567), 549 of 1,440 places together | tile_signoff_14; top_signoff_15, top12_drc_seed2, top12_drc_seed3b |
+| size | about 432,000 placed cells (an estimate) | 264,093 (16 x 14,681 + 29,197), no logic added to reach a size | check-vt; make sizes |
+| DRC | no class beyond a stock block's | tile 0 beyond the stock rules in 36 of 49 windows (10,706 stock markers); top 0 beyond the stock rules in the default draw, 224 of 1,120 windows (92,866 stock markers) | tile_signoff_18; top_signoff_18 |
 
 ## Status
 
-**Release 1.2 is commit f2cd67c.** It keeps the RTL of the freeze (be27d86)
-and lays both levels out again (`runs/top_crosstalk.rst`): every layout step
-now times with the router's coupling model, so that repair closes setup and
-hold with what switching neighbours do; the top routes its clock network,
-its resets up to the synchronizers and the synchronizers' inputs at double
-spacing; and the top's final stage extracts the layout with OpenROAD's
-engine, as sign-off does, repairs slew and load there and pads hold there,
-in place of release 1.1's hand list of hold fixes. One `make -j2 signoff
-SIGNOFF_FLAGS=--record` in a clean clone of it, with `build/` empty, rebuilt
-both levels from RTL to GDS, signed both off, built the hand-off views and
-ran every own check and the view check, in 1 h 2 min 14 s:
+**Release 1.3 is commit c412ce0.** It brings the array to the 8 by 16 of the
+requirements (`MAC_COLS` = 4, a 261-bit B beat and a 518-bit result row, ID
+0x524D0104), and mends a power-up fault of the configuration crossing: an
+APB domain whose reset synchronizer powered up released could send its
+power-up CTRL and PASS_LEN before its reset acted, and a core already out of
+reset ran passes on them. The core now follows the APB domain's reset through
+two synchronizers of its own and takes no configuration from the third clk
+edge after `preset_n` falls until that reset has ended (`runs/array_powerup.rst`,
+specification section Resets). Both levels were laid out again on the smaller
+tile. One `make -j2 signoff SIGNOFF_FLAGS=--record` in a clean clone of
+c412ce0, with `build/` empty, rebuilt both levels from RTL to GDS, signed both
+off, built the hand-off views and ran every own check and the view check, in
+33 min 26 s:
 
 ```
 SIGNOFF PASS mxu_tile: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
@@ -73,102 +76,93 @@ check-views: 0 of 12 sessions failed
 The release bars of the sign-off command (`signoff run --release`) then
 passed at both levels in that same build, on the same layouts, with the lock
 folder beside the clone and their figures compared with the record that the
-clean run had just written (`tile_release_r12`, 49 min on two cores beside
-other runs; `top_release_r12`, 36 min on eight cores):
+clean run had just written (`tile_release_r13`, 15 min on four cores;
+`top_release_r13`, 30 min on eight cores, beside the crosstalk check):
 
 ```
 SIGNOFF PASS mxu_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
 SIGNOFF PASS rodna_mxu: 31 passed; not applicable: frozen, antenna, faults
 ```
 
-`make check-crosstalk` on the same layouts, run in the same build after the
-make (`top12_crosstalk`), fails, and its misses are listed below:
+`make check-crosstalk` on the same layouts (`top13_crosstalk`) fails, with
+its misses listed below. `make check-spare-drc` passes on them (no
+V0.M1.AUX.3 in the top's 30 spare groups).
 
-```
-CHECK crosstalk FAIL 265 misses: 257 x tile clock nets not at double spacing; 8 x top clock nets over the glitch bound
-```
+Three earlier clean runs of this release each stopped on one finding, fixed
+at its cause before the next: one DRC marker at the top (`top_signoff_16`)
+and one in the tile (`tile_signoff_17`), both V0.M1.AUX.3 on a short M1 piece
+that the router left between two vias, now in the reroute lists with their
+runs; and the tile's spare share at 1.30% against the check's 1.3%
+(`tile_signoff_16`), now 12 groups in a 4 by 3 grid. The layouts of the
+final run equal the working build's byte for byte.
 
-No endpoint lies under 0 ps with switching neighbours at any level or in
-either mode; the misses are all on glitch-sensitive nets.
+The unit is smaller than the requirement's estimate: 264,093 placed cells
+(16 tiles of 14,681 and a top of 29,197) against about 432,000, with nothing
+added to reach a size. The outline is 349.488 x 317.520 um, within the
+outline frozen at RTL freeze, whose goals are upper bounds.
 
-Releases 1.1 (f5f1024) and 1.0 (2d0ee90) stay buildable from their commits
-(release 1.1 was last rebuilt from its files on this machine, GDS and views
-byte for byte, in `tile_signoff_11` and `top_signoff_13`), and
+The reroute lists of release 1.2 name nets of that netlist, and stay in the
+tree as `flow/mxu_tile/reroute_1_2.txt` and `flow/rodna_mxu/reroute_1_2.txt`,
+read by no build; they run at commit f2cd67c. Releases 1.2 (f2cd67c), 1.1
+(f5f1024) and 1.0 (2d0ee90) stay buildable from their commits, and
 `doc/release.rst` keeps their figures.
 
-**Closed in release 1.2.** Crosstalk is measured: with switching neighbours
-release 1.1 read -71.8 ps of setup at the top, -60.7 ps flat and -8.8 ps of
-hold; release 1.2 reads +14.2 ps in the tile, +25.9 ps at the top and +10.1 ps
-flat (setup) and +14.5, +8.4 and +6.9 ps (hold). The cause of sign-off
-reading hold worse than the flow was found in the extraction engine, not the
-endpoints, and the flow now pads hold on sign-off's engine; `hold_fix.txt` is
-gone. The same extraction found the scan enable's last nets over the slew
-limit (340 ps against 320 ps), which the flow had not seen while the enable
-was held by case analysis; they are repaired. Every check of sign-off passes
-at both levels.
+**Closed in release 1.3.** The array width of the requirements, with the
+vectors regenerated by `make cases` (their checksums equal the lock's). No
+pass starts on a configuration from an APB domain not yet reset, whatever
+the order and length of the two resets: `make check-reset` runs the power-up
+test in four orders at two power-up lengths, and the four-state reset run in
+order A, on RTL and netlist. Orders A and B failed at both lengths on the RTL
+before the mend. A review of the change by reading found two faults in its
+first version, fixed before the layout (design review). The interface and
+specification state seven behaviours that they had left wrong or open (SYNC
+and ready after a short core reset, which writes start a transfer, SAT after
+a W1C, when a write takes effect, STATUS writes, STATUS after an APB reset,
+`res_valid` holding).
 
 **Open or weak.**
 
-- Glitch bound: eight of the top's 675 clock nets estimate a peak glitch of
-  0.254 to 0.309 of the supply, against the specification's 0.25 with every
-  aggressor switching at once in the same direction. They are upper nets of
-  the trees, 5.6 to 28.7 fF, at double spacing; 0.01 to 0.28 of their
-  capacitance couples to shapes of no net (the supply grid, and the tiles'
-  abstract), which the estimate counts as switching, and 0.28 to 0.77 to
-  other nets, on the same layer or crossing it; how much of it crosses, which
-  spacing does not reach, was not measured. The router has no shields;
-  stronger drivers or shorter nets were not tried. In release 1.1
-  three clock nets and one synchronizer input were over.
-- The tile's leaf clock nets (257 of its 267 glitch-sensitive nets) keep the
-  default spacing; their highest estimate is 0.215 of the supply, within the
-  bound. Double spacing in the tile (trials xt2 to xt4) changed its timing
-  views, and the top laid out on them then missed by 7.2 ps with coupling on
-  one path from `res_ready` to the output FIFO's clock gate; three attempts
-  at that path failed (`runs/top_crosstalk.rst`). `make check-crosstalk`
-  fails on these 265 nets and on nothing else.
-- The router's coupling model moves data edges only: the clock nets' delta
-  delay reads 0.0 ps at every level, so crosstalk on the clock network is
-  judged by the glitch bound alone. The check leaves out couplings from the
-  top's wires to the tiles' own wires (the top is extracted over the tiles'
-  abstract), couplings at the ports, and the TT corner. Sign-off's routing
-  check holds nets with a non-default rule to the LEF's spacing, so double
-  spacing is the router's rule, checked by no one else; the router wrote
-  836 um of those nets' wire near pins as taper at the top.
-- The margins are smaller than release 1.1's, since repair now closes the
-  coupled slack: sign-off reads +55.1 ps of setup at the top (+105.2 ps
-  in 1.1) and +54.6 ps in the tile (+69.1 ps). Hold buffers rose to
-  7,468 at the top (4,441) and 1,189 in each tile (731); the top places
-  36,035 cells of its own (at most 40,000) and 6,482 repeaters (at most
-  15,500).
-- The top's layout follows small changes of the tile's timing views: routing
-  the tile's spare tie nets again moved its views by about 0.02 ps, and the
-  top, laid out again on them with the same synthesized netlist, came out
-  with another placement (worst coupled setup 25.9 ps against 78.6 ps).
-- The top's DRC on the 1.2 layout is judged on three draws of 288 windows:
-  the default draw (`top_signoff_15`, and again in `top_release_r12`), seed 2
-  (`top12_drc_seed2`) and seed 3 (`top12_drc_seed3b`), the seeds on the working
-  build, whose GDS equals the clean run's. They found no marker beyond the
-  stock rules and together judged 549 of the die's 1,440 places (38%). The
-  release asks for four further seeds on a new layout; seeds 4 and 5 were
-  not run in this session (a first run of seed 3 on two cores beside the
-  clean run was stopped at 127 of its 288 windows and run again on six).
-  `make check-spare-drc` (not part of `make signoff`) was not run on this
-  layout.
-- The reroute lists grew by three nets on this layout (`flow/mxu_tile/reroute.txt`,
-  `flow/rodna_mxu/reroute.txt`), each found by a failed sign-off DRC and
-  named with its run; the tile's spare tie nets are now found by query, as
-  the top's are. A new layout may need new entries.
-- A drain lane shared by each tile column was weighed in release 1.1 and not
-  made. Once repair timed with the coupling model, every class of net met the
-  floor, so it was not taken up again.
-- The tile's control-mutant figure was 12 of 20 at seeds 2 and 3 (bar 14) on
-  release 1.1, with the same RTL, and is 15 of 20 at the default draw that
-  sign-off uses (`tile_signoff_14`); the seeds were not run again. The survivors change
-  only whether gated registers see an edge in reset or in idle cycles, or
-  the tile's `out_valid` that the top uses only in an assertion. The
-  testbench checks each gate's enable rule at every tile and the root gate
-  (`make check-gates`), which catches every enable survivor on RTL.
-
+- Power-up rule: the chip offers its first operand beat no earlier than the
+  fourth clk edge after both resets are asserted. When the core's reset ends
+  before `preset_n` falls, the core can hold a configuration that the APB
+  domain sent from its power-up contents until the third clk edge after
+  `preset_n` falls, so an operand source on `rst_n` alone must wait for
+  `preset_n` too (integration notes). The core cannot tell such a copy from
+  the resend after a core reset alone, which it must take, so the rule stays.
+  The power-up test offers beats one edge earlier still in orders A and B,
+  and passes there.
+- A W1C of SAT that ends at the last pclk edge before `preset_n` falls can be
+  lost (interface, Requests that meet); it is stated, not simulated. The
+  review's case of a `preset_n` pulse at the cells' minimum width is covered by
+  construction (one pair of catch flops decides for both domains), not by a
+  test.
+- Mutants: at the top, `u_apb_pin_reset_sync.assert_stage` stuck at 1 survives
+  the top-level testbench; sign-off's mutant check passes at 16 of 20 control
+  mutants. The project's power-up test kills it in orders A, B and D (run by
+  hand on a copy of the test that holds the flop at 1; not part of CI). The
+  tile's control mutants are 15 of 20 at the default draw; seeds were not run.
+- `make check-crosstalk` (not part of `make signoff`) fails on this layout
+  (`top13_crosstalk`). Flat setup at SS with coupling reads -0.5 ps at one
+  endpoint, `res_ready` to the output FIFO's `count[1]`, against the
+  specification's floor of 0 ps; the top alone reads +10.1 ps and the tile
+  +14.2 ps. The path carries four hold buffers, because its launch reference
+  at the port is clocked 87 ps later than the FIFO register with the derates,
+  and no layout step was run on it. One top clock net
+  (`clknet_3_1_0_clk_array_registers45463`) estimates a peak glitch of 0.251
+  of the supply against 0.25 (eight nets were over in release 1.2), and the
+  tile's 178 leaf clock nets keep the default spacing (highest estimate
+  0.196). The router's coupling model moves no clock edge.
+- DRC on the top of this layout is judged on the default draw alone (224 of
+  the 1,120 windows). Further seeds were not run on the final layout; the
+  seed runs started on earlier layouts of this release were stopped when the
+  layout changed. The two
+  markers found on earlier layouts of this release were single short M1
+  pieces, and other windows may hold more of them.
+- Margins: +52.4 ps of setup at the top and +54.9 ps in the tile (release
+  1.2: +55.1 and +54.6); hold +12.5 and +15.2 ps. The top places 6,201 hold
+  buffers of its 29,197 cells.
+- The top's layout follows small changes of the tile's timing views (the
+  tile's reroute of one net moved the top's placement; `top_slack_3`).
 
 ## Building and testing
 
