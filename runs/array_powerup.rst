@@ -10,6 +10,12 @@ logic was added to reach a size. The vectors in ``tests/cases`` were written
 again by ``make cases`` from the current model, and their checksums equal
 the ones that the lock lists.
 
+The top-level testbench on the regenerated vectors fails on the RTL at
+``MAC_COLS`` = 5 (``top_mac5_bench``, a copy of the tree with only the package
+constant changed): every run stops at row 0 of its first pass, for example
+``pass 0 row 0 mismatch: E 19, expected 0``. At ``MAC_COLS`` = 4 it passes
+(``top_fn1``, and the bench of every clean run below).
+
 The same release mends a power-up fault of the configuration crossing. Both
 levels were laid out once on the two changes.
 
@@ -156,6 +162,13 @@ unit placed cells               337,155           264,093
 top outline                     390.960 x         349.488 x
                                 355.590 um        317.520 um
 ==============================  ================  ================
+
+The release bars then passed in the same build (``tile_release_r13``, 29
+checks, 15 min on four cores; ``top_release_r13``, 31 checks, 30 min on eight
+cores), with their figures compared against the record that the clean run
+wrote. ``make check-spare-drc`` on the working build, whose GDS equals the
+clean run's, found no V0.M1.AUX.3 in the top's 30 spare groups
+(``top13_spare_drc``).
 
 Mutants: the top's control mutants are 16 of 20 at the default draw. One
 survivor is in the new logic, ``u_apb_pin_reset_sync.assert_stage`` stuck at

@@ -105,3 +105,8 @@ tile_signoff_17,2026-12-22,1db0731,mxu_tile,sign-off (make signoff; clean),54.9,
 top_slack_3,2026-12-22,fcf79ca,rodna_mxu,sign-off (--only slack electrical),52.4,,12.5,,,,,top laid out again on the tile's new views: both pass (array_powerup.rst)
 tile_signoff_18,2026-12-22,c412ce0,mxu_tile,sign-off (make signoff; clean),54.9,0.0,15.2,,0,2159.0,14681,release 1.3: SIGNOFF PASS (28 checks); DRC 0 beyond 10706 stock markers in 36 of 49 windows; IR 0.29%; control mutants 15/20 (array_powerup.rst)
 top_signoff_18,2026-12-22,c412ce0,rodna_mxu,sign-off (make signoff; clean),52.4,0.0,12.5,0,0,4539.5,29197,release 1.3: SIGNOFF PASS (30 checks); DRC 0 beyond 92866 stock markers in 224 of 1120 windows; every own check and check-views passed; 33 min 26 s for the whole make (array_powerup.rst)
+top_mac5_bench,2026-12-22,aa28b73,rodna_mxu,sign-off (--only design bench),,,,,,,,the regenerated vectors on the RTL with MAC_COLS set back to 5 in a copy: bench FAIL in every run at pass 0 row 0 (array_powerup.rst)
+top13_crosstalk,2026-12-22,c412ce0,rodna_mxu,make check-crosstalk,10.1,,8.2,,,,,release 1.3 layouts in the clean build of top_signoff_18: FAIL 180 misses: flat setup SS func -0.5 ps at u_out_fifo.u_rows.count[1]; 178 tile leaf clock nets not at double spacing; 1 top clock net at 0.251 (array_powerup.rst)
+tile_release_r13,2026-12-22,c412ce0,mxu_tile,sign-off (--release),54.9,0.0,15.2,,0,2159.0,14681,release bars in the same build as tile_signoff_18: SIGNOFF PASS (29 checks; record 18 figures compared); 15 min on four cores (array_powerup.rst)
+top_release_r13,2026-12-22,c412ce0,rodna_mxu,sign-off (--release),52.4,0.0,12.5,0,0,4539.5,29197,release bars in the same build as top_signoff_18: SIGNOFF PASS (31 checks; record 19 figures compared); DRC 0 beyond 92866 stock markers; 30 min on eight cores (array_powerup.rst)
+top13_spare_drc,2026-12-22,c412ce0,rodna_mxu,make check-spare-drc,,,,,0,,,working build (GDS equal to the clean run's): PASS no V0.M1.AUX.3 in 30 spare groups; 4 min on four cores (array_powerup.rst)

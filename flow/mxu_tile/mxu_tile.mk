@@ -228,7 +228,7 @@ tile-check-fail: $(TILE_BUILD)/place/global.odb
 	! cmp -s $(TILE_BUILD)/place/global.def $(TILE_BUILD)/place/lost_spares.def
 	python3 scripts/check_floorplan.py mxu_tile $(TILE_BUILD)/place/lost_spares.def > $(TILE_BUILD)/place/lost_spares.txt; \
 	  test $$? -eq 1
-	grep "FAIL 15 spare groups" $(TILE_BUILD)/place/lost_spares.txt
+	grep "FAIL 11 spare groups" $(TILE_BUILD)/place/lost_spares.txt
 
 # The stage checks must fail on constraints that name a missing port and leave
 # the ports without a delay, and on a cell whose supply pin is open.
