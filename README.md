@@ -101,6 +101,9 @@ The unit is smaller than the requirement's estimate: 264,093 placed cells
 added to reach a size. The outline is 349.488 x 317.520 um, within the
 outline frozen at RTL freeze, whose goals are upper bounds.
 
+The commits after c412ce0 change only documents, run records and the group
+count that one CI check of the floorplan check expects (a877e9e).
+
 The reroute lists of release 1.2 name nets of that netlist, and stay in the
 tree as `flow/mxu_tile/reroute_1_2.txt` and `flow/rodna_mxu/reroute_1_2.txt`,
 read by no build; they run at commit f2cd67c. Releases 1.2 (f2cd67c), 1.1
@@ -174,12 +177,12 @@ levels, the testbench's gate enable checks and the view check, each with the
 case it must fail on, and then prints `N passed, M failed` with the wall
 time. The two mutant steps, which spend most of their time in one simulator
 build and one proof at a time, run in a lane of their own beside the other
-steps. `.ci/run` in a clean clone of commit d244682 (release 1.2's flow and
-check, with its documents), with an empty HOME and no folder beside the
-checkout, printed 20 passed, 0 failed, in 670 s (11 min 11 s), beside both
-levels' release-bar runs and two DRC draws (about 16 threads), within the
-requirement's aim of 20 minutes. With nothing else running it took 484 s
-in a clone of b27a971 (release 1.1).
+steps. `.ci/run` in a clean clone of commit a877e9e (release 1.3's flow and
+checks, with its documents), with an empty HOME and no folder beside the
+checkout, printed 20 passed, 0 failed, in 349 s (5 min 49 s) with nothing
+else running, within the requirement's aim of 20 minutes. A run in a
+clone of aa28b73 had failed one step, the tile's floorplan check fed a tile
+that has lost a spare group, which still expected 15 of 16 groups.
 
 | target | what it does |
 |---|---|
