@@ -295,11 +295,11 @@ rst_n          in    1      synchronous reset, registered in the top
 upd_valid      in    1      an update slot
 upd_shift      in    10     shift code of local row k in bits 5k+4 .. 5k
 a_mant         in    32     local row k: I in 16k+7 .. 16k, Q in 16k+15 .. 16k+8
-b_mant         in    80     local column c: I in 16c+7 .. 16c, Q above it
+b_mant         in    64     local column c: I in 16c+7 .. 16c, Q above it
 drain_valid    in    1      a drain slot for one of this tile's rows
 drain_row      in    1      which local row
 out_valid      out   1      a drained row on the outputs
-out_mant       out   160    local column c: I in 32c+15 .. 32c, Q above it
+out_mant       out   128    local column c: I in 32c+15 .. 32c, Q above it
 out_lsc        out   5      the row's local leading-sign count ``m_t``
 out_sat        out   1      the row saturated during its pass
 scan_en        in    1      scan shift enable
@@ -307,8 +307,8 @@ scan_in        in    4      scan chain inputs
 scan_out       out   4      scan chain outputs
 =============  ====  =====  ====================================================
 
-Tile ``(r, c)`` holds rows ``2r`` and ``2r + 1`` and B elements ``5c`` to
-``5c + 4``. A drain slot reads the accumulators in the same cycle in which an
+Tile ``(r, c)`` holds rows ``2r`` and ``2r + 1`` and B elements ``4c`` to
+``4c + 3``. A drain slot reads the accumulators in the same cycle in which an
 update in its place would have been accumulated (R1a), and clears that row's
 saturation flag. R1b registers the outputs at the next edge, so ``out_valid``
 is high for the one cycle after it, with ``out_mant``, ``out_lsc`` and

@@ -628,7 +628,7 @@ planned size is now about 264,000 placed cells, made up of 16 tiles of about
 In the tile, placement adds little to synthesis. Of its 14,681 placed cells,
 12,846 come from the synthesized netlist, and the rest are 973 hold buffers,
 311 repeaters, 254 port buffers, a clock tree of 153 buffers and the 144
-spares. At the top the layout adds about 80% to the synthesized cells,
+spares. At the top the layout adds about 75% to the synthesized cells,
 because the top-level nets run across the whole die between the tiles and
 the strips.
 
