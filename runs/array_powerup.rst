@@ -168,7 +168,9 @@ checks, 15 min on four cores; ``top_release_r13``, 31 checks, 30 min on eight
 cores), with their figures compared against the record that the clean run
 wrote. ``make check-spare-drc`` on the working build, whose GDS equals the
 clean run's, found no V0.M1.AUX.3 in the top's 30 spare groups
-(``top13_spare_drc``).
+(``top13_spare_drc``). ``make checks-fail`` in the clean build passed: every
+own check failed on its bad input, the reset check on the netlist whose
+registers behind ``res_valid`` have no reset among them (2 min 48 s).
 
 Mutants: the top's control mutants are 16 of 20 at the default draw. One
 survivor is in the new logic, ``u_apb_pin_reset_sync.assert_stage`` stuck at
