@@ -96,12 +96,14 @@ Known limits of release 1.3:
   of the supply against 0.25 (eight nets were over in release 1.2), and the
   tile's 178 leaf clock nets keep the default spacing (highest estimate
   0.196). The router's coupling model moves no clock edge.
-- DRC on the top of this layout is judged on the default draw alone (224 of
-  the 1,120 windows). Further seeds were not run on the final layout; the
-  seed runs started on earlier layouts of this release were stopped when the
-  layout changed. The two
-  markers found on earlier layouts of this release were single short M1
-  pieces, and other windows may hold more of them.
+- DRC on the top of this layout is judged on three draws of 224 windows,
+  the default draw (``top_signoff_18``, again in ``top_release_r13``) and
+  seeds 2 and 3 on the working build, whose GDS equals the clean run's
+  (``top13_drc_seed2``, ``top13_drc_seed3``): no marker beyond the stock
+  rules, 417 of the die's 1,120 places together (37%). Seed runs started on
+  earlier layouts of this release were stopped when the layout changed. The
+  two markers found on earlier layouts were single short M1 pieces, and the
+  places not yet judged may hold more of them.
 - Margins: +52.4 ps of setup at the top and +54.9 ps in the tile (release
   1.2: +55.1 and +54.6); hold +12.5 and +15.2 ps. The top places 6,201 hold
   buffers of its 29,197 cells.

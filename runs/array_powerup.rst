@@ -168,7 +168,11 @@ checks, 15 min on four cores; ``top_release_r13``, 31 checks, 30 min on eight
 cores), with their figures compared against the record that the clean run
 wrote. ``make check-spare-drc`` on the working build, whose GDS equals the
 clean run's, found no V0.M1.AUX.3 in the top's 30 spare groups
-(``top13_spare_drc``). ``make checks-fail`` in the clean build passed: every
+(``top13_spare_drc``). DRC seeds 2 and 3 on the working build found no marker beyond the stock
+rules (``top13_drc_seed2``, ``top13_drc_seed3``, 28 min each on six cores);
+with the default draw, 417 of the die's 1,120 places have been judged
+(``runs/drc_windows.csv``, written by ``scripts/drc_windows.py``).
+``make checks-fail`` in the clean build passed: every
 own check failed on its bad input, the reset check on the netlist whose
 registers behind ``res_valid`` have no reset among them (2 min 48 s).
 

@@ -110,3 +110,5 @@ top13_crosstalk,2026-12-22,c412ce0,rodna_mxu,make check-crosstalk,10.1,,8.2,,,,,
 tile_release_r13,2026-12-22,c412ce0,mxu_tile,sign-off (--release),54.9,0.0,15.2,,0,2159.0,14681,release bars in the same build as tile_signoff_18: SIGNOFF PASS (29 checks; record 18 figures compared); 15 min on four cores (array_powerup.rst)
 top_release_r13,2026-12-22,c412ce0,rodna_mxu,sign-off (--release),52.4,0.0,12.5,0,0,4539.5,29197,release bars in the same build as top_signoff_18: SIGNOFF PASS (31 checks; record 19 figures compared); DRC 0 beyond 92866 stock markers; 30 min on eight cores (array_powerup.rst)
 top13_spare_drc,2026-12-22,c412ce0,rodna_mxu,make check-spare-drc,,,,,0,,,working build (GDS equal to the clean run's): PASS no V0.M1.AUX.3 in 30 spare groups; 4 min on four cores (array_powerup.rst)
+top13_drc_seed2,2026-12-22,c412ce0,rodna_mxu,sign-off (--only drc --seed 2),,,,,0,,,second DRC draw on the release 1.3 layout (working build; GDS equal to the clean run's): 0 markers beyond 92325 stock ones in 224 windows; 28 min on six cores (array_powerup.rst)
+top13_drc_seed3,2026-12-22,c412ce0,rodna_mxu,sign-off (--only drc --seed 3),,,,,0,,,third DRC draw on the release 1.3 layout: 0 markers beyond 94098 stock ones in 224 windows; with the default draw and seed 2, 417 of the 1120 windows' places; 28 min on six cores (array_powerup.rst)

@@ -49,7 +49,7 @@ releases are in `doc/release.rst`.
 | pass rate | 72 cycles a 64-update pass | 72 | bench, workload run |
 | stall | at most 4 cycles | 1 | bench, stalls run |
 | size | about 432,000 placed cells (an estimate) | 264,093 (16 x 14,681 + 29,197), no logic added to reach a size | check-vt; make sizes |
-| DRC | no class beyond a stock block's | tile 0 beyond the stock rules in 36 of 49 windows (10,706 stock markers); top 0 beyond the stock rules in the default draw, 224 of 1,120 windows (92,866 stock markers) | tile_signoff_18; top_signoff_18 |
+| DRC | no class beyond a stock block's | tile 0 beyond the stock rules in 36 of 49 windows (10,706 stock markers); top 0 beyond the stock rules in the default draw (92,866 stock markers) and in seeds 2 and 3 (92,325 and 94,098), 224 of the 1,120 windows each, 417 places together | tile_signoff_18; top_signoff_18, top13_drc_seed2, top13_drc_seed3 |
 
 ## Status
 
@@ -155,12 +155,14 @@ a W1C, when a write takes effect, STATUS writes, STATUS after an APB reset,
   of the supply against 0.25 (eight nets were over in release 1.2), and the
   tile's 178 leaf clock nets keep the default spacing (highest estimate
   0.196). The router's coupling model moves no clock edge.
-- DRC on the top of this layout is judged on the default draw alone (224 of
-  the 1,120 windows). Further seeds were not run on the final layout; the
-  seed runs started on earlier layouts of this release were stopped when the
-  layout changed. The two
-  markers found on earlier layouts of this release were single short M1
-  pieces, and other windows may hold more of them.
+- DRC on the top of this layout is judged on three draws of 224 windows,
+  the default draw (`top_signoff_18`, again in `top_release_r13`) and seeds 2
+  and 3 on the working build, whose GDS equals the clean run's
+  (`top13_drc_seed2`, `top13_drc_seed3`): no marker beyond the stock rules,
+  417 of the die's 1,120 places together (37%). Seed runs started on earlier
+  layouts of this release were stopped when the layout changed. The two
+  markers found on earlier layouts were single short M1 pieces, and the
+  places not yet judged may hold more of them.
 - Margins: +52.4 ps of setup at the top and +54.9 ps in the tile (release
   1.2: +55.1 and +54.6); hold +12.5 and +15.2 ps. The top places 6,201 hold
   buffers of its 29,197 cells.
