@@ -41,6 +41,7 @@ module mxu_apb_regs
   logic [6:0] pass_len;
   logic dirty;
   logic sat_clear_pending;
+  logic in_reset;
   logic in_flight;
   logic start;
   logic sync_flag;
@@ -144,17 +145,27 @@ module mxu_apb_regs
 
   // A reset sends the reset values. A transfer in flight was taken by the
   // core within a few clk cycles, long before this reset edge can change the
-  // holding register.
+  // holding register. A SAT clear that is still waiting behind a transfer in
+  // flight goes out at the first edge of the reset, because the write that
+  // asked for it has ended. The core follows this reset from the third clk
+  // edge after preset_n falls, so it takes only the clear, and the request
+  // returns to 0 at the next edge.
   always_ff @(posedge pclk) begin
+    in_reset <= !reset_n;
     if (!reset_n) begin
       ctrl_enable <= 1'b0;
       pass_len <= 7'(PASS_MAX);
       dirty <= 1'b1;
       sat_clear_pending <= 1'b0;
-      request <= 1'b0;
       hold_enable <= 1'b0;
       hold_pass_len <= 7'(PASS_MAX);
-      hold_sat_clear <= 1'b0;
+      if (!in_reset && sat_clear_pending) begin
+        request <= !request;
+        hold_sat_clear <= 1'b1;
+      end else begin
+        request <= 1'b0;
+        hold_sat_clear <= 1'b0;
+      end
     end else begin
       if (write_ctrl) begin
         ctrl_enable <= apb_pwdata[0];

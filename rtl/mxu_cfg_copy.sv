@@ -4,8 +4,9 @@
 // from our acknowledge, clear the saturation flag one edge later if the
 // transfer asks for it, and flip the acknowledge one edge after that, so the
 // APB side never sees the acknowledge ahead of the cleared flag. While in
-// reset the acknowledge follows the request, so a stale request is never taken
-// for a new transfer. The APB side resends when it sees that we hold no copy.
+// reset, or while following the APB domain's reset, the acknowledge follows
+// the request, so a stale request is never taken for a new transfer. The APB
+// side resends when it sees that we hold no copy.
 
 module mxu_cfg_copy
   import mxu_pkg::*;
@@ -29,12 +30,14 @@ module mxu_cfg_copy
 
   logic request_sync;
   logic pending;
+  logic arrived;
   logic capture;
   logic taken;
   logic settling;
   logic copy_sat_clear;
   logic copy_clk;
   logic quiet;
+  logic absorbed_clear;
 
   mxu_sync u_request_sync (
     .clk(clk),
@@ -44,11 +47,12 @@ module mxu_cfg_copy
 
   assign quiet = !apb_pin_reset_n || !apb_domain_reset_n;
   assign pending = request_sync != acknowledge;
-  assign capture = pending && !taken && !settling && !quiet;
+  assign arrived = pending && !taken && !settling;
+  assign capture = arrived && !quiet;
 
   mxu_clock_gate u_copy_gate (
     .clk(clk),
-    .enable(pending || reset_active || quiet),
+    .enable(pending || reset_active || quiet || absorbed_clear),
     .test_enable(scan_en),
     .gated_clk(copy_clk)
   );
@@ -87,6 +91,17 @@ module mxu_cfg_copy
     end
   end
 
-  assign sat_clear = taken && copy_sat_clear;
+  // A transfer that arrives while we follow the APB reset is acknowledged
+  // without a capture, but its SAT clear still applies. It can carry a W1C
+  // that ended before preset_n fell, and SAT must not survive that write.
+  always_ff @(posedge copy_clk) begin
+    if (!reset_n) begin
+      absorbed_clear <= 1'b0;
+    end else begin
+      absorbed_clear <= quiet && arrived && hold_sat_clear;
+    end
+  end
+
+  assign sat_clear = (taken && copy_sat_clear) || absorbed_clear;
 
 endmodule

@@ -61,7 +61,7 @@ reason = "toggle request of the configuration handshake"
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.hold_enable", "u_apb_regs.hold_pass_len", "u_apb_regs.hold_sat_clear"]
-reason = "held from the request until the acknowledge returns; captured when the synchronized request differs from the acknowledge"
+reason = "held from the request until the acknowledge returns; taken when the synchronized request differs from the acknowledge, into the copy or, while the core follows the APB reset, as a SAT clear alone"
 
 # Handshake and status, clk to pclk
 [[crossing]]
