@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Four-state reset check of the control outputs, and of the unit after power-up."""
+"""Four-state reset check of the control outputs, and of the unit after power-up and an APB reset."""
 
 import argparse
 import fnmatch
@@ -14,6 +14,15 @@ OUTPUTS = ["opa_ready", "opb_ready", "res_valid", "apb_pready", "apb_pslverr", "
 FLOPS = ["SDFH*", "DFFHQN*"]
 CONE_DEPTH = 4
 POWERUP_CHECKS = 15
+W1C_TRIES = {"a": 37, "b": 40, "c": 40, "d": 19}
+W1C_CHECKS_PER_TRY = 10
+W1C_LINES = [
+    r"w1c: case (\w), (\d+) tries, (\d+) lost, (\d+) checks failed, [\d.]+ us",
+    r"w1c: FAIL .*",
+    r"w1c: (\d+) checks, (\d+) failed",
+    r"w1c: \d+ rows, \d+ A and \d+ B beats",
+    r"w1c: row \d+ reads .*",
+]
 
 
 def judge(args):
@@ -65,6 +74,54 @@ def powerup(args):
         print(f"CHECK powerup_{args.name} FAIL {checks} checks ran, {POWERUP_CHECKS} expected")
         return 1
     print(f"CHECK powerup_{args.name} PASS {checks} checks")
+    return 0
+
+
+def w1c(args):
+    name = f"w1c_{args.name}"
+    unknown = [case for case in args.cases if case not in W1C_TRIES]
+    if unknown or not args.cases:
+        print(f"CHECK {name} FAIL no such case: {args.cases}")
+        return 1
+    try:
+        text = open(args.log).read()
+    except OSError as error:
+        print(f"CHECK {name} FAIL no simulation log: {error}")
+        return 1
+    lines = re.findall(r"^w1c: .*$", text, re.M)
+    unread = [line for line in lines if not any(re.fullmatch(form, line) for form in W1C_LINES)]
+    cases = re.findall(f"^{W1C_LINES[0]}$", text, re.M)
+    failures = re.findall(r"^w1c: FAIL .*$", text, re.M)
+    total = re.search(r"^w1c: (\d+) checks, (\d+) failed$", text, re.M)
+    for line in re.findall(r"^w1c: case .*$", text, re.M) + failures:
+        print(line)
+    if not total:
+        print(f"CHECK {name} FAIL the simulation did not finish its run ({args.log})")
+        return 1
+    if unread:
+        print(f"CHECK {name} FAIL unreadable line in {args.log}: {unread[0]}")
+        return 1
+
+    tries = {case: int(count) for case, count, _, _ in cases}
+    lost = {case: int(count) for case, _, count, _ in cases}
+    short = [case for case in args.cases if tries.get(case, 0) < W1C_TRIES[case]]
+    if short:
+        ran = ", ".join(f"{case} {tries.get(case, 0)} of {W1C_TRIES[case]}" for case in short)
+        print(f"CHECK {name} FAIL cases missing or cut short: {ran} tries")
+        return 1
+    run = sum(tries[case] for case in args.cases)
+    checks, failed = int(total.group(1)), int(total.group(2))
+    print(f"FIGURE {name}_lost_clears {sum(lost.get(case, 0) for case in args.cases)}")
+    summary = ", ".join(f"{case} {tries[case]}" for case in args.cases)
+    if failures or failed:
+        lost_text = ", ".join(f"{case} {lost.get(case, 0)} of {tries[case]}" for case in args.cases)
+        print(f"CHECK {name} FAIL {max(failed, len(failures))} of {checks} checks failed, clear lost in "
+              f"{lost_text} tries")
+        return 1
+    if checks < W1C_CHECKS_PER_TRY * run:
+        print(f"CHECK {name} FAIL {checks} checks ran, at least {W1C_CHECKS_PER_TRY * run} expected")
+        return 1
+    print(f"CHECK {name} PASS {checks} checks, SAT cleared across the APB reset in every try (cases {summary})")
     return 0
 
 
@@ -143,8 +200,12 @@ def main():
     third.add_argument("module")
     third.add_argument("port")
     third.add_argument("output")
+    fourth = steps.add_parser("w1c", help="read the log of a run of W1C tries ahead of an APB reset")
+    fourth.add_argument("name")
+    fourth.add_argument("log")
+    fourth.add_argument("--cases", default="".join(W1C_TRIES), help="the cases that must have run")
     args = parser.parse_args()
-    return {"judge": judge, "powerup": powerup, "unreset": unreset}[args.step](args)
+    return {"judge": judge, "powerup": powerup, "w1c": w1c, "unreset": unreset}[args.step](args)
 
 
 if __name__ == "__main__":

@@ -248,6 +248,20 @@ check_powerup_run = rm -rf $(CHECKS)/powerup_$(1)_$(2); mkdir -p $(CHECKS)/power
   $(check_pin) $(call sim_run,$(CHECKS)/powerup_$(1)_$(2)/files.f,powerup_tb,1) > $(CHECKS)/powerup_$(1)_$(2)/sim.log 2>&1; \
   python3 scripts/check_reset.py powerup $(1)_$(2) $(CHECKS)/powerup_$(1)_$(2)/sim.log
 
+# The unit after a W1C of STATUS.SAT that ends before preset_n falls, with
+# the core running on. Once SYNC is back at 0 after the APB reset, SAT must
+# read 0. The fall comes (a) within the pclk cycle after the write's last
+# edge, (b) up to 3 ns after one of the three pclk edges that follow, (c) up
+# to 3 ns after the next edge, with the write right behind a CTRL or PASS_LEN
+# write whose transfer is still in flight, and (d) as in (a), with the write
+# behind a CTRL and a PASS_LEN write. It runs on the RTL and the netlists.
+# $(call check_w1c_run,NAME,SOURCES)
+check_w1c_run = rm -rf $(CHECKS)/w1c_$(1); mkdir -p $(CHECKS)/w1c_$(1); \
+  printf '%s\n' $(CHECK_PACKAGE) $(CHECK_CELLS) $(2) tests/reset/w1c_tb.sv > $(CHECKS)/w1c_$(1)/files.f; \
+  $(check_pin) $(call sim_run,$(CHECKS)/w1c_$(1)/files.f,w1c_tb,1) > $(CHECKS)/w1c_$(1)/sim.log 2>&1; \
+  python3 scripts/check_reset.py w1c $(1) $(CHECKS)/w1c_$(1)/sim.log
+
+# Every reset run. The check fails if any of them fails.
 check_reset_rtl = $(filter-out $(CHECK_PACKAGE),$(TOP_RTL))
 check_reset_netlists = $(CHECK_TOP_SYNTH) $(CHECK_TILE_SYNTH)
 
@@ -258,6 +272,8 @@ check-reset: $(CHECK_CELLS)
 	  $(call check_reset_run,rtl_order_a,$(check_reset_rtl),+order=A) || status=1; \
 	  $(call check_reset_run,netlist,$(check_reset_netlists),) || status=1; \
 	  $(call check_reset_run,netlist_order_a,$(check_reset_netlists),+order=A) || status=1; \
+	  $(call check_w1c_run,rtl,$(check_reset_rtl)) || status=1; \
+	  $(call check_w1c_run,netlist,$(check_reset_netlists)) || status=1; \
 	  for order in A B C D; do for length in 10 100; do \
 	    $(call check_powerup_run,$${order},$${length}) || status=1; \
 	  done; done; exit $$status; },reset)
