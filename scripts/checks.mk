@@ -54,13 +54,13 @@ check_inputs = for file in $(1); do \
 
 .PHONY: sizes checks checks-fail check-flat check-timing check-timing-fail check-clock check-clock-fail \
   check-floorplan check-floorplan-fail check-vt check-vt-fail check-power check-power-fail \
-  check-scan check-scan-tile check-scan-top check-scan-fail check-reset check-reset-fail \
+  check-scan check-scan-tile check-scan-top check-scan-fail check-reset check-reset-fail check-powerup-fail \
   check-estimates
 
 checks: check-timing check-clock check-floorplan check-vt check-power check-scan check-reset check-gates
 
 checks-fail: check-gates-fail check-timing-fail check-clock-fail check-floorplan-fail check-vt-fail check-power-fail \
-  check-scan-fail check-reset-fail
+  check-scan-fail check-reset-fail check-powerup-fail
 
 # Cell models for the simulator, every flavour, from the kit's RVT models
 $(CHECK_CELLS): scripts/cell_models.py
@@ -239,14 +239,41 @@ check_reset_run = rm -rf $(CHECKS)/reset_$(1); mkdir -p $(CHECKS)/reset_$(1); \
 # with two power-up values of PASS_LEN and in four orders of the resets. In A
 # both pins fall together, in B a short rst_n pulse comes before preset_n, in C
 # clk stays stopped until the APB reset has ended, and in D rst_n is followed
-# by a preset_n pulse shorter than a pclk period. It runs on the RTL alone,
-# because it sets registers by their names in the RTL.
+# by a preset_n pulse shorter than a pclk period. The netlist runs set the
+# same registers through a copy of the top netlist (check_powerup_netlist_run).
 # $(call check_powerup_run,ORDER,PASS_LEN)
 check_powerup_run = rm -rf $(CHECKS)/powerup_$(1)_$(2); mkdir -p $(CHECKS)/powerup_$(1)_$(2); \
   printf '%s\n' $(CHECK_PACKAGE) $(CHECK_CELLS) $(check_reset_rtl) tests/reset/powerup_tb.sv \
     +order=$(1) +pass_len=$(2) > $(CHECKS)/powerup_$(1)_$(2)/files.f; \
   $(check_pin) $(call sim_run,$(CHECKS)/powerup_$(1)_$(2)/files.f,powerup_tb,1) > $(CHECKS)/powerup_$(1)_$(2)/sim.log 2>&1; \
   python3 scripts/check_reset.py powerup $(1)_$(2) $(CHECKS)/powerup_$(1)_$(2)/sim.log
+
+# Power-up runs of the synthesized netlists. The kit's flops keep their state
+# in a UDP, which no force can leave a value in, so the registers that the
+# bench sets become flops with a variable for their state, in a copy of the
+# top netlist. The copy's powerup_state.svh sets them by their cells' names,
+# and the register record of the top's synthesis confirms their polarity.
+# $(call check_powerup_prepare,NETLIST,FOLDER)
+check_powerup_prepare = rm -rf $(2); \
+  python3 scripts/powerup_netlist.py prepare tests/reset/powerup_tb.sv $(1) $(2) \
+    --registers $(dir $(CHECK_TOP_SYNTH))reports/registers.tsv \
+  || { echo "CHECK powerup_netlist FAIL no copy of $(1) for the power-up runs"; false; }
+
+# $(call check_powerup_netlist_run,NAME,FOLDER,ORDER,PASS_LEN)
+check_powerup_netlist_run = rm -rf $(CHECKS)/powerup_$(1); mkdir -p $(CHECKS)/powerup_$(1); \
+  printf '%s\n' +define+POWERUP_NETLIST +incdir+$(2) $(CHECK_PACKAGE) $(CHECK_CELLS) $(2)/rodna_mxu.v $(2)/flops.v \
+    $(CHECK_TILE_SYNTH) tests/reset/powerup_tb.sv +order=$(3) +pass_len=$(4) > $(CHECKS)/powerup_$(1)/files.f; \
+  $(check_pin) $(call sim_run,$(CHECKS)/powerup_$(1)/files.f,powerup_tb,1) > $(CHECKS)/powerup_$(1)/sim.log 2>&1; \
+  python3 scripts/check_reset.py powerup $(1) $(CHECKS)/powerup_$(1)/sim.log
+
+# Every power-up run, on the RTL and on the netlist, for the recipe of
+# check-reset, whose shell variable status they set on a failure
+check_powerup_runs = { $(call check_powerup_prepare,$(CHECK_TOP_SYNTH),$(CHECKS)/powerup_state); } || status=1; \
+  for order in A B C D; do for length in 10 100; do \
+    $(call check_powerup_run,$${order},$${length}) || status=1; \
+    $(call check_powerup_netlist_run,netlist_$${order}_$${length},$(CHECKS)/powerup_state,$${order},$${length}) \
+      || status=1; \
+  done; done
 
 # The unit after a W1C of STATUS.SAT that ends before preset_n falls, with
 # the core running on. Once SYNC is back at 0 after the APB reset, SAT must
@@ -274,9 +301,7 @@ check-reset: $(CHECK_CELLS)
 	  $(call check_reset_run,netlist_order_a,$(check_reset_netlists),+order=A) || status=1; \
 	  $(call check_w1c_run,rtl,$(check_reset_rtl)) || status=1; \
 	  $(call check_w1c_run,netlist,$(check_reset_netlists)) || status=1; \
-	  for order in A B C D; do for length in 10 100; do \
-	    $(call check_powerup_run,$${order},$${length}) || status=1; \
-	  done; done; exit $$status; },reset)
+	  $(check_powerup_runs); exit $$status; },reset)
 
 # The netlist whose registers behind res_valid have no reset must fail.
 check-reset-fail: $(CHECK_CELLS)
@@ -285,6 +310,16 @@ check-reset-fail: $(CHECK_CELLS)
 	python3 scripts/check_reset.py unreset $(CHECK_TOP_SYNTH) rodna_mxu res_valid $(CHECKS)/fail/unreset.v
 	! { $(call check_reset_run,unreset,$(CHECKS)/fail/unreset.v $(CHECK_TILE_SYNTH)); } > $(CHECKS)/fail/reset.txt
 	grep "CHECK reset_unreset FAIL unknown after reset: res_valid" $(CHECKS)/fail/reset.txt
+
+# A netlist whose core ignores the APB reset must fail order A.
+check-powerup-fail: $(CHECK_CELLS)
+	@$(call check_inputs,$(CHECK_TOP_SYNTH) $(CHECK_TILE_SYNTH),powerup)
+	mkdir -p $(CHECKS)/fail
+	python3 scripts/powerup_netlist.py stuck $(CHECK_TOP_SYNTH) $(CHECKS)/fail/apb_reset_ignored.v \
+	  u_apb_pin_reset_sync.reset_n=1 u_apb_domain_reset_sync.reset_n=1
+	$(call check_powerup_prepare,$(CHECKS)/fail/apb_reset_ignored.v,$(CHECKS)/fail/powerup_state)
+	! { $(call check_powerup_netlist_run,ignored_A_10,$(CHECKS)/fail/powerup_state,A,10); } > $(CHECKS)/fail/powerup.txt
+	grep "CHECK powerup_ignored_A_10 FAIL" $(CHECKS)/fail/powerup.txt
 
 # Placed cells of the top by kind, and its repeaters and hold buffers by the
 # units that their nets join (the specification's Sizes section), then the

@@ -128,7 +128,9 @@ module powerup_tb;
 
   // Power-up state and pins. The APB side's reset synchronizer starts
   // released and a transfer of the held values starts at the first pclk
-  // edge. Every other register stays unknown.
+  // edge. Every other register stays unknown. A netlist run
+  // (POWERUP_NETLIST) sets the same registers, the core side's too, from
+  // powerup_state.svh, which names their cells in a copy of the netlist.
   string order;
   int power_up_pass_len;
   bit both_asserted = 1'b0;
@@ -141,6 +143,9 @@ module powerup_tb;
     if (order == "C" || order == "D") offer_edge = 4;
     clk_running = order != "C";
 
+`ifdef POWERUP_NETLIST
+    `include "powerup_state.svh"
+`else
     force dut.u_apb_reset_sync.first_stage = 1'b1;
     force dut.u_apb_reset_sync.caught_n = 1'b1;
     force dut.u_apb_reset_sync.assert_stage = 1'b1;
@@ -186,6 +191,7 @@ module powerup_tb;
     release dut.u_apb_regs.u_sat_sync.sync_out;
     release dut.u_apb_regs.u_passes_sync.first_stage;
     release dut.u_apb_regs.u_passes_sync.sync_out;
+`endif
 
     wait_until(PINS_FALL);
     case (order)
@@ -233,7 +239,8 @@ module powerup_tb;
     pins_released = 1'b1;
   end
 
-  // Core side of the APB reset at power-up, released
+  // Core side at power-up, the APB reset released
+`ifndef POWERUP_NETLIST
   initial begin
     force dut.u_apb_pin_reset_sync.first_stage = 1'b1;
     force dut.u_apb_pin_reset_sync.caught_n = 1'b1;
@@ -244,6 +251,13 @@ module powerup_tb;
     force dut.u_apb_domain_reset_sync.assert_stage = 1'b1;
     force dut.u_apb_domain_reset_sync.reset_n = 1'b1;
 
+    // The acknowledge and copy flag start at 0. In order C the core is not
+    // clocked before the APB reset ends, and their X would leave the APB
+    // side's start unknown for good in a four-state netlist run, where real
+    // flops hold 0 or 1.
+    force dut.u_cfg_copy.acknowledge = 1'b0;
+    force dut.u_cfg_copy.copy_valid = 1'b0;
+
     release dut.u_apb_pin_reset_sync.first_stage;
     release dut.u_apb_pin_reset_sync.caught_n;
     release dut.u_apb_pin_reset_sync.assert_stage;
@@ -252,7 +266,10 @@ module powerup_tb;
     release dut.u_apb_domain_reset_sync.caught_n;
     release dut.u_apb_domain_reset_sync.assert_stage;
     release dut.u_apb_domain_reset_sync.reset_n;
+    release dut.u_cfg_copy.acknowledge;
+    release dut.u_cfg_copy.copy_valid;
   end
+`endif
 
   // Operand beats. Orders C and D offer the first one at the fourth clk edge
   // after both pins have been low, the earliest the chip allows. Orders A and
