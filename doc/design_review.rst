@@ -274,15 +274,18 @@ were found on its first version, and their fix is the design described in
      - Fixed with C1, since one catch pair decides for both domains.
      - By construction. No simulation can show a pulse at the cells' limit.
    * - C3
-     - A W1C of SAT ends at the last pclk edge before ``preset_n`` falls. Its
-       transfer starts in the first pclk cycle of the reset, the core does not
-       take it, and the APB reset clears it, so SAT reads 1 after SYNC returns
-       to 0.
-     - minor
-     - Not changed, because at power-up such a transfer cannot be told from
-       one of power-up contents. The interface states the case and that
-       software repeats the W1C after an APB reset.
-     - Stated in :doc:`interface` (Requests that meet). Not simulated.
+     - A W1C of SAT ends just before ``preset_n`` falls, or a transfer ahead
+       of it is still in flight, so that its transfer reaches the core
+       after the third clk edge from the fall. The core acknowledges the
+       transfer without a capture, the APB reset then clears the registers,
+       and SAT reads 1 after SYNC returns to 0.
+     - moderate
+     - The core applies the SAT clear of a transfer that it acknowledges
+       while it follows the APB reset, and takes nothing else from it. The
+       core's SAT is 0 after its own reset, so the clear does no harm at
+       power-up.
+     - ``make check-reset``, SAT clear runs, cases a, b and c on RTL and
+       netlist.
    * - C4
      - ``preset_n`` is held low for microseconds while ``rst_n`` pulses. Ready
        stays low until the APB reset ends, not for a few pclk cycles.
@@ -290,6 +293,34 @@ were found on its first version, and their fix is the design described in
      - The interface's row for the release of ``rst_n`` adds that ready waits
        for the end of the APB domain's reset.
      - Stated in :doc:`interface` (Resets). Not simulated.
+   * - C5
+     - Three writes end back to back, CTRL, PASS_LEN and a W1C of SAT, and
+       ``preset_n`` falls before the next pclk edge. The W1C's transfer
+       waits behind the PASS_LEN transfer, which is still in flight when
+       the APB domain's reset asserts, so the clear never leaves the
+       registers, whatever the core does.
+     - moderate
+     - At the first pclk edge at which its logic is in reset, the APB side
+       sends a SAT clear that has not been sent, whatever the state of the
+       handshake, and returns the request to 0 at the next edge. The core
+       follows the reset by then and takes only the clear.
+     - ``make check-reset``, SAT clear runs, case d on RTL and netlist.
+   * - C6
+     - clk is stopped, or runs below about 420 MHz, during an APB reset
+       alone, while the APB side sends a waiting SAT clear at its first
+       reset edge. The core misses the request, or samples the clear bit
+       after the next edge has reset it, and SAT reads 1 after SYNC
+       returns to 0.
+     - minor
+     - Not changed. Holding the transfer through the reset until its
+       acknowledge returns would add state to the APB side's reset for a
+       clock that is stopped in use. The specification states that clk
+       must run at its own frequency during an APB reset for the clear to
+       be taken.
+     - Stated in :doc:`spec` (Resets). Not simulated.
+
+The fix of C3 and C5 was reviewed by reading in the same way, which found
+C6.
 
 Later work that changes the architecture goes through the same review before
 it is built.

@@ -201,12 +201,6 @@ core reset during an APB access               the access ends normally. SYNC
                                               after the reset brings the copy,
                                               SYNC can be back at 0 by the
                                               fourth pclk edge after the fall
-W1C of SAT just before an APB reset           a W1C that ends at the last pclk
-                                              edge before ``preset_n`` falls
-                                              can be lost, so SAT reads 1 after
-                                              SYNC returns to 0. Software
-                                              repeats the W1C after an APB
-                                              reset
 APB reset during a pass                       the pass finishes with its old
                                               configuration; the reset values
                                               apply from the next pass
@@ -234,7 +228,9 @@ event                  what is seen
                        and the registers return to their reset values one
                        edge later. From the third clk edge the core holds
                        the reset values of ENABLE and PASS_LEN, which apply
-                       at its next pass boundary, and takes no transfer.
+                       at its next pass boundary, and takes only the SAT
+                       clear of a transfer, so a W1C that ended before the
+                       fall is not lost. clk must run meanwhile.
 ``preset_n`` released  ``apb_pready`` rises just after the fourth pclk edge.
                        The core takes transfers again once it has seen the
                        APB domain's reset end, and the reset values are sent
@@ -257,7 +253,7 @@ without further measures.
 Before its reset acts, the APB domain can send its power-up contents to the
 core. The core therefore follows the APB domain's reset itself, and from the
 third clk edge after ``preset_n`` falls until that reset has asserted and
-ended it takes no transfer and holds the reset values. A copy taken before
+ended it takes no copy and holds the reset values. A copy taken before
 then, when the core's reset ends before ``preset_n`` falls, is replaced at that
 edge. The chip therefore offers no operand beat before the fourth clk edge
 after both resets have been asserted, and with that the unit starts no pass

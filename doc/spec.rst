@@ -369,7 +369,7 @@ the rise. The two overlap for a pulse of any length, so together they cover
 the fall up to the end of the APB reset, and since one pair of catch flops
 decides for both domains, a pulse that only just meets the cells' minimum
 width is seen by both or by neither. While either is asserted, from the third
-clk edge after ``preset_n`` falls, the core takes no transfer and holds the
+clk edge after ``preset_n`` falls, the core takes no copy and holds the
 reset values of ENABLE and PASS_LEN. This covers power-up, where the APB side
 can start a transfer from its power-up contents at the pclk edges before its
 reset acts, and a core whose reset ended first would otherwise take it. The
@@ -377,17 +377,38 @@ core keeps no state of its own about the APB reset, so nothing of it is
 unknown after power-up or needs a core reset. A copy that the core took before
 ``preset_n`` fell is replaced only at that third edge, which is why the chip
 offers no operand beat before the fourth clk edge after both resets have been
-asserted (:doc:`interface`, Resets). A transfer that the APB side starts in the
-pclk cycle in which ``preset_n`` falls is not taken. For CTRL and PASS_LEN
-that changes nothing, since the reset values follow, but the SAT clear of a
-W1C that ended at the last pclk edge before the fall is lost.
+asserted (:doc:`interface`, Resets).
+
+A transfer that reaches the core while it follows the APB reset is
+acknowledged without a capture, and only its SAT clear is applied. Such a
+transfer can carry a W1C that ended just before ``preset_n`` fell, or at one
+of the two pclk edges after the fall, when the APB side still runs. At
+power-up the clear does no harm, because the core's SAT is then either
+already 0 from its own reset, with no pass run, or still to be reset. A SAT
+clear that has not been sent when the APB domain's reset asserts would
+otherwise be dropped with the registers, whatever the state of the
+handshake, so the APB side sends it at the first pclk edge at which its
+logic is in reset (the third after the fall). By then the core has followed
+the fall for more than 15 ns. At the next edge, which every reset includes,
+the request returns to 0 with the clear bit at 0, and a request that was
+already 0 stays there. A W1C of SAT that ends before ``preset_n`` falls is
+therefore never lost to an APB reset.
+
+This relies on clk running at its own frequency while the APB domain is in
+reset. The core takes a transfer within four clk periods and the request's
+path, about 5 ns, and the reset holds the clear in the holding register for
+one pclk period. With clk stopped or below about 420 MHz during an APB reset
+alone, the clear can be missed and SAT then reads 1 after SYNC returns to 0.
 
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The configuration lives in the pclk domain and crosses to clk by a toggle
 request and acknowledge, with the data held stable in a holding register from
-the request until the acknowledge returns. The core captures the data into its
+the request until the acknowledge returns. An APB reset alone does not wait
+for the acknowledge. It changes the holding register at the third pclk edge
+after ``preset_n`` falls, at least 10 ns after the last transfer that the
+running APB side could start, which the core has taken by then. The core captures the data into its
 copy when its synchronized request differs from its acknowledge, and then
 flips the acknowledge. The pass length and the enable are taken from the copy
 when a pass starts.
