@@ -50,8 +50,8 @@ the tiles' M6 straps and the top's M5 straps and M1 and M2 rails.
 The requirement allows 2.5% of static IR drop on each rail from the macro's
 pins to any cell. The drops of the two levels add, so the tile is given
 1.0% and the top 1.5%. On the sustained workload sign-off measured
-0.29% in the tile (``tile_signoff_18``) and 1.06% in the top
-(``top_signoff_18``), the sign-off runs of release 1.3.
+0.29% in the tile (``tile_signoff_20``) and 1.06% in the top
+(``top_signoff_20``), the sign-off runs of release 1.4.
 
 Clocks
 ------
@@ -69,22 +69,22 @@ at the same time. The Liberty view of each corner gives the latency from
 the ``clk`` and ``pclk`` pins to the registers as ``min_clock_tree_path``
 and ``max_clock_tree_path``, and the chip's tree is balanced against those
 figures. At zero input slew they are (``make check-views`` on the committed views
-of release 1.3):
+of release 1.4):
 
 ======  =======================  =======================
 corner  clk, min to max          pclk, min to max
 ======  =======================  =======================
-SS      539.4 to 628.1 ps        43.6 to 47.9 ps
-TT      404.0 to 472.6 ps        33.5 to 36.8 ps
-FF      327.3 to 384.0 ps        27.9 to 30.6 ps
+SS      528.0 to 604.8 ps        43.5 to 47.9 ps
+TT      395.3 to 457.1 ps        33.4 to 36.9 ps
+FF      318.0 to 372.9 ps        27.7 to 30.7 ps
 ======  =======================  =======================
 
 Measured flat over the 16 tiles and the top (``make checks`` in the clean run
-of release 1.3, on the layouts of ``tile_signoff_18`` and ``top_signoff_18``),
-the mean ``clk`` arrival at SS is 617.3 ps over 39,118 registers,
+of release 1.4, on the layouts of ``tile_signoff_20`` and ``top_signoff_20``),
+the mean ``clk`` arrival at SS is 596.3 ps over 39,119 registers,
 against 595 ps within 30 ps (derived in the specification), and every
-register lies within a window of 57.0 ps, against 100 ps. At FF the mean is
-373.1 ps and the window 40.2 ps. The constraints use 27 ps of setup and 8 ps
+register lies within a window of 47.4 ps, against 100 ps. At FF the mean is
+363.2 ps and the window 39.6 ps. The constraints use 27 ps of setup and 8 ps
 of hold uncertainty on every clock.
 
 Port budgets
@@ -105,9 +105,9 @@ all, in shift mode     both   4 ns     4 ns      5 fF        about 5.97 ns
 
 Every input is driven by a ``BUFx4_ASAP7_75t_L`` in the constraints, and the
 minimum external delay is 0 on every port. With these budgets sign-off found
-+52.4 ps of setup at SS and +12.5 ps of hold at FF in the macro
-(``top_signoff_18``), and flat timing over the whole unit +34.5 ps and
-+8.9 ps (``make checks``).
++67.4 ps of setup at SS and +12.8 ps of hold at FF in the macro
+(``top_signoff_20``), and flat timing over the whole unit +50.4 ps and
++10.0 ps (``make checks``).
 
 Signal integrity
 ----------------
@@ -115,12 +115,14 @@ Signal integrity
 The macro's layout closes timing with the router's coupling model, and
 ``make check-crosstalk`` judges it against setup at SS and hold at FF in both
 modes, with the port budgets above and the 27 ps and 8 ps of uncertainty.
-With switching neighbours counted, the worst slacks are +10.1 ps setup and
-+8.2 ps hold in the macro and +14.2 ps and +14.3 ps in the tile. Flat timing
-reads +6.8 ps of hold and -0.5 ps of setup at one endpoint, from ``res_ready``
-to the output FIFO's count, which the release note lists among the known
-limits (``make check-crosstalk`` on the layout of release 1.3; its run record
-gives the figures without coupling and the delta delay by class of net). The
+With switching neighbours counted, the worst slacks are +34.7 ps setup and
++9.5 ps hold in the macro, +14.2 ps and +14.3 ps in the tile, and +13.9 ps
+and +5.5 ps flat (``make check-crosstalk`` on the layout of release 1.4,
+``top14_crosstalk``). Three of the macro's clock nets and the input of one
+synchronizer estimate a peak glitch slightly over the specification's bound,
+which the release note lists among the known limits. The run record of
+release 1.2, ``runs/top_crosstalk.rst``, explains the figures without coupling
+and the delta delay by class of net. The
 specification's section Signal integrity gives the model, the classes and
 the bound on glitches.
 
@@ -153,7 +155,10 @@ resets are free. With a core reset that ends before ``preset_n`` falls, the
 operand ready outputs can rise on a configuration that the APB domain sent
 from its power-up contents, and the core replaces it only at the third clk
 edge after ``preset_n`` falls, so an operand source on ``rst_n`` alone must
-also wait for ``preset_n``. A reset of any length resets its domain for at
+also wait for ``preset_n``. clk must also run at its own frequency while
+``preset_n`` alone is asserted, because the core then takes the SAT clear of
+a W1C that ended just before the fall, and with clk stopped that clear can be
+missed. A reset of any length resets its domain for at
 least two clock edges. The ready outputs are synchronous at all times, and the
 interface's reset section gives what each reset clears and when a source
 may restart.
@@ -171,7 +176,7 @@ top's own ``clk`` registers assigned to it, which even out the lengths:
 chains      flops
 ==========  ====================================================
 0 to 14     2,607 or 2,608, of which four or five tile chains of 509 or 510
-15          60, all in the top
+15          61, all in the top
 ==========  ====================================================
 
 In shift mode ``scan_en`` is 1, every clock gate passes its clock, and both

@@ -1,6 +1,108 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 of Rodna-MXU is commit c791681 and changes the top level alone. A
+W1C of STATUS.SAT that ended just before ``preset_n`` fell, or whose transfer
+waited behind one in flight, was lost in release 1.3, because the core took no
+transfer while it followed the APB reset. The core now applies the SAT clear
+of a transfer that reaches it then, and the APB side sends a clear not yet
+sent at the first pclk edge at which its logic is in reset
+(``runs/sat_clear_reset.rst``, specification section Resets). The tile's RTL,
+layout and views are those of release 1.3, byte for byte. The top was laid out
+again. One ``make signoff`` in a clean clone with an empty build folder
+rebuilt both levels from RTL to GDS, signed both off, built the hand-off
+views, and passed every own check and the view check (``tile_signoff_20``,
+``top_signoff_20``, 29 min 25 s)::
+
+   SIGNOFF PASS mxu_tile: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+   SIGNOFF PASS rodna_mxu: 30 passed; not applicable: frozen, antenna, faults, record
+
+The release bars of the sign-off command then passed at both levels in the
+same build (``tile_release_r14``, ``top_release_r14``), and ``make checks-fail``
+passed there::
+
+   SIGNOFF PASS mxu_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+   SIGNOFF PASS rodna_mxu: 31 passed; not applicable: frozen, antenna, faults
+
+The interface changes only in what an APB reset does to a SAT clear: from the
+third clk edge after ``preset_n`` falls the core takes the SAT clear of a
+transfer and nothing else, so a W1C that ended before the fall is not lost.
+This needs clk to run at its own frequency during the APB reset. The row of
+the interface that stated the loss is gone.
+
+==============================  ================  ================  ==================
+figure                          release 1.3       release 1.4       runs
+==============================  ================  ================  ==================
+top's own placed cells          29,197            29,597            make sizes
+repeaters                       4,368             4,323             make sizes
+hold buffers, top               6,201             6,570             make sizes
+top synthesized cells           16,637            16,697            top sign-off
+top power, sign-off at TT       124.48 mW         124.75 mW         top_signoff_18, 20
+full load at TT                 141.6 mW          141.95 mW         check-power
+idle at TT                      0.83 mW (0.58%)   0.87 mW (0.62%)   check-power
+top wire length                 753,413 um        754,200 um        top_signoff_18, 20
+top setup at SS                 +52.4 ps          +67.4 ps          top_signoff_18, 20
+top hold at FF                  +12.5 ps          +12.8 ps          top_signoff_18, 20
+tile setup, hold                +54.9, +15.2 ps   +54.9, +15.2 ps   tile_signoff_18, 20
+flat setup at SS, hold at FF    +34.5, +8.9 ps    +50.4, +10.0 ps   check-timing
+with coupling, top              +10.1, +8.2 ps    +34.7, +9.5 ps    top13, top14_crosstalk
+with coupling, tile             +14.2, +14.3 ps   +14.2, +14.3 ps   top13, top14_crosstalk
+with coupling, flat             -0.5, +6.8 ps     +13.9, +5.5 ps    top13, top14_crosstalk
+clock mean at SS, window        617.3, 57.0 ps    596.3, 47.4 ps    check-clock
+IR drop, tile and top           0.29%, 1.06%      0.29%, 1.06%      tile/top sign-off
+SLVT share of the unit          6.4%              6.3%              check-vt
+unit placed cells               264,093           264,493           check-vt
+control mutants, tile and top   15/20, 16/20      15/20, 15/20      tile/top sign-off
+==============================  ================  ================  ==================
+
+Known limits of release 1.4:
+
+- Power-up rule: the chip offers its first operand beat no earlier than the
+  fourth clk edge after both resets are asserted. When the core's reset ends
+  before ``preset_n`` falls, the core can hold a configuration that the APB
+  domain sent from its power-up contents until the third clk edge after
+  ``preset_n`` falls, so an operand source on ``rst_n`` alone must wait for
+  ``preset_n`` too (integration notes). The core cannot tell such a copy from
+  the resend after a core reset alone, which it must take, so the rule stays.
+  The power-up test offers beats one edge earlier still in orders A and B,
+  and passes there.
+- A SAT clear that the APB side sends at its first reset edge is held for one
+  pclk period, so it is missed when clk is stopped or below about 420 MHz
+  during an APB reset alone (design review, C6); stated, not simulated. The
+  power-up runs give the core's acknowledge and copy flag a power-up value of
+  0, so order C on the netlist tests one of the two outcomes that real
+  registers can give. The review's case of a ``preset_n`` pulse at the cells'
+  minimum width is covered by construction, not by a test.
+- Mutants: at the top, 15 of 20 control mutants are caught by the top-level
+  testbench, and the mutant check passes. Two survivors are in the APB reset
+  logic: ``u_apb_reset_sync.reset_n`` stuck at 1 in the logic of
+  ``u_apb_regs.request``, which the SAT clear run kills (710 failed checks),
+  and ``u_apb_pin_reset_sync.assert_stage`` stuck at 1, which the power-up
+  test kills in orders A, B and D. Both were shown by hand on copies of the
+  RTL and are not part of CI. The tile's control mutants are 15 of 20 at the
+  default draw; seeds were not run.
+- ``make check-crosstalk`` (not part of ``make signoff``) fails on this layout
+  (``top14_crosstalk``) on glitch estimates alone: no endpoint is under 0 ps
+  with coupling at any level or mode. Three top clock nets estimate a peak
+  of 0.251 to 0.277 of the supply against 0.25 (one in release 1.3), and the
+  input of the APB side's copy flag synchronizer (``_08889_``) 0.265. The
+  tile's 178 leaf clock nets keep the default spacing (highest estimate
+  0.196). No layout step was run on these.
+- DRC on the top of this layout is judged on the default draw, 224 of the
+  die's 1,120 windows (``top_signoff_20``); no seed was run on it. The two markers found
+  on the first layouts of releases 1.3 and 1.4 were single short M1 pieces,
+  and the places not yet judged may hold more of them. The tile's GDS is
+  release 1.3's, and its draws stand.
+- Margins: +67.4 ps of setup at the top and +54.9 ps in the tile; hold +12.8
+  and +15.2 ps. The top places 6,570 hold buffers of its 29,597 cells.
+- The top's layout follows small changes of the tile's timing views
+  (``top_slack_3`` of release 1.3).
+- The kit's missing LVS and antenna decks and the single set of extraction
+  rules are as for release 1.0 below.
+
 Release 1.3
 -----------
 

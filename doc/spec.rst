@@ -602,7 +602,7 @@ distribution registers, up to 400 um away. The top keeps 60% of the period
 registers, get the rest. Its outputs go to the lane registers in the south
 strip, up to 300 um away. The top keeps 55% (559 ps) for them, and the tile's
 R1b registers drive the pins with the rest. The routed tile's clock tree came
-to 138 ps at SS in release 1.3 (145 ps in 1.2), against the 180 ps planned,
+to 138 ps at SS in releases 1.3 and 1.4 (145 ps in 1.2), against the 180 ps planned,
 and the top's tree supplies the difference toward the 595 ps mean.
 
 The operand inputs have a hold budget too. Their minimum input delay is 0
@@ -630,21 +630,21 @@ half the estimated cells, because its 24-bit accumulators, align shifters and
 products synthesize smaller than the plan assumed. No logic is added to reach
 a size.
 
-The layout of release 1.3 (runs ``tile_signoff_18`` and ``top_signoff_18``,
-in ``runs/array_powerup.rst``) measured these counts, synthesized by sign-off's
+The layout of release 1.4 (runs ``tile_signoff_20`` and ``top_signoff_20``,
+in ``runs/sat_clear_reset.rst``) measured these counts, synthesized by sign-off's
 size check and placed without fill, taps or decaps.
 
 ==============================  ===========  ========
 count                           synthesized  placed
 ==============================  ===========  ========
 mxu_tile                        12,866       14,681
-rodna_mxu, own cells            16,637       29,197
-unit (16 tiles and the top)     222,493      264,093
+rodna_mxu, own cells            16,697       29,597
+unit (16 tiles and the top)     222,553      264,493
 ==============================  ===========  ========
 
 The unit is therefore about 39% below the requirement's estimate, and the
 planned size is now about 264,000 placed cells, made up of 16 tiles of about
-14,700 and a top of about 29,000.
+14,700 and a top of about 29,600.
 
 In the tile, placement adds little to synthesis. Of its 14,681 placed cells,
 12,846 come from the synthesized netlist, and the rest are 973 hold buffers,
@@ -656,16 +656,16 @@ the strips.
 ==============================================  ========
 top cells by kind                               placed
 ==============================================  ========
-synthesized logic (scan flops included)         16,640
-repeaters, tile outputs to the drain lanes      1,660
-repeaters, drain lanes to the drain normalize   565
-repeaters, B column registers to the tiles      526
+synthesized logic (scan flops included)         16,700
+repeaters, tile outputs to the drain lanes      1,677
+repeaters, drain lanes to the drain normalize   536
+repeaters, B column registers to the tiles      530
 repeaters, A row registers to the tiles         368
-repeaters, issue to the B column registers      320
-repeaters, other nets                           929
-hold buffers                                    6,201
+repeaters, issue to the B column registers      303
+repeaters, other nets                           909
+hold buffers                                    6,570
 port buffers                                    1,058
-clock tree                                      570
+clock tree                                      586
 spare cells                                     360
 ==============================================  ========
 

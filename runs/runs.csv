@@ -112,3 +112,13 @@ top_release_r13,2026-12-22,c412ce0,rodna_mxu,sign-off (--release),52.4,0.0,12.5,
 top13_spare_drc,2026-12-22,c412ce0,rodna_mxu,make check-spare-drc,,,,,0,,,working build (GDS equal to the clean run's): PASS no V0.M1.AUX.3 in 30 spare groups; 4 min on four cores (array_powerup.rst)
 top13_drc_seed2,2026-12-22,c412ce0,rodna_mxu,sign-off (--only drc --seed 2),,,,,0,,,second DRC draw on the release 1.3 layout (working build; GDS equal to the clean run's): 0 markers beyond 92325 stock ones in 224 windows; 28 min on six cores (array_powerup.rst)
 top13_drc_seed3,2026-12-22,c412ce0,rodna_mxu,sign-off (--only drc --seed 3),,,,,0,,,third DRC draw on the release 1.3 layout: 0 markers beyond 94098 stock ones in 224 windows; with the default draw and seed 2, 417 of the 1120 windows' places; 28 min on six cores (array_powerup.rst)
+top_w1c_slack_1,2026-12-22,211dd2a,rodna_mxu,sign-off (--only slack electrical),67.4,0.0,12.8,,,4608.9,29597,first layout on the mended RTL (working build): slack and electrical pass (sat_clear_reset.rst)
+top_w1c_full_1,2026-12-22,211dd2a,rodna_mxu,sign-off (whole),67.4,0.0,12.8,0,1,4608.9,29597,same layout: FAIL drc (one V0.M1.AUX.3 on _18269_ at (23.08 214.78)); levels (no tile run in that build) and record (old record) fail as expected; mutants 15/20 control (sat_clear_reset.rst)
+top_w1c_drc_2,2026-12-22,7289011,rodna_mxu,sign-off (--only drc slack electrical),67.4,0.0,12.8,,0,4608.9,29597,_18269_ routed again from M2 up: drc 0 beyond the stock rules; slack and electrical pass (sat_clear_reset.rst)
+tile_signoff_19,2026-12-22,d879150,mxu_tile,sign-off (clean make signoff),54.9,0.0,15.2,,0,2159.0,14681,first clean run of release 1.4: SIGNOFF PASS (28 checks); GDS equal to release 1.3's (sat_clear_reset.rst)
+top_signoff_19,2026-12-22,d879150,rodna_mxu,sign-off (clean make signoff),67.4,0.0,12.8,0,0,4608.9,29597,FAIL on rebuilt alone (committed views were release 1.3's); every other check passed; make checks and check-views run by hand in that build passed (sat_clear_reset.rst)
+tile_signoff_20,2026-12-22,c791681,mxu_tile,sign-off (clean make signoff),54.9,0.0,15.2,,0,2159.0,14681,release 1.4 clean run: SIGNOFF PASS (28 checks) (sat_clear_reset.rst)
+top_signoff_20,2026-12-22,c791681,rodna_mxu,sign-off (clean make signoff),67.4,0.0,12.8,0,0,4608.9,29597,release 1.4 clean run: SIGNOFF PASS (30 checks); every own check and check-views pass; DRC 0 beyond the stock rules in 224 windows; 29 min 25 s for the whole make (sat_clear_reset.rst)
+top14_crosstalk,2026-12-22,d879150,rodna_mxu,make check-crosstalk,13.9,,5.5,,,,,build of top_signoff_19 (layouts equal to top_signoff_20): FAIL on glitch estimates alone (3 top clock nets 0.251-0.277; synchronizer input _08889_ 0.265; 178 tile leaf clock nets at default spacing); no endpoint under 0 ps with coupling; 5 min 23 s on three cores (sat_clear_reset.rst)
+tile_release_r14,2026-12-22,c791681,mxu_tile,sign-off (--release),54.9,0.0,15.2,,0,2159.0,14681,release bars in the same build as tile_signoff_20: SIGNOFF PASS (29 checks; record 18 figures compared); 12 min on four cores (sat_clear_reset.rst)
+top_release_r14,2026-12-22,c791681,rodna_mxu,sign-off (--release),67.4,0.0,12.8,0,0,4608.9,29597,release bars in the same build as top_signoff_20: SIGNOFF PASS (31 checks; record 19 figures compared); DRC 0 beyond 91988 stock markers; 21 min on ten cores (sat_clear_reset.rst)

@@ -116,3 +116,99 @@ that run::
 
    fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 along
    the direction perpendicular to the M1 length' at (23.08, 214.78) in rodna_mxu
+
+The layout of ``top_w1c_drc_2`` then passed drc, slack (+67.4 ps setup, +12.8 ps
+hold) and electrical. Stage figures of the top in the working build (slack in
+ps, the flow's own timing with the coupling model):
+
+=========  ===============  ===============  =========================
+level      stage            setup / hold     cells (16 tiles included)
+=========  ===============  ===============  =========================
+rodna_mxu  final            +34.7 / +28.3    29,613
+rodna_mxu  sign-off         +67.4 / +12.8    29,597 without the tiles
+=========  ===============  ===============  =========================
+
+Clean runs
+----------
+
+Each clean run is ``make -j2 signoff SIGNOFF_FLAGS=--record`` in a fresh clone
+with ``build/`` empty:
+
+============  =========================  ==========================================
+commit        runs                       result
+============  =========================  ==========================================
+d879150       tile_signoff_19,           tile PASS; top FAIL on the rebuilt check
+              top_signoff_19             alone: the committed views were release
+                                         1.3's. GDS of both levels equal to the
+                                         working build's
+c791681       tile_signoff_20,           PASS at both levels, every own check and
+                                         check-views pass, 29 min 25 s
+              top_signoff_20
+============  =========================  ==========================================
+
+``make checks`` and ``make check-views`` in the build of d879150, run by hand
+after its sign-off stopped, all passed, which is why the views were the only
+change before the final run.
+
+Figures of the final run:
+
+==============================  ================  ================
+figure                          release 1.3       release 1.4
+==============================  ================  ================
+top setup, hold                 +52.4, +12.5 ps   +67.4, +12.8 ps
+flat setup, hold                +34.5, +8.9 ps    +50.4, +10.0 ps
+clock mean at SS, window        617.3, 57.0 ps    596.3, 47.4 ps
+top power, sign-off at TT       124.48 mW         124.75 mW
+idle share of full load         0.58%             0.62%
+top placed cells                29,197            29,597
+hold buffers, repeaters         6,201, 4,368      6,570, 4,323
+==============================  ================  ================
+
+The tile's figures are release 1.3's, since its GDS is the same.
+
+The release bars then passed in the same build (``tile_release_r14``, 29
+checks, 12 min on four cores; ``top_release_r14``, 31 checks, 21 min on ten
+cores), with their figures compared against the record that the clean run
+wrote. ``make checks-fail`` in the same build passed, ``check-powerup-fail``
+included (2 min 31 s).
+
+Crosstalk
+---------
+
+``make check-crosstalk`` in the build of d879150, whose layouts equal the
+final run's (``top14_crosstalk``, 5 min 23 s on three cores), finds no
+endpoint under 0 ps with coupling and fails on glitch estimates::
+
+   CHECK crosstalk FAIL 182 misses: 178 x tile clock nets not at double
+   spacing; 3 x top clock nets over the glitch bound; top synchronizer net
+   _08889_ over the glitch bound
+
+=====  ======  =====  =====  ========  ==========
+level  corner  mode   check  quiet ps  coupled ps
+=====  ======  =====  =====  ========  ==========
+tile   SS      func   setup  +52.1     +14.2
+top    SS      func   setup  +67.2     +34.7
+flat   SS      func   setup  +53.7     +13.9
+tile   FF      func   hold   +15.3     +14.3
+top    FF      func   hold   +12.8     +9.5
+flat   FF      func   hold   +12.6     +5.5
+=====  ======  =====  =====  ========  ==========
+
+The flat setup miss of release 1.3 (-0.5 ps at ``res_ready``) is gone on this
+layout. The nets over the bound::
+
+   OVER top clock clknet_0_clk_array_gates44691: peak 0.277 of the supply
+   OVER top clock clknet_leaf_72_clk_array_registers44692: peak 0.254
+   OVER top clock _08793_: peak 0.251
+   OVER top synchronizer _08889_: peak 0.265 of the supply, coupled 0.61 of 13.35 fF
+
+``_08889_`` is the core's copy flag on its way to the APB side's
+synchronizer. A glitch caught there makes the APB side see no copy for one
+pclk cycle and resend the same configuration, with SYNC at 1 meanwhile. No
+layout step was run on these nets, and they stay listed.
+
+Not run
+-------
+
+DRC seeds on the new top layout; the tile's mutant seeds; a simulation of
+the clock condition of design review C6.

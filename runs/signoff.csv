@@ -19,16 +19,16 @@ rodna_mxu,bench_load_end_ns,1937.4
 rodna_mxu,bench_load_start_ns,168.4
 rodna_mxu,bench_pass_cycles,72
 rodna_mxu,bench_stall_cycles,1
-rodna_mxu,cell_area_um2,4539.47
+rodna_mxu,cell_area_um2,4608.9
 rodna_mxu,core_area_um2,109397
 rodna_mxu,die_area_um2,110969
-rodna_mxu,excepted_endpoints,152
+rodna_mxu,excepted_endpoints,156
 rodna_mxu,exceptions,15
-rodna_mxu,hold_slack_ns,0.012484
+rodna_mxu,hold_slack_ns,0.012796
 rodna_mxu,max_delays_ns,11.0173
 rodna_mxu,period_ns,1.01725
-rodna_mxu,power_mw,124.481
-rodna_mxu,setup_slack_ns,0.052354
-rodna_mxu,synth_cells,16637
-rodna_mxu,timed_endpoints,31100
-rodna_mxu,wire_length_um,753413
+rodna_mxu,power_mw,124.752
+rodna_mxu,setup_slack_ns,0.067434
+rodna_mxu,synth_cells,16697
+rodna_mxu,timed_endpoints,31108
+rodna_mxu,wire_length_um,754200
