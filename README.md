@@ -98,6 +98,8 @@ in the top's reroute list with its run. The first clean run (`top_signoff_19`)
 failed only the rebuilt check, because the committed views were still
 release 1.3's; the views were rebuilt and committed before the final run.
 
+The commits after c791681 change only documents and run records.
+
 The unit is smaller than the requirement's estimate: 264,493 placed cells
 (16 tiles of 14,681 and a top of 29,597) against about 432,000, with nothing
 added to reach a size. The outline is 349.488 x 317.520 um, within the
@@ -175,12 +177,10 @@ levels, the testbench's gate enable checks and the view check, each with the
 case it must fail on, and then prints `N passed, M failed` with the wall
 time. The two mutant steps, which spend most of their time in one simulator
 build and one proof at a time, run in a lane of their own beside the other
-steps. `.ci/run` in a clean clone of commit a877e9e (release 1.3's flow and
-checks, with its documents), with an empty HOME and no folder beside the
-checkout, printed 20 passed, 0 failed, in 349 s (5 min 49 s) with nothing
-else running, within the requirement's aim of 20 minutes. A run in a
-clone of aa28b73 had failed one step, the tile's floorplan check fed a tile
-that has lost a spare group, which still expected 15 of 16 groups.
+steps. `.ci/run` in a clean clone of commit d503d8d (release 1.4's flow,
+checks and documents), with an empty HOME and no folder beside the checkout,
+printed 20 passed, 0 failed, in 344 s (5 min 44 s) with nothing else
+running, within the requirement's aim of 20 minutes.
 
 | target | what it does |
 |---|---|
