@@ -211,4 +211,6 @@ Not run
 -------
 
 DRC seeds on the new top layout; the tile's mutant seeds; a simulation of
-the clock condition of design review C6.
+the clock condition of design review C6; a W1C that ends at the first or
+second pclk edge after the fall, which the interface allows the reset to
+undo and which the design sends at the reset edge.
